@@ -1,0 +1,382 @@
+.. ============================================================================
+.. interface.rst : ports, transfers and registers of gkr_tile
+.. ============================================================================
+
+=================================
+GKR Sumcheck Tile: Interface
+=================================
+
+1 Function
+==========
+
+The tile runs the prover's side of the sumcheck protocol for one layer of a
+data-parallel GKR proof over GF(2^64). Field elements are 64-bit words, a
+polynomial basis with reduction polynomial x^64 + x^4 + x^3 + x + 1. Addition
+is XOR. The element written 0x2 (the polynomial x) is called alpha below.
+
+1.1 Layer
+---------
+
+A layer has C = 2^c copies of G = 2^s input gates and G_out = 2^t output
+gates, with 4 <= c, 1 <= s <= 8, 1 <= t <= 8 and C * G <= 8192. V(p, x) is
+the value of input gate x in copy p. Output gate g has a kind and two input
+indices in0(g) and in1(g), the same in every copy. The kinds are given in
+the following table.
+
+=====  ======  ====================================================
+Code   Kind    Output value of gate g in copy p
+=====  ======  ====================================================
+0      NONE    0
+1      PASS    V(p, in0(g))
+2      ADD     V(p, in0(g)) + V(p, in1(g))
+3      MUL     not supported (the layer ends with an error)
+=====  ======  ====================================================
+
+The claim point is (z_p, z_g), with c elements z_p[0..c-1] for the copy
+bits and t elements z_g[0..t-1] for the output gate bits. For a bit b and an
+element z, eq(z, b) = 1 + z + b. For a bit vector, eq is the product over the
+bits. The wiring predicate is
+
+    F(x) = sum over g of eq(z_g, g) * ([kind(g) in {PASS, ADD}] * [x = in0(g)]
+                                       + [kind(g) = ADD] * [x = in1(g)])
+
+and the layer sum is
+
+    S = sum over p, x of eq(z_p, p) * F(x) * V(p, x),
+
+which equals the output layer's value at (z_p, z_g).
+
+1.2 Rounds
+----------
+
+A layer has n = c + s rounds. Round k binds variable k of the list p[0],
+p[1], ..., p[c-1], x[0], ..., x[s-1], where p[i] is bit i of the copy index
+and x[i] bit i of the gate index. Let f be the product of the multilinear
+extensions of eq(z_p, .), F and V. With the challenges r_0 .. r_(k-1) of the
+earlier rounds,
+
+    g_k(X) = sum over b in {0,1}^(n-k-1) of f(r_0, ..., r_(k-1), X, b).
+
+g_k has degree at most 2. Its result beat carries g_k(0), g_k(1) and
+g_k(alpha). The values satisfy g_0(0) + g_0(1) = S and
+g_k(0) + g_k(1) = g_(k-1)(r_(k-1)), so every round can be checked from the
+previous one.
+
+After the last challenge the tile sends a final beat with three elements:
+V~(r_p, r_x), the multilinear extension of V at the challenges, F~(r_x), the
+extension of F, and eq(z_p, r_p). Here r_p = (r_0, ..., r_(c-1)) and
+r_x = (r_c, ..., r_(n-1)). The verifier checks
+g_(n-1)(r_(n-1)) = eq(z_p, r_p) * F~(r_x) * V~(r_p, r_x), and the layer's
+claim passes to the next layer as the value V~(r_p, r_x) at the point
+(r_p, r_x).
+
+1.3 Chained layers
+------------------
+
+A layer started with CTRL.CHAIN set takes its claim point from the previous
+layer instead of the load port: z_p = r_p and z_g = r_x of that layer. Its t
+must equal the previous layer's s, and its c the previous c. A chained start
+with other shapes, or with no completed layer since the core reset, sets
+ERROR.CHAIN and does not start.
+
+2 Ports
+=======
+
+All ports are listed in the following table. Every port except the clocks
+and resets is synchronous to the clock named in its row.
+
+==================  =====  =====  ==========  ===========================================
+Port                Dir    Width  Clock       Use
+==================  =====  =====  ==========  ===========================================
+clk                 in     1                  core clock, 1.125 GHz
+rst_n               in     1      clk         core reset, active low
+axi_clk             in     1                  register clock, clk divided by 2, in phase
+axi_rst_n           in     1      axi_clk     register file reset, active low
+test_clk            in     1                  test clock, 400 MHz, asynchronous
+test_rst_n          in     1      test_clk    slot generator reset, active low
+test_mode           in     1      static      1 in scan shift and capture
+scan_en             in     1      test_clk    1 in scan shift
+scan_in             in     38     slot        scan chain inputs
+scan_out            out    38     slot        scan chain outputs
+load_data           in     256    clk         load beat
+load_valid          in     1      clk         load handshake
+load_ready          out    1      clk         load handshake
+result_data         out    256    clk         result beat
+result_valid        out    1      clk         result handshake
+result_ready        in     1      clk         result handshake
+challenge_data      in     64     clk         challenge element
+challenge_valid     in     1      clk         challenge handshake
+challenge_ready     out    1      clk         challenge handshake
+s_axi_awaddr        in     12     axi_clk     AXI4-Lite write address
+s_axi_awvalid       in     1      axi_clk
+s_axi_awready       out    1      axi_clk
+s_axi_wdata         in     32     axi_clk     AXI4-Lite write data
+s_axi_wstrb         in     4      axi_clk
+s_axi_wvalid        in     1      axi_clk
+s_axi_wready        out    1      axi_clk
+s_axi_bresp         out    2      axi_clk     AXI4-Lite write response
+s_axi_bvalid        out    1      axi_clk
+s_axi_bready        in     1      axi_clk
+s_axi_araddr        in     12     axi_clk     AXI4-Lite read address
+s_axi_arvalid       in     1      axi_clk
+s_axi_arready       out    1      axi_clk
+s_axi_rdata         out    32     axi_clk     AXI4-Lite read data
+s_axi_rresp         out    2      axi_clk
+s_axi_rvalid        out    1      axi_clk
+s_axi_rready        in     1      axi_clk
+==================  =====  =====  ==========  ===========================================
+
+A transfer takes place on a rising clock edge at which valid and ready are
+both 1. A valid, once raised, holds with its data until the transfer. The
+tile keeps to this on its own outputs and expects it of its neighbors. A
+ready may rise and fall at any time.
+
+3 Operation
+===========
+
+3.1 Starting a layer
+--------------------
+
+Software writes SHAPE, then CTRL with ENABLE and START set (and CHAIN as
+wanted). The tile latches the shape at START. A START is taken only while
+STATUS.BUSY is 0 and the core is enabled. A START with an illegal shape sets
+ERROR.SHAPE and is not taken. A START while busy is ignored and sets
+ERROR.BUSY.
+
+After START the tile accepts the layer's load beats, builds its tables, and
+runs the rounds. STATUS.BUSY is 1 from START until the final beat has been
+accepted.
+
+3.2 Load beats
+--------------
+
+A layer's load is a fixed sequence of 256-bit beats, in three parts. The
+number of beats follows from the shape, and no beat carries a header.
+
+=============  ===================================  ================================
+Part           Beats                                Present
+=============  ===================================  ================================
+Claim point    ceil((c + t) / 4)                    only when CHAIN is 0
+Wiring list    ceil(2^t / 8)                        always
+Values         C * G / 4                            always
+=============  ===================================  ================================
+
+Claim point. Element k of the list z_p[0], ..., z_p[c-1], z_g[0], ...,
+z_g[t-1] is in beat k / 4, bits [64w+63:64w] with w = k mod 4. Unused words
+of the last beat are ignored.
+
+Wiring list. The entry of output gate g is in beat g / 8, bits
+[32w+31:32w] with w = g mod 8. Unused entries of the last beat are ignored.
+An entry is laid out as follows.
+
+=======  =========  ==========================================
+Bits     Field      Meaning
+=======  =========  ==========================================
+7:0      in0        first input gate
+15:8     in1        second input gate
+17:16    kind       gate kind (section 1.1)
+31:18    reserved   ignored
+=======  =========  ==========================================
+
+An input index of G or more, in an entry whose kind reads it, sets
+ERROR.WIRING, and that input is taken as 0.
+
+Values. V(p, x) is held by lane l = p / 2^(c-4) at local index
+i = x * 2^(c-4) + (p mod 2^(c-4)), which is word w = i / 2, half h = i mod 2
+of the lane's bank. It is carried in beat b = 8w + l / 2, at bits
+[128(l mod 2) + 64h + 63 : 128(l mod 2) + 64h].
+
+load_ready is 0 outside a layer's load, while the core is not enabled and
+while the core is in reset. The tile may hold load_ready low for any number
+of cycles within a load. A beat offered when no load is open waits.
+
+3.3 Result beats
+----------------
+
+Each round ends with one result beat, and each layer with one final beat.
+
+=========  ====================  ==========================
+Bits       Round beat            Final beat
+=========  ====================  ==========================
+63:0       g_k(0)                V~(r_p, r_x)
+127:64     g_k(1)                F~(r_x)
+191:128    g_k(alpha)            eq(z_p, r_p)
+255:192    tag                   tag
+=========  ====================  ==========================
+
+The tag word is laid out as follows.
+
+=======  ==========  ==================================================
+Bits     Field       Meaning
+=======  ==========  ==================================================
+7:0      round       k (final beat: n)
+9:8      phase       0 copy bit inside a lane, 1 lane bit, 2 gate bit,
+                     3 final
+10       error       the layer set an ERROR bit
+31:11    reserved    0
+47:32    layer       layers started since the core reset, modulo 2^16
+63:48    reserved    0
+=======  ==========  ==================================================
+
+result_valid holds with the beat until result_ready. The round's last read
+of a bank reaches the result register at most 14 cycles before result_valid
+rises.
+
+3.4 Challenges
+--------------
+
+After the result beat of round k has been accepted, the tile raises
+challenge_ready and takes r_k with the next challenge transfer.
+challenge_ready is 0 at all other times, so a challenge offered early waits
+at the port, and a late challenge stalls the tile with no limit. A challenge
+reaches every lane at most 5 cycles after its transfer. After r_(n-1) the
+final beat is sent.
+
+3.5 Throughput
+--------------
+
+A copy round inside a lane with full banks (512 values a lane) takes at most
+1,060 cycles from its first bank read to the first bank read of the next
+round, when the result is accepted at once and the challenge arrives one
+cycle after it. The core counts this length for round 0 of every layer
+whose lanes hold 512 values each, and ROUND_CYCLES holds the count of the
+last such layer (0 before the first).
+
+4 Registers
+===========
+
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It takes one
+read and one write at a time. A write needs its address and data, in either
+order or together. Byte strobes are honoured for RW fields. Unmapped
+addresses answer SLVERR, and reads from them return 0. Reserved bits read 0.
+
+=======  ============  ======  =======================================================
+Offset   Name          Access  Fields
+=======  ============  ======  =======================================================
+0x000    ID            RO      [31:0] 0x474B5201
+0x004    CTRL          RW      [0] ENABLE, [1] START (reads 0), [2] CHAIN
+0x008    SHAPE         RW      [3:0] c, [11:8] s, [19:16] t
+0x00C    STATUS        RO      [0] BUSY, [1] LOADING, [2] ENABLED, [15:8] round,
+                               [17:16] phase
+0x010    ERROR         W1C     [0] SHAPE, [1] BUSY, [2] CHAIN, [3] WIRING, [4] KIND
+0x014    LAYERS        RO      [31:0] layers completed since the core reset
+0x018    ROUNDS        RO      [31:0] rounds completed since the core reset
+0x01C    SCRATCH       RW      [31:0] no effect on the core
+0x020    ROUND_CYCLES  RO      [15:0] length of the last round 0 of a layer with
+                               full banks, in clk cycles (section 3.5)
+=======  ============  ======  =======================================================
+
+CTRL.ENABLE. Writing 1 enables the core, writing 0 disables it. The write
+takes effect in the core within 4 clk cycles. Reads return the core's state
+(STATUS.ENABLED too). A core reset disables the core. A register file reset
+leaves it as it was. While disabled, load_ready and challenge_ready are 0,
+and a running layer stalls at its next load or challenge transfer.
+
+CTRL.START. Writing 1 starts a layer (section 3.1) with the CHAIN bit of the
+same write. START and ENABLE in one write act in the order ENABLE, START.
+
+SHAPE, CTRL.CHAIN and SCRATCH keep their values until written or until the
+register file reset. A write to SHAPE during a layer takes effect at the next
+START only. ERROR bits are set by the core and cleared by writing 1. A bit
+that is set by the core in the cycle of its clearing stays set.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset. Each is launched by its
+neighbor from the domain's clock, with the input delay of that clock's
+interface ports, at both edges. Their minimum lengths and effects are given
+in the following table.
+
+============  ==============  =============================================================
+Reset         Minimum length  Effect
+============  ==============  =============================================================
+rst_n         8 clk cycles    Aborts the layer. Clears the lanes, the tables' control, the
+                              ports' buffers, ERROR, LAYERS, ROUNDS and ENABLED.
+                              Register file contents are kept.
+axi_rst_n     4 axi_clk       Ends the AXI transaction under way with no response. Resets
+              cycles          SHAPE, CTRL.CHAIN and SCRATCH to 0. The core, ENABLED and a
+                              running layer are not affected.
+test_rst_n    4 test_clk      Stops and restarts the slot generator.
+              cycles
+============  ==============  =============================================================
+
+From the edge on which a reset is asserted, the handshake outputs of its
+domain are 0: load_ready, result_valid and challenge_ready for rst_n, and
+s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready and s_axi_rvalid
+for axi_rst_n. No transfer completes on that edge or while the reset is
+asserted.
+
+After rst_n ends, the core is idle and disabled. load_ready and
+challenge_ready stay 0 until software enables the core, so a transfer that
+a neighbor left pending across the reset is not taken as part of a new
+layer. Both neighbors must withdraw their pending transfers before software
+enables the core. After axi_rst_n ends, the register file accepts an access
+from the third axi_clk edge on.
+
+6 Ordering where requests meet
+==============================
+
+The outcome where two requests meet on one resource is given in the
+following table.
+
+==========================================  ==========================================
+Case                                        Outcome
+==========================================  ==========================================
+Load beat while no load is open            Waits (load_ready 0)
+Challenge before its round's result beat   Waits (challenge_ready 0)
+  is accepted
+Result beat not accepted                    The tile waits, with no limit
+START while BUSY                            Ignored, ERROR.BUSY set
+SHAPE written during a layer                Used by the next START only
+CTRL.ENABLE written 0 during a layer        The layer stalls at its next load or
+                                            challenge transfer, and resumes when
+                                            enabled again
+ERROR written 1 in the cycle the core sets  The bit stays set
+  the same bit
+Read of STATUS, LAYERS, ROUNDS during a     Returns a value that the core held in one
+  layer                                     cycle within the read (order free)
+AXI write and read at the same time         Order free, each completes
+rst_n during any transfer                   Section 5
+axi_rst_n during an AXI transaction         The transaction is dropped, the core
+                                            continues
+==========================================  ==========================================
+
+7 Test
+======
+
+The modes are set by test_mode and scan_en as follows.
+
+==========  =========  =======  ===========================================
+Mode        test_mode  scan_en  Clocks
+==========  =========  =======  ===========================================
+func        0          0        clk, clk_axi
+shift       1          1        shift_clk_0 .. shift_clk_3
+capture     1          0        shift_clk_0 .. shift_clk_3
+==========  =========  =======  ===========================================
+
+In test modes the slot generator divides test_clk into four 100 MHz slot
+clocks, each high for 1.25 ns in its own quarter of a 10 ns period.
+Partition k (u_part0 to u_part3) is clocked by slot clock k, and the top's
+registers by slot clock 0. The SRAMs are disabled in test modes.
+
+test_rst_n is launched from the falling edge of test_clk. When it is first
+sampled high at a rising edge R, slot clock 0 pulses at rising edge R + 2,
+slot clock k at R + 2 + k, and each again every 4 edges. The tester changes
+scan_in of slot k's chains and scan_en at the falling test_clk edge that ends
+a pulse of slot k, and samples scan_out of slot k's chains at the rising
+edge before slot k's next pulse. scan_en falls after slot 3's last shift
+pulse and rises after the capture pulse of slot 3.
+
+The 38 chains are given in the following table. Chain lengths and
+inversions are in the chain description that the flow writes.
+
+==============  =====================  ==========
+Chains          Registers              Slot clock
+==============  =====================  ==========
+0 to 7          u_part0                0
+8 to 15         u_part1                1
+16 to 23        u_part2                2
+24 to 31        u_part3                3
+32 to 37        top                    0
+==============  =====================  ==========
