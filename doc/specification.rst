@@ -1,0 +1,386 @@
+.. ============================================================================
+.. specification.rst : plan of the tile, floorplan, clocking and budgets
+.. ============================================================================
+
+======================================
+GKR Sumcheck Tile: Specification
+======================================
+
+1 Design
+========
+
+The tile is the prover's sumcheck engine for one layer at a time of a
+data-parallel GKR proof over GF(2^64), reduction polynomial
+x^64 + x^4 + x^3 + x + 1. A proving accelerator carries eight such tiles.
+The tile holds up to 8,192 per-copy gate values in 16 lanes, runs every round
+of a layer, returns each round's three evaluations on the result port and
+takes each challenge from the neighboring transcript engine on the challenge
+port. It runs at 1.125 GHz in ASAP7.
+
+The tile is built in two levels. The partition ``gkr_partition`` holds four
+lanes with their eight bank SRAMs, is hardened once and is placed four times
+(``u_part0`` to ``u_part3``). The top ``gkr_tile`` holds the round sequencer,
+the wiring predicate unit with its five SRAMs, the cross-partition reduction,
+the ports and the AXI4-Lite register file.
+
+The sizes planned for each level are given in the following table.
+
+=================  ======================  ==============  ===================
+Level              Instances               Planned cells   SRAMs
+=================  ======================  ==============  ===================
+gkr_partition      u_part0 to u_part3      27,000 each     8 x 256x128
+gkr_tile (own)     1                       17,000          1 x 256x32,
+                                                           4 x 256x64
+Tile               1                       125,000         37
+=================  ======================  ==============  ===================
+
+The external behaviour (function, ports, formats, registers, resets and
+ordering) is specified in the Interface document. The partition ports, the
+lane operations and the top's layer sequence are in the Microarchitecture
+document.
+
+2 Function
+==========
+
+2.1 Layer sum and rounds
+------------------------
+
+The tile proves S = sum over p, x of eq(z_p, p) F(x) V(p, x) for one layer,
+binding the c copy bits first (the c - 4 bits inside a lane, then the four
+lane bits) and then the s gate bits. Each round's polynomial is defined in
+the Interface document, section 1.2, directly from the multilinear
+extensions, so that the result does not depend on how the tile splits the
+work.
+
+In GF(2^64) eq(z, b) = 1 + z + b for a bit b, because z b + (1 + z)(1 + b)
+= 1 + z + b in characteristic 2. The copy bits' eq factors out of every
+round:
+
+    eq(z_p, p) = P * eq(z_p[j], X) * eq(z_rest, rest)
+
+where P is the product of eq(z_p[i], r_i) over the bits already bound. An
+inner copy round therefore multiplies the lanes' three sums by
+P (1 + z_p[j]), P z_p[j] and P (1 + z_p[j] + alpha), all formed at the top.
+P carries into the lane rounds (the lane table E is scaled by it before the
+first lane round) and into the gate rounds (the last entry of E is P times
+eq(z_p[lane bits], r_lane)). Each round's beat therefore holds the whole
+polynomial, and the verifier's check g_k(0) + g_k(1) = g_(k-1)(r_(k-1))
+holds across the change from inner to lane rounds and from lane to gate
+rounds.
+
+2.2 Lanes
+---------
+
+A pair (a0, a1) of one gate and two copies that differ only in the bit
+being bound sits in one bank word. Its weight is
+lambda_l * u, with lambda_l = eq(z_p[lane bits], l) held in the lane as its
+coefficient and u = e_j(q) F(x) broadcast to all lanes. The lane forms
+m = lambda_l u, then a0 m and a1 m, in three multiplier cycles, and adds
+a0 m, a1 m and a0 m + alpha (a0 m + a1 m) to its three accumulators. The
+constant multiplier forms the product by alpha as a shift with the four
+reduction taps. Binding writes a0 + r (a0 + a1) with one multiply a pair,
+and packs two bound values into one word of the other bank, so that each
+written word is the next round's pair.
+
+The lane rounds work on T_l = sum over x of F(x) A_l(x), which every lane
+forms from its remaining G values by a DOT pass and which are gathered at
+the top one lane at a time. The gate rounds work on A(r_p, x), which the
+reduction trees form from each lane's values scaled by
+mu_l = eq(r_lane, l). Both are product sumchecks of two tables held in one
+top SRAM.
+
+2.3 Field multiplier
+--------------------
+
+``gf_mult`` forms the 127-bit carry-less product of two 64-bit words and
+reduces it, over two pipeline stages. The product is split by two Karatsuba
+levels (64 to 32 to 16 terms) into nine 16-term products. NIST Circuit
+Complexity, List of circuits, section "Circuits for multiplying two n-terms
+polynomials", gives a 16-term product of 144 AND and 205 XOR gates at AND
+depth 1 and gate depth 8. The base product here reaches the same AND count
+with two further Karatsuba levels over a 4-term schoolbook product. The
+reduction is the fixed linear map from 127 to 64 bits given by the
+polynomial, written as XOR equations.
+
+2.4 Gate kinds
+--------------
+
+The layer sum is linear in V. It proves layers whose gates are linear in
+their inputs (PASS and ADD). A product gate V(p, x) V(p, y) needs a second
+term eq(z_p, p) M(x, y) V(p, x) V(p, y) with a different lane schedule,
+different gathered tables and a degree-3 copy round. That term is not part
+of this design, and a wiring entry of kind MUL ends the layer with
+ERROR.KIND (Interface, section 1.1). Section 10 lists it as open.
+
+3 Units
+=======
+
+The RTL units are listed in the following table. Each is one module in one
+file.
+
+=====================  =========  ==========================================================
+Unit                   Level      Contents
+=====================  =========  ==========================================================
+gf_mult                both       64 x 64 carry-less product and reduction, 2 stages
+gf_mul_x               both       product by alpha
+lane                   partition  two banks, bank control, operand registers, one gf_mult,
+                                  one gf_mul_x, three accumulators, write packing
+partition_reduce       partition  four-lane XOR tree for three sums, registered
+partition_io           partition  port registers, operation and challenge fan-out
+round_sequencer        top        layer and round control, operation stream
+predicate_unit         top        eq, F and suffix tables, weights, lane and gate rounds,
+                                  c(X) products, two gf_mult
+cross_reduce           top        four-partition XOR tree, registered
+load_port              top        load valid/ready with skid buffer, bank load stream
+result_port            top        result valid/ready with skid buffer
+challenge_port         top        challenge valid/ready with skid buffer
+axil_regs              top        AXI4-Lite register file on clk_axi
+clock_control          top        slot generator, clock muxes, reset synchronizers
+sram_256x128           both       wrapper of fakeram_256x128
+sram_256x64            top        wrapper of fakeram_256x64
+sram_256x32            top        wrapper of fakeram7_256x32
+clock_gate             both       wrapper of the integrated clock gate cell
+clock_mux              top        static clock select
+reset_sync             top        asynchronous assertion, synchronous release
+=====================  =========  ==========================================================
+
+The partition has one sizing parameter, LANES (2 or 4). Four lanes give the
+37 SRAMs and the four lane rounds of this specification.
+
+4 Memories
+==========
+
+Every memory is an ASAP7 platform macro behind a wrapper. The shipped
+simulation models OR a write into the old word, so the project's own
+behavioural model of each macro (in ``rtl/models``) is used in simulation
+and named in the sign-off configuration. The memories are listed in the
+following table.
+
+================  ================  =====  ==============  ======================================
+Role              Macro             Count  Size (um)       Users
+================  ================  =====  ==============  ======================================
+Lane banks        fakeram_256x128   32     16.72 x 84.0    load (bank 0), EVAL, BIND, DOT, SCALE
+Wiring list       fakeram7_256x32   1      8.36 x 42.0     load, F build
+Gate eq table     fakeram_256x64    1      16.72 x 42.0    eq(z_g, .) build, F build
+F table           fakeram_256x64    1      16.72 x 42.0    F build, weights, DOT weights,
+                                                           gate rounds
+Suffix tables     fakeram_256x64    1      16.72 x 42.0    suffix build, weights
+Gathered values   fakeram_256x64    1      16.72 x 42.0    E and T, lane rounds, then A(r_p, x),
+                                                           gate rounds
+================  ================  =====  ==============  ======================================
+
+Each memory has one port, and its users follow each other in the layer
+sequence (Microarchitecture, section 4.2). The two cases in which one phase
+reads and writes one memory are the doubling builds and the in-place binds.
+A doubling step reads entry q and writes entries q and q + 2^k, which no
+later read of the same step needs. A bind reads entries 2a and 2a + 1 and
+then writes entry a, which is never ahead of the reads. The F build is a
+read-modify-write of one entry at a time, with the write completed before
+the next read. In a lane, the load writes only while no operation runs,
+and a BIND pass writes the bank that the same pass does not read.
+
+Reads return 218 ps after the clock in the typical-only view, which
+sign-off derates by 10%, and every read goes straight into a register.
+
+5 Clocks, resets and modes
+==========================
+
+The clocks are listed in the following table, with their SDC names.
+
+===================  ==========================================  ==========  ===================
+Clock                Source                                      Period      Modes
+===================  ==========================================  ==========  ===================
+clk                  port clk                                    888.889 ps  all
+clk_axi              port axi_clk, clk divided by 2, in phase    1,777.8 ps  all
+test_clk             port test_clk, asynchronous                 2.5 ns      shift, capture
+shift_clk_0 to 3     test_clk through the slot clock gates       10 ns       shift, capture
+===================  ==========================================  ==========  ===================
+
+In test modes the clock mux of partition k selects shift_clk_k, and the
+top's core and register file muxes select shift_clk_0. At the partition
+level the clock on port clk is named clk in func and shift_clk in shift and
+capture. Every clock gate's test enable is scan_en, so gated trees run free
+in shift.
+
+clk and clk_axi are related, and every path between them is timed, so the
+register file needs no synchronizer. Events from the register file to the
+core (START, ENABLE set and clear) are one clk_axi cycle long and are turned
+into single events by edge detection in the core. test_clk is asynchronous
+to both, and no functional path crosses to it.
+
+Each domain has its own reset, which enters through a reset_sync after the
+domain's clock mux, asserts asynchronously and releases after two edges.
+Its output also gates the domain's handshake outputs after their
+registers. Each reset port is launched by the neighbor from the domain's
+clock, with that clock's interface input delay, so the assertion reaches
+the synchronously reset registers and the handshake outputs at a timed
+phase, and the SDC times those paths. The core reset reaches the partitions
+through two registers on each side of the boundary. Its minimum length of 8
+clk cycles covers the synchronizer (2), the partitions' reset pipeline (3)
+and one edge for the last registers, with a margin of 2.
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+A partition holds eight 256x128 banks of 16.72 x 84.0 um (11,236 um2 in
+all) and about 27,000 cells. At 53% utilization the planned outline is about
+212 x 137 um. The eight banks stand in one row along the north edge, in
+pairs mirrored to face a shared pin channel of about 14 um (the macros'
+pins are all on one edge, on M4), which also holds the hold buffers of the
+bank inputs. Each lane's logic sits under its pair of banks, lane 0 nearest
+the port edge. The distribution and reduction registers run along the south
+edge to the port edge. Every port is on the east edge, which faces the
+top's spine. The partition routes on M1 to M6 and its supply pins are on M6.
+
+6.2 Tile
+--------
+
+The tile is about 498 x 286 um (1.74:1). The spine, the top's placement
+region, is about 70 um wide in the middle and runs the full height. Two
+partitions stand on each side of it, upright on the west and mirrored left
+to right on the east, so each port edge faces the spine: u_part0
+south-west, u_part1 south-east, u_part2 north-west, u_part3 north-east.
+The width is 2 x 212 + 70 + 4 = 498 um, where the last 4 um are the strip
+between the east partitions and the die edge in which the east pins spread.
+The height is 2 x 137 + 12 = 286 um.
+
+The channel between the north and south partitions is 12 um, with the top's
+rows and rails, since its wires need repeaters. On the east side it carries
+the AXI4-Lite and test signals (about 190 nets) from their east-edge pins
+to the spine. 12 um holds 333 tracks on M2, 250 on M4 and 187 on M6, about
+385 after half are set aside for rails and vias, so the channel is filled
+to about half. Partitions block M1 to M6, so the top crosses them only on
+M7, which is vertical.
+
+The 584 south pins (load, result and challenge words, six handshakes, clk
+and rst_n) sit at the spine's south end, because no horizontal top layer
+crosses the partitions. Across the spine's 70 um they are 0.12 um apart,
+which is 2.5 M5 tracks (pitch 0.048 um). The port registers sit at the
+spine's south end beside the pins. The predicate unit, its five SRAMs and
+cross_reduce are at the spine's centre, so the operation stream is equally
+far from all four partitions. axil_regs sits near the mid-height channel.
+
+7 Power
+=======
+
+Supply enters from bumps at 50 um pitch over the whole tile, VDD and VSS
+alternating, on M9. Each rail has one bump per 5,000 um2. M8 and M9 carry
+power only. The top's grid has wide M9 straps over the bump columns, wide
+M8 straps, and M7 straps that are dense over the partitions and sparse in
+the spine. The spine and the channel have M1 and M2 rails. A partition's
+grid ends on M6, with M5 straps over the banks to reach their M4 supply
+pins.
+
+The static IR drop limit is 3% per rail at 1.25 times the peak power of
+each workload, which is 3% / 1.25 = 2.4% at the workload's own power. It is
+shared out as 0.4% inside a partition and 2.0% at the top, since the drops
+of the two levels add. Each bump is given to sign-off as its pad footprint
+on the M9 straps, because a point source per bump reads about twice the
+drop of the footprint on ASAP7's thin M9.
+
+The two workloads are the testbench's sustained sumcheck run and the worst
+shift slot. The worst shift slot is slot 0 (u_part0 and the top's
+registers), with those registers and their clock tree toggling at 50% at
+400 MHz and the rest quiet. SRAM power for IR analysis, estimated per macro
+at the core clock, is 3.0 mW (256x128), 2.0 mW (256x64) and 1.2 mW
+(256x32), and 0.2 mW when disabled, as in shift.
+
+8 Timing
+========
+
+8.1 Corners and margins
+-----------------------
+
+Setup is signed off at SS 0.63 V 100 C and hold at FF, with 25 ps setup
+and 8 ps hold uncertainty and 5% derates on cells and nets, early and late,
+in all three modes. The SRAMs have only a typical view and take a 10%
+derate.
+
+8.2 Port budgets
+----------------
+
+The port budgets are given in the following table.
+
+=================================  ===========================================
+Path                               Budget
+=================================  ===========================================
+load and result ports              355 ps outside the tile, against clk
+challenge port                     445 ps outside the tile, against clk
+AXI4-Lite ports                    890 ps outside the tile, against clk_axi
+reset ports                        as their domain's interface
+last bank read to result register  14 cycles
+challenge port to lane multipliers 5 cycles
+=================================  ===========================================
+
+8.3 Result path
+---------------
+
+The result path is planned register by register in the following table,
+with the last bank read of a round at edge 0.
+
+=====  ===================================================================
+Edge   Register
+=====  ===================================================================
+0      bank read (address at the bank)
+1      operand register in the lane
+3      a0 m leaves the multiplier
+5      a1 m leaves the multiplier
+6      accumulators hold the totals
+7      partition_reduce, the partition's output port register
+8      top-side boundary register
+9      cross_reduce at the spine's centre
+11     first two c(X) products leave the multipliers
+12     third c(X) product
+13     result port register at the spine's south end
+=====  ===================================================================
+
+This leaves one cycle for a repeater register on the spine's longest leg.
+The a1 m product leaves two cycles after a0 m, because the lane's
+multiplier takes the weight product, a0 m and a1 m on three distinct cycles
+of every three.
+
+8.4 Challenge path
+------------------
+
+A challenge is captured in the challenge port's register at its transfer
+(edge 0), passes the top's challenge register (1), the top-side boundary
+register (2), the partition's port register (3) and the lane's r register
+(4), which feeds the multiplier. That is within the limit of 5 cycles.
+
+8.5 Copy round
+--------------
+
+A copy round over full banks has 256 pairs a lane. Evaluation takes
+3 x 256 = 768 cycles, the result reaches the port at most 14 cycles after
+the last read, the transcript engine answers one cycle after it accepts
+the result, the challenge reaches the lanes within 5 cycles, and binding
+takes 256 cycles plus the lane's write pipeline before the next round's
+first read. That is about 1,050 cycles against the limit of 1,060.
+
+9 Test
+======
+
+Every register except those of the reset synchronizers and the slot
+generator is a scan register. ASAP7's scan register has only an inverted
+output, so chains invert between registers. Each partition has 8 chains on
+its own slot clock and the top has 6 on slot 0, 38 in all. No chain crosses
+a partition boundary. The chains are stitched by location after the first
+global placement, and their lengths are set to lie within 10% of each
+other. Paths between the top and u_part0 share slot 0 on different trees
+and are closed for hold at the fast corner. Paths between different slots
+have at least 2.5 ns of offset. The chain description lists each chain's
+ports, slot, length and inversions for the chip's test controller.
+
+The slot generator and the tester's timing are specified in the Interface
+document, section 7. test_rst_n is launched from test_clk, so the slots'
+phase after its release is fixed and the same on every tile.
+
+10 Open items
+=============
+
+The design does not support product gates (section 2.4). Supporting them
+changes the lane schedule, the gathered tables and the round degree, and is
+an architecture change that needs its own review.
