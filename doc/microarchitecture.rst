@@ -98,7 +98,49 @@ multiply a cycle on a 2-stage multiplier, which sets the rates. A BIND pass
 always reads an even number of words, words 2a and 2a + 1 in that order.
 
 The read of a bank word by EVAL with bc_last set reaches the partition's
-sum register in at most 7 cycles.
+sum register in 7 cycles. A DOT pass whose sums are to be flushed lane by
+lane must not set bc_last on its last DOT, because that clears the
+accumulators.
+
+3.1 Spacing rules
+-----------------
+
+Besides the rates above, the lanes need the following spacing on bc, ch and
+ld. partition_io checks each rule with an assertion.
+
+=========================================================  ==============
+Rule                                                       Least spacing
+=========================================================  ==============
+An operation of another kind than the one before it        6 cycles
+(NOP does not count)
+A read of the bank that the last BIND wrote, after that    6 cycles
+BIND
+ch_valid after a BIND                                      not 1 or 2
+                                                           cycles
+A load after an operation, or an operation after a load    6 cycles
+=========================================================  ==============
+
+An EVAL that would meet the multiplier in a busy cycle starts one cycle
+later. The emission latency does not change, so EVAL at any spacing of 3
+or more is accepted.
+
+3.2 Latencies
+-------------
+
+The latencies are given in the following table, counted from edge P, the
+edge that samples an operation at the partition's pins.
+
+===========================================  ======
+Event                                        Edge
+===========================================  ======
+EVAL and BIND bank read                      P + 2
+DOT bank read                                P + 3
+SCALE bank read                              P + 4
+r updated by ch_valid                        P + 1
+Load written to bank 0                       P + 2
+BIND write to the other bank                 P + 7
+Sum register, for every emitting operation   P + 9
+===========================================  ======
 
 4 Top sequence
 ==============

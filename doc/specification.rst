@@ -98,9 +98,11 @@ levels (64 to 32 to 16 terms) into nine 16-term products. NIST Circuit
 Complexity, List of circuits, section "Circuits for multiplying two n-terms
 polynomials", gives a 16-term product of 144 AND and 205 XOR gates at AND
 depth 1 and gate depth 8. The base product here reaches the same AND count
-with two further Karatsuba levels over a 4-term schoolbook product. The
-reduction is the fixed linear map from 127 to 64 bits given by the
-polynomial, written as XOR equations.
+with two further Karatsuba levels over a 4-term schoolbook product, with
+209 XOR gates. The whole multiplier has 1,296 AND, 2,690 XOR and 469
+registers, with its first register rank after the 27 eight-term products.
+The reduction is the fixed linear map from 127 to 64 bits given by the
+polynomial, written as two folds by x^4 + x^3 + x + 1.
 
 2.4 Gate kinds
 --------------

@@ -1,0 +1,52 @@
+# ============================================================================
+# gkr_partition.toml : sign-off configuration of the partition
+# ============================================================================
+
+include = "signoff/gkr_partition.limits.toml"
+design  = "designs/gkr_partition.json"
+
+[files]
+synth = "build/gkr_partition/1_synth/gkr_partition.v"
+def   = "build/gkr_partition/6_final.def"
+gds   = "build/gkr_partition/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gkr_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gkr_partition.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gkr_partition.capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the layout flow after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
