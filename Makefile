@@ -1,0 +1,203 @@
+# ============================================================================
+# Makefile : builds and checks the GKR sumcheck tile
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+.NOTPARALLEL:
+
+BUILD := build
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# The first Vt gives the flops and the clock buffers.
+VT_ORDER := LVT RVT SLVT
+vt_tag    = $(patsubst %VT,%,$(1))
+
+# $(call corner_liberty,CORNER): standard cells of every Vt at one corner
+corner_liberty = $(foreach vt,$(VT_ORDER), \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+# The macros have a typical view only, which stands in at every corner.
+MACROS           := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+MACRO_LIBERTY    := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SLOW_LIBERTY     := $(call corner_liberty,SS) $(MACRO_LIBERTY)
+FAST_LIBERTY     := $(call corner_liberty,FF) $(MACRO_LIBERTY)
+TYPICAL_LIBERTY  := $(call corner_liberty,TT) $(MACRO_LIBERTY)
+
+export PLATFORM_DIR
+export TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF_FILES    := $(foreach vt,$(VT_ORDER),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export MACRO_LEF_FILES := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+export LIBERTY_FILES   := $(SLOW_LIBERTY)
+export LEF_FILES       := $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+export THREADS
+
+# Flops map to DFFHQNx<n>, whose scan twins SDFHx<n> replace them in layout.
+# DFFHQx4 has no scan twin. Other Vt's sequential cells stay out, so that
+# every flop and clock gate has the first Vt.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* \
+    $(foreach vt,$(wordlist 2,9,$(VT_ORDER)),DFF*_ASAP7_75t_$(call vt_tag,$(vt)) DH*_ASAP7_75t_$(call vt_tag,$(vt)) DL*_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# Synchronizer flops stay plain and out of the chains.
+export SCAN_EXCLUDE := *reset_sync*
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a stamp of its inputs' content and settings, which is
+# rewritten only when that content changes, so that dates alone redo nothing.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)' | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
+endef
+
+export RTL_DIR := rtl
+RTL_SOURCES   := $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+PART        := gkr_partition
+PART_DIR    := $(BUILD)/$(PART)
+PART_SDC    := constraints/$(PART).flow.sdc
+PART_SDCS   := $(wildcard constraints/$(PART).*.sdc)
+PART_NET    := $(PART_DIR)/1_synth/$(PART).v
+PART_PLACED := $(PART_DIR)/3_2_detail_place.odb
+PNR_COMMON  := $(wildcard flow/common/*.tcl) $(PART_SDCS)
+
+# Floorplan settings, held to the plan by scripts/check_floorplan.py
+PART_UTILIZATION    := 0.53
+PART_CHANNEL        := 14.04
+PART_PORT_STRIP     := 22.08
+PART_MACRO_HALO     := 1.08
+PART_TAP_DISTANCE   := 20
+PART_ROUTING_LAYERS := M2-M6
+PART_SCAN_CHAINS    := 8
+
+PNR_SETTINGS = $(LIBERTY_FILES) $(LEF_FILES) $(DONT_USE_CELLS) $(SCAN_EXCLUDE) $(PNR) $(PART_ENV)
+PART_ENV     = TOP=$(PART) SDC_FILE=$(PART_SDC) NETLIST=$(PART_NET) \
+               UTILIZATION=$(PART_UTILIZATION) CHANNEL_WIDTH=$(PART_CHANNEL) PORT_STRIP=$(PART_PORT_STRIP) \
+               MACRO_HALO=$(PART_MACRO_HALO) TAP_DISTANCE=$(PART_TAP_DISTANCE) \
+               ROUTING_LAYERS=$(PART_ROUTING_LAYERS) SCAN_CHAINS=$(PART_SCAN_CHAINS) SCAN_FIRST=0
+
+.PHONY: partition-synth partition-floorplan partition-place partition-abstract
+
+partition-synth: $(PART_NET)
+partition-floorplan: $(PART_DIR)/2_4_pdn.odb
+partition-place: $(PART_PLACED)
+
+$(PART_DIR)/1_synth.md5: FORCE
+	$(call stamp,$(RTL_SOURCES) $(PART_SDCS) tools/synth.tcl tools/tools.mk,$(LIBERTY_FILES) $(DONT_USE_CELLS))
+
+$(PART_NET): $(PART_DIR)/1_synth.md5
+	$(call run_synth,$(PART),$(PART_SDC),$(@D),RTL_FILES=$(RTL_DIR)/$(PART).sv)
+
+# $(call pnr_stage,STAGE,SCRIPT,INPUT)
+define pnr_stage
+$(PART_DIR)/$(1).md5: $(3) FORCE
+	$$(call stamp,$(3) $(2) $(PNR_COMMON),$$(PNR_SETTINGS))
+
+$(PART_DIR)/$(1).odb: $(PART_DIR)/$(1).md5
+	$$(call run_pnr,$(2),$(PART_DIR)/logs/$(1).log,$$(PART_ENV) IN_DB=$(filter %.odb,$(3)) OUT_DB=$$@ STAGE_DIR=$(PART_DIR))
+endef
+
+$(eval $(call pnr_stage,2_1_floorplan,flow/partition/floorplan.tcl,$(PART_NET)))
+$(eval $(call pnr_stage,2_2_macros,flow/partition/macros.tcl,$(PART_DIR)/2_1_floorplan.odb))
+$(eval $(call pnr_stage,2_3_scan_swap,flow/common/scan_swap.tcl,$(PART_DIR)/2_2_macros.odb))
+$(eval $(call pnr_stage,2_4_pdn,flow/partition/pdn.tcl,$(PART_DIR)/2_3_scan_swap.odb))
+$(eval $(call pnr_stage,3_1_global_place,flow/partition/global_place.tcl,$(PART_DIR)/2_4_pdn.odb))
+$(eval $(call pnr_stage,3_2_detail_place,flow/partition/detail_place.tcl,$(PART_DIR)/3_1_global_place.odb))
+
+# Abstract for the top: LEF and one timing view a corner, each corner in a
+# session of its own.
+PART_VIEW_DIR  := $(PART_DIR)/abstract
+PART_ABSTRACT  := $(PART_VIEW_DIR)/$(PART).lef
+PART_VIEWS     := $(foreach corner,slow fast typical,$(PART_VIEW_DIR)/$(PART)_$(corner).lib)
+corner_files    = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(if $(filter fast,$(1)),$(FAST_LIBERTY),$(TYPICAL_LIBERTY)))
+
+partition-abstract: $(PART_ABSTRACT) $(PART_VIEWS)
+
+$(PART_DIR)/abstract.md5: $(PART_PLACED) FORCE
+	$(call stamp,$(PART_PLACED) flow/partition/abstract.tcl $(PNR_COMMON),$(PNR_SETTINGS))
+
+$(PART_VIEW_DIR)/$(PART)_%.lib: $(PART_DIR)/abstract.md5
+	$(call run_pnr,flow/partition/abstract.tcl,$(PART_DIR)/logs/4_abstract_$*.log,$(PART_ENV) IN_DB=$(PART_PLACED) VIEW_DIR=$(PART_VIEW_DIR) CORNER=$* LIBERTY_FILES="$(call corner_files,$*)")
+
+$(PART_ABSTRACT): $(PART_VIEW_DIR)/$(PART)_slow.lib
+
+# Floorplan and scan targets on the placed partition
+.PHONY: partition-check
+partition-check: $(PART_PLACED)
+	python3 scripts/check_floorplan.py \
+	    --def $(PART_PLACED:.odb=.def) \
+	    --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
+	    --netlist $(PART_NET) \
+	    --chains $(PART_DIR)/scan_chains.txt \
+	    --utilization $(PART_UTILIZATION) \
+	    --channel $(PART_CHANNEL) \
+	    --routing-layers $(PART_ROUTING_LAYERS) \
+	    --scan-chains $(PART_SCAN_CHAINS)
+
+# Picture of the placed partition
+.PHONY: partition-picture
+partition-picture: $(PART_DIR)/$(PART).png
+
+$(PART_DIR)/picture.md5: $(PART_PLACED) FORCE
+	$(call stamp,$(PART_PLACED:.odb=.def) flow/common/picture.tcl,$(LEF_FILES))
+
+$(PART_DIR)/$(PART).png: $(PART_DIR)/picture.md5
+	DEF=$(PART_PLACED:.odb=.def) PICTURE=$@ MICRONS_PER_PIXEL=0.25 EXTRA_LEF_FILES= \
+	    $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1 || { tail $(PART_DIR)/logs/picture.log; exit 1; }
+
+# Equivalence of the placed, stitched netlist with the RTL
+.PHONY: partition-equivalence
+partition-equivalence: $(PART_DIR)/equivalence/passed
+
+$(PART_DIR)/equivalence.md5: $(PART_PLACED) FORCE
+	$(call stamp,$(PART_PLACED:.odb=.v) $(RTL_SOURCES) tools/tools.mk,$(LIBERTY_FILES))
+
+$(PART_DIR)/equivalence/passed: $(PART_DIR)/equivalence.md5
+	$(call run_equivalence,$(PART),$(RTL_DIR)/$(PART).sv,$(PART_PLACED:.odb=.v),$(PART_DIR)/1_synth/stages,$(@D),clk)
+	touch $@
+
+# Constraints and taps of the placed partition in every mode
+.PHONY: partition-early
+partition-early: $(PART_PLACED)
+	signoff run signoff/$(PART).toml --early $(PART_PLACED:.odb=.def)
+
+# Continuous integration: the partition through placement, its checks, the
+# proof against the RTL and the early sign-off
+.PHONY: ci-partition
+ci-partition: partition-check partition-equivalence partition-early
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+-include flow/tile.mk
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean-partition
+clean-partition:
+	rm -rf $(PART_DIR)
