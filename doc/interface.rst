@@ -29,7 +29,7 @@ Code   Kind    Output value of gate g in copy p
 0      NONE    0
 1      PASS    V(p, in0(g))
 2      ADD     V(p, in0(g)) + V(p, in1(g))
-3      MUL     not supported (the layer ends with an error)
+3      MUL     not supported: counts as NONE and sets ERROR.KIND
 =====  ======  ====================================================
 
 The claim point is (z_p, z_g), with c elements z_p[0..c-1] for the copy
@@ -179,7 +179,8 @@ Bits     Field      Meaning
 =======  =========  ==========================================
 
 An input index of G or more, in an entry whose kind reads it, sets
-ERROR.WIRING, and that input is taken as 0.
+ERROR.WIRING, and that input's term is left out of F. A layer that set an
+ERROR bit still runs to its end, and its beats carry the tag's error bit.
 
 Values. V(p, x) is held by lane l = p / 2^(c-4) at local index
 i = x * 2^(c-4) + (p mod 2^(c-4)), which is word w = i / 2, half h = i mod 2
@@ -214,7 +215,8 @@ Bits     Field       Meaning
                      3 final
 10       error       the layer set an ERROR bit
 31:11    reserved    0
-47:32    layer       layers started since the core reset, modulo 2^16
+47:32    layer       layers started since the core reset, this one
+                     included, modulo 2^16
 63:48    reserved    0
 =======  ==========  ==================================================
 
@@ -239,8 +241,9 @@ A copy round inside a lane with full banks (512 values a lane) takes at most
 1,060 cycles from its first bank read to the first bank read of the next
 round, when the result is accepted at once and the challenge arrives one
 cycle after it. The core counts this length for round 0 of every layer
-whose lanes hold 512 values each, and ROUND_CYCLES holds the count of the
-last such layer (0 before the first).
+whose lanes hold 512 values each, up to the next bank read after round 0's
+binding (round 1's, or the gather's when c = 5), and ROUND_CYCLES holds the
+count of the last such layer (0 before the first).
 
 4 Registers
 ===========
@@ -249,6 +252,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It takes one
 read and one write at a time. A write needs its address and data, in either
 order or together. Byte strobes are honoured for RW fields. Unmapped
 addresses answer SLVERR, and reads from them return 0. Reserved bits read 0.
+Address bits 1:0 are ignored.
 
 =======  ============  ======  =======================================================
 Offset   Name          Access  Fields
@@ -260,7 +264,7 @@ Offset   Name          Access  Fields
                                [17:16] phase
 0x010    ERROR         W1C     [0] SHAPE, [1] BUSY, [2] CHAIN, [3] WIRING, [4] KIND
 0x014    LAYERS        RO      [31:0] layers completed since the core reset
-0x018    ROUNDS        RO      [31:0] rounds completed since the core reset
+0x018    ROUNDS        RO      [31:0] challenges taken since the core reset
 0x01C    SCRATCH       RW      [31:0] no effect on the core
 0x020    ROUND_CYCLES  RO      [15:0] length of the last round 0 of a layer with
                                full banks, in clk cycles (section 3.5)

@@ -184,10 +184,10 @@ T(l) at address 16 + l.
    eq(z_p[i], r_i) over the rounds done. Send the beat, take r_j, update P,
    send r_j on ch, BIND pass over the same words, swap banks.
 #. Gather: DOT pass over x < G with weight F(x), then 16 FLUSH operations
-   with one lane in the mask each, writing T(l) to u_gather. Multiply E by
-   P.
+   with one lane in the mask each, writing T(l) to u_gather.
 #. Lane rounds: product sumcheck of E and T over four bits in u_gather,
-   bound in place. The single entry of E left after the last bind becomes P.
+   bound in place, with each round's sums multiplied by P. P is then
+   multiplied by the single entry of E left after the last bind.
 #. Gate rounds: COEF mu_l = eq(r_lane, l) to lane l, SCALE pass over x < G,
    writing the reduced stream A(r_p, x) to u_gather. Product sumcheck of
    F and A over s bits, bound in place, with each round's sums multiplied

@@ -61,9 +61,9 @@ round:
 where P is the product of eq(z_p[i], r_i) over the bits already bound. An
 inner copy round therefore multiplies the lanes' three sums by
 P (1 + z_p[j]), P z_p[j] and P (1 + z_p[j] + alpha), all formed at the top.
-P carries into the lane rounds (the lane table E is scaled by it before the
-first lane round) and into the gate rounds (the last entry of E is P times
-eq(z_p[lane bits], r_lane)). Each round's beat therefore holds the whole
+P carries into the lane rounds, whose sums are multiplied by it, and into
+the gate rounds, after it has been multiplied by the last entry of the
+bound lane table E, which is eq(z_p[lane bits], r_lane). Each round's beat therefore holds the whole
 polynomial, and the verifier's check g_k(0) + g_k(1) = g_(k-1)(r_(k-1))
 holds across the change from inner to lane rounds and from lane to gate
 rounds.
