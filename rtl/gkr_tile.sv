@@ -357,8 +357,10 @@ module gkr_tile
     logic [63:0] part_sum1 [4];
     logic [63:0] part_sum2 [4];
 
+    // The partitions' reset registers run on the top's core clock, so that
+    // in shift they sit on slot 0 with the top's chains that hold them.
     for (genvar k = 0; k < 4; k++) begin : g_partition_reset
-        always_ff @(posedge partition_clock[k]) begin
+        always_ff @(posedge core_clock) begin
             partition_reset_n[k] <= core_reset_n;
         end
     end
