@@ -1,0 +1,89 @@
+# ============================================================================
+# checks.mk : reset, scan shift and SLVT checks of the project
+# ============================================================================
+
+# Included after the partition's and the top's stages, whose names it uses.
+
+CHECK_DIR     := $(BUILD)/checks
+KIT_MODEL_DIR  = $(PLATFORM_DIR)/verilog/stdcell
+KIT_SEQ_MODEL  = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_MODELS     = $(KIT_SEQ_MODEL) \
+                 $(foreach group,AO INVBUF OA SIMPLE,$(KIT_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+                 $(KIT_MODEL_DIR)/empty.v
+VT_MODELS     := $(CHECK_DIR)/cells/asap7_vt_cells.v
+SRAM_MODELS   := $(sort $(wildcard $(RTL_DIR)/models/*.sv))
+
+# ----------------------------------------------------------------------------
+# Reset from an unknown state
+# ----------------------------------------------------------------------------
+
+RESET_X_DIR := $(CHECK_DIR)/reset_x
+
+.PHONY: reset-x
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' && \
+	  printf '%s\n' $(SRAM_MODELS) $(KIT_SEQ_MODEL) tests/reset_x_tb.sv; } > $(RESET_X_DIR)/files.f
+	$(call run_sim,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)/sim.log,)
+	@grep '^RESET-X PASS' $(RESET_X_DIR)/sim.log || { echo "$(RESET_X_DIR)/sim.log: no pass line"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+# The kit models cover RVT only. The LVT and SLVT cells have the same
+# functions, so their models are the RVT modules under the other names.
+$(VT_MODELS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	for vt in L SL; do \
+	    awk -v vt=$$vt '/^`(timescale|celldefine|endcelldefine)/ { print; next } \
+	        /^module / { inside = 1; sub(/_ASAP7_75t_R/, "_ASAP7_75t_" vt) } \
+	        inside { print } /^endmodule/ { inside = 0 }' $(KIT_MODELS); \
+	done > $@
+
+SCAN_SEED          ?= 1
+SCAN_PART_NETLIST  ?= $(PART_PLACED:.odb=.v)
+SCAN_PART_CHAINS   ?= $(PART_DIR)/scan_chains.txt
+SCAN_TILE_NETLIST  ?= $(TILE_PLACED).v
+SCAN_TILE_CHAINS   ?= $(TILE_DIR)/scan_chains.txt
+
+# The bench probes every register named in the chain order.
+# $(call scan_shift,LEVEL,NETLISTS,CHAINS,CHAIN_COUNT)
+define scan_shift
+	@mkdir -p $(CHECK_DIR)/scan_$(1)
+	tclsh scripts/scan_order.tcl $(3).order $(CHECK_DIR)/scan_$(1)/scan_order.svh
+	@printf '%s\n' +incdir+$(CHECK_DIR)/scan_$(1) $(KIT_MODELS) $(VT_MODELS) $(SRAM_MODELS) $(2) \
+	    tests/scan_chain_check.sv tests/scan_shift_$(1)_tb.sv > $(CHECK_DIR)/scan_$(1)/files.f
+	$(call run_sim,$(CHECK_DIR)/scan_$(1)/files.f,scan_shift_$(1)_tb,$(CHECK_DIR)/scan_$(1)/sim.log,\
+	    $(SIM_NETLIST) +chains=$(3) +order=$(3).order +chain_count=$(4) +seed=$(SCAN_SEED))
+	@grep '^SCAN ' $(CHECK_DIR)/scan_$(1)/sim.log
+	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan_$(1)/sim.log
+endef
+
+.PHONY: scan-sim-partition scan-sim-tile
+
+scan-sim-partition: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) $(SCAN_PART_CHAINS).order $(VT_MODELS)
+	$(call scan_shift,partition,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAINS),$(PART_SCAN_CHAINS))
+
+# The partitions enter the top's run as their own netlist. Only the top's
+# chains are shifted, on slot clock 0.
+scan-sim-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_TILE_CHAINS).order $(SCAN_PART_NETLIST) $(VT_MODELS)
+	$(call scan_shift,tile,$(SCAN_PART_NETLIST) $(SCAN_TILE_NETLIST),$(SCAN_TILE_CHAINS),$(TILE_SCAN_CHAINS))
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+# The specification's leakage limit, in percent of standard cells
+SLVT_LIMIT       := 32
+SLVT_PART_LAYOUT ?= $(PART_PLACED:.odb=.v)
+SLVT_TILE_LAYOUT ?= $(TILE_PLACED).v
+
+.PHONY: check-slvt-partition check-slvt-tile
+
+check-slvt-partition: $(SLVT_PART_LAYOUT)
+	tclsh scripts/check_slvt.tcl $(SLVT_LIMIT) $(SLVT_PART_LAYOUT)
+
+# Each partition instance counts with the partition's own cells.
+check-slvt-tile: $(SLVT_TILE_LAYOUT) $(SLVT_PART_LAYOUT)
+	tclsh scripts/check_slvt.tcl $(SLVT_LIMIT) $(SLVT_TILE_LAYOUT) $(SLVT_PART_LAYOUT)
