@@ -56,6 +56,16 @@ load_ff   = 4
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# The top's memories are simulated only, in the bench that holds the
+# partition where it stands.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
