@@ -9,6 +9,21 @@ module clock_mux (
     output logic clock_out
 );
 
-    assign clock_out = select ? clock_1 : clock_0;
+    logic select_n;
+
+    // Kit cells, so that synthesis cannot merge the select into the clock
+    // logic around it and let the unselected clock through.
+    INVx2_ASAP7_75t_R u_select_inverter (
+        .A (select),
+        .Y (select_n)
+    );
+
+    AO22x2_ASAP7_75t_R u_select (
+        .A1 (select_n),
+        .A2 (clock_0),
+        .B1 (select),
+        .B2 (clock_1),
+        .Y  (clock_out)
+    );
 
 endmodule
