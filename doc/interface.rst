@@ -288,9 +288,10 @@ that is set by the core in the cycle of its clearing stays set.
 ========
 
 Each clock domain has its own active-low reset. Each is launched by its
-neighbor from the domain's clock, with the input delay of that clock's
-interface ports, at both edges. Their minimum lengths and effects are given
-in the following table.
+neighbor from the domain's clock at both edges: rst_n at most 200 ps after
+the clk edge, axi_rst_n at most 445 ps after the axi_clk edge, and
+test_rst_n from the falling edge of test_clk. Their minimum lengths and
+effects are given in the following table.
 
 ============  ==============  =============================================================
 Reset         Minimum length  Effect

@@ -23,7 +23,7 @@ RESET_X_DIR := $(CHECK_DIR)/reset_x
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' && \
-	  printf '%s\n' $(SRAM_MODELS) $(KIT_SEQ_MODEL) tests/reset_x_tb.sv; } > $(RESET_X_DIR)/files.f
+	  printf '%s\n' $(SRAM_MODELS) $(KIT_MODELS) tests/reset_x_tb.sv; } > $(RESET_X_DIR)/files.f
 	$(call run_sim,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)/sim.log,)
 	@grep '^RESET-X PASS' $(RESET_X_DIR)/sim.log || { echo "$(RESET_X_DIR)/sim.log: no pass line"; exit 1; }
 

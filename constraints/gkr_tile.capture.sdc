@@ -1,0 +1,18 @@
+# ============================================================================
+# gkr_tile.capture.sdc : tile constraints in scan capture
+# ============================================================================
+
+source constraints/gkr_tile.common.sdc
+source constraints/gkr_tile.test.sdc
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test mode selects the slot clocks at every clock mux and disables the SRAMs.
+set_case_analysis 1 [get_ports test_mode]
+
+# scan_en is timed here, since it falls and rises between the slot pulses
+# around each capture.
+set_input_delay {*}$tester -clock_fall -max $test_share [get_ports scan_en]
+set_input_delay {*}$tester -clock_fall -min 0           [get_ports scan_en]

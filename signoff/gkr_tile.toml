@@ -1,0 +1,119 @@
+# ============================================================================
+# gkr_tile.toml : sign-off configuration of the tile
+# ============================================================================
+
+include = ["signoff/gkr_tile.limits.toml", "signoff/gkr_tile.bumps.toml"]
+design  = "design.json"
+patience = 3
+
+related_clocks = [["clk", "clk_axi"]]
+
+[files]
+synth = "build/gkr_tile/1_synth/gkr_tile.v"
+def   = "build/gkr_tile/6_final.def"
+gds   = "build/gkr_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gkr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gkr_tile.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/gkr_tile.capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clocks and port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# The slot generator keeps its clock in func, so that it stays clocked.
+[[timing.clock]]
+name           = "test_clk"
+modes          = ["func"]
+period_ns      = 2.5
+uncertainty_ns = [0.008, 0.025]
+
+# Resets are launched from their own clocks with tighter budgets than the
+# data ports, so that their assertion reaches the handshakes in one cycle.
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name     = "axi_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.445]
+
+# Scan ports are quiet in func, and get a tenth of a core cycle.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0888]
+output_ns = [0.0, 0.0888]
+
+[[timing.port]]
+name     = "test_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "gkr_partition"
+lef  = "build/gkr_partition/abstract/gkr_partition.lef"
+gds  = "build/gkr_partition/6_final.gds"
+lib  = { slow = "build/gkr_partition/abstract/gkr_partition_slow.lib", typical = "build/gkr_partition/abstract/gkr_partition_typical.lib", fast = "build/gkr_partition/abstract/gkr_partition_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the layout flow after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bump feed points are in gkr_tile.bumps.toml, written by the floorplan.
+[power]
+workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/gkr_tile.bumps.toml"
+built     = "build/gkr_tile/bump_sources.toml"
