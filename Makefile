@@ -43,6 +43,7 @@ export TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEF_FILES    := $(foreach vt,$(VT_ORDER),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 export MACRO_LEF_FILES := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 export LIBERTY_FILES   := $(SLOW_LIBERTY)
+CELL_GDS_FILES         := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 export LEF_FILES       := $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 export THREADS
 
@@ -70,6 +71,10 @@ endef
 
 export RTL_DIR := rtl
 RTL_SOURCES   := $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# The partition's own RTL, as its design description lists it, so that a
+# change in the top's RTL leaves the partition's stages alone
+PART_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gkr_partition.json"))["files"]))')
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -105,18 +110,18 @@ partition-floorplan: $(PART_DIR)/2_4_pdn.odb
 partition-place: $(PART_PLACED)
 
 $(PART_DIR)/1_synth.md5: FORCE
-	$(call stamp,$(RTL_SOURCES) $(PART_SDCS) tools/synth.tcl tools/tools.mk,$(LIBERTY_FILES) $(DONT_USE_CELLS))
+	$(call stamp,$(PART_RTL) $(PART_SDCS) tools/synth.tcl tools/tools.mk,$(LIBERTY_FILES) $(DONT_USE_CELLS))
 
 $(PART_NET): $(PART_DIR)/1_synth.md5
 	$(call run_synth,$(PART),$(PART_SDC),$(@D),RTL_FILES=$(RTL_DIR)/$(PART).sv)
 
-# $(call pnr_stage,STAGE,SCRIPT,INPUT)
+# $(call pnr_stage,STAGE,SCRIPT,INPUT[,ENVIRONMENT])
 define pnr_stage
 $(PART_DIR)/$(1).md5: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(PNR_COMMON),$$(PNR_SETTINGS))
+	$$(call stamp,$(3) $(2) $(PNR_COMMON),$$(PNR_SETTINGS) $(4))
 
 $(PART_DIR)/$(1).odb: $(PART_DIR)/$(1).md5
-	$$(call run_pnr,$(2),$(PART_DIR)/logs/$(1).log,$$(PART_ENV) IN_DB=$(filter %.odb,$(3)) OUT_DB=$$@ STAGE_DIR=$(PART_DIR))
+	$$(call run_pnr,$(2),$(PART_DIR)/logs/$(1).log,$$(PART_ENV) $(4) IN_DB=$(filter %.odb,$(3)) OUT_DB=$$@ STAGE_DIR=$(PART_DIR))
 endef
 
 $(eval $(call pnr_stage,2_1_floorplan,flow/partition/floorplan.tcl,$(PART_NET)))
@@ -125,6 +130,37 @@ $(eval $(call pnr_stage,2_3_scan_swap,flow/common/scan_swap.tcl,$(PART_DIR)/2_2_
 $(eval $(call pnr_stage,2_4_pdn,flow/partition/pdn.tcl,$(PART_DIR)/2_3_scan_swap.odb))
 $(eval $(call pnr_stage,3_1_global_place,flow/partition/global_place.tcl,$(PART_DIR)/2_4_pdn.odb))
 $(eval $(call pnr_stage,3_2_detail_place,flow/partition/detail_place.tcl,$(PART_DIR)/3_1_global_place.odb))
+
+# From the clock tree on, each stage times the slow and the fast corner.
+PART_CORNERS := FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))"
+PART_FINAL   := $(PART_DIR)/6_final.odb
+
+$(eval $(call pnr_stage,4_1_clock_tree,flow/partition/clock_tree.tcl,$(PART_PLACED),$(PART_CORNERS)))
+$(eval $(call pnr_stage,5_1_global_route,flow/partition/global_route.tcl,$(PART_DIR)/4_1_clock_tree.odb,$(PART_CORNERS)))
+$(eval $(call pnr_stage,5_2_detail_route,flow/partition/detail_route.tcl,$(PART_DIR)/5_1_global_route.odb,$(PART_CORNERS)))
+$(eval $(call pnr_stage,5_3_fill,flow/partition/fill.tcl,$(PART_DIR)/5_2_detail_route.odb,$(PART_CORNERS)))
+$(eval $(call pnr_stage,6_final,flow/partition/final.tcl,$(PART_DIR)/5_3_fill.odb,$(PART_CORNERS)))
+
+# The final stage writes its DEF, netlist and parasitics with the checkpoint.
+$(PART_DIR)/6_final.def $(PART_DIR)/6_final.v: $(PART_FINAL)
+	@test -f $@
+
+.PHONY: partition-cts partition-route partition-final partition-gds
+partition-cts: $(PART_DIR)/4_1_clock_tree.odb
+partition-route: $(PART_DIR)/5_2_detail_route.odb
+partition-final: $(PART_FINAL)
+partition-gds: $(PART_DIR)/6_final.gds
+
+# Layout of the cells merged into the routed DEF. The banks have no layout
+# in the platform and stay empty cells.
+$(PART_DIR)/gds.md5: $(PART_DIR)/6_final.def FORCE
+	$(call stamp,$(PART_DIR)/6_final.def flow/common/stream_gds.py,$(LEF_FILES) $(CELL_GDS_FILES))
+
+$(PART_DIR)/6_final.gds: $(PART_DIR)/gds.md5
+	$(STREAM_GDS) --def $(PART_DIR)/6_final.def --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
+	    --cells $(CELL_GDS_FILES) --empty 'fakeram*' \
+	    > $(PART_DIR)/logs/6_gds.log 2>&1 || { tail $(PART_DIR)/logs/6_gds.log; exit 1; }
 
 # Abstract for the top: LEF and one timing view a corner, each corner in a
 # session of its own.
@@ -135,11 +171,11 @@ corner_files    = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(if $(filter fast,$(
 
 partition-abstract: $(PART_ABSTRACT) $(PART_VIEWS)
 
-$(PART_DIR)/abstract.md5: $(PART_PLACED) FORCE
-	$(call stamp,$(PART_PLACED) flow/partition/abstract.tcl $(PNR_COMMON),$(PNR_SETTINGS))
+$(PART_DIR)/abstract.md5: $(PART_FINAL) FORCE
+	$(call stamp,$(PART_FINAL) flow/partition/abstract.tcl $(PNR_COMMON),$(PNR_SETTINGS))
 
 $(PART_VIEW_DIR)/$(PART)_%.lib: $(PART_DIR)/abstract.md5
-	$(call run_pnr,flow/partition/abstract.tcl,$(PART_DIR)/logs/4_abstract_$*.log,$(PART_ENV) IN_DB=$(PART_PLACED) VIEW_DIR=$(PART_VIEW_DIR) CORNER=$* LIBERTY_FILES="$(call corner_files,$*)")
+	$(call run_pnr,flow/partition/abstract.tcl,$(PART_DIR)/logs/7_abstract_$*.log,$(PART_ENV) IN_DB=$(PART_FINAL) SPEF=$(PART_DIR)/6_final.spef VIEW_DIR=$(PART_VIEW_DIR) CORNER=$* LIBERTY_FILES="$(call corner_files,$*)")
 
 $(PART_ABSTRACT): $(PART_VIEW_DIR)/$(PART)_slow.lib
 
@@ -156,6 +192,15 @@ partition-check: $(PART_PLACED)
 	    --routing-layers $(PART_ROUTING_LAYERS) \
 	    --scan-chains $(PART_SCAN_CHAINS)
 
+# Routing demand of the global routes, with its picture
+.PHONY: partition-congestion
+partition-congestion: $(PART_DIR)/$(PART)_congestion.png
+
+$(PART_DIR)/$(PART)_congestion.png: $(PART_DIR)/5_1_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guides $(PART_DIR)/reports/5_1_global_route/route.guide \
+	    --tech-lef $(TECH_LEF) --layers M2 M3 M4 M5 M6 --png $@ \
+	    | tee $(PART_DIR)/reports/5_1_global_route/congestion_map.txt
+
 # Picture of the placed partition
 .PHONY: partition-picture
 partition-picture: $(PART_DIR)/$(PART).png
@@ -167,12 +212,20 @@ $(PART_DIR)/$(PART).png: $(PART_DIR)/picture.md5
 	DEF=$(PART_PLACED:.odb=.def) PICTURE=$@ MICRONS_PER_PIXEL=0.25 EXTRA_LEF_FILES= \
 	    $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1 || { tail $(PART_DIR)/logs/picture.log; exit 1; }
 
+# Picture of the routed partition
+.PHONY: partition-final-picture
+partition-final-picture: $(PART_DIR)/$(PART)_final.png
+
+$(PART_DIR)/$(PART)_final.png: $(PART_DIR)/6_final.def flow/common/picture.tcl
+	DEF=$< PICTURE=$@ MICRONS_PER_PIXEL=0.25 EXTRA_LEF_FILES= \
+	    $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/final_picture.log 2>&1 || { tail $(PART_DIR)/logs/final_picture.log; exit 1; }
+
 # Equivalence of the placed, stitched netlist with the RTL
 .PHONY: partition-equivalence
 partition-equivalence: $(PART_DIR)/equivalence/passed
 
 $(PART_DIR)/equivalence.md5: $(PART_PLACED) FORCE
-	$(call stamp,$(PART_PLACED:.odb=.v) $(RTL_SOURCES) tools/tools.mk,$(LIBERTY_FILES))
+	$(call stamp,$(PART_PLACED:.odb=.v) $(PART_RTL) tools/tools.mk,$(LIBERTY_FILES))
 
 $(PART_DIR)/equivalence/passed: $(PART_DIR)/equivalence.md5
 	$(call run_equivalence,$(PART),$(RTL_DIR)/$(PART).sv,$(PART_PLACED:.odb=.v),$(PART_DIR)/1_synth/stages,$(@D),clk)
@@ -193,6 +246,13 @@ ci-partition: partition-check partition-equivalence partition-early
 # ----------------------------------------------------------------------------
 
 -include flow/tile.mk
+
+# ----------------------------------------------------------------------------
+# Own checks, sign-off and continuous integration
+# ----------------------------------------------------------------------------
+
+include tests/checks.mk
+include signoff/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Housekeeping
