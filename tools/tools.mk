@@ -81,3 +81,28 @@ define run_equivalence
 	cd $$(realpath $(5)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# ----------------------------------------------------------------------------
+# Layout streaming
+# ----------------------------------------------------------------------------
+
+# The GDS merge runs in a Python that has KLayout's module.
+PYTHON_EXE ?= python3
+STREAM_GDS  = $(PYTHON_EXE) flow/common/stream_gds.py
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Four states throughout. Netlists run from X with the kit's cell models and
+# without their specify blocks, whose delayed nets then follow the pins.
+SIM_THREADS ?= 4
+SIM          = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+SIM_NETLIST  = -nospecify
+
+# The simulator exits 1 on $error or a failed assertion.
+# $(call run_sim,FILE_LIST,TOP,LOG,ARGUMENTS)
+define run_sim
+	@mkdir -p $(dir $(3))
+	$(SIM) -f $(1) --top $(2) $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
