@@ -2,8 +2,20 @@
 # read_design.tcl : libraries, design and constraints for one stage
 # ============================================================================
 
-foreach liberty $::env(LIBERTY_FILES) {
-    read_liberty $liberty
+# With FAST_LIBERTY_FILES the session times a slow and a fast corner, so
+# that hold is repaired where sign-off checks it.
+if {[info exists ::env(FAST_LIBERTY_FILES)] && $::env(FAST_LIBERTY_FILES) ne ""} {
+    define_corners slow fast
+    foreach liberty $::env(LIBERTY_FILES) {
+        read_liberty -corner slow $liberty
+    }
+    foreach liberty $::env(FAST_LIBERTY_FILES) {
+        read_liberty -corner fast $liberty
+    }
+} else {
+    foreach liberty $::env(LIBERTY_FILES) {
+        read_liberty $liberty
+    }
 }
 
 # Checkpoint of the stage before, or the netlist
