@@ -1,26 +1,84 @@
 {
   "top": "gkr_partition",
-  "files": ["rtl/gf_mult.sv", "rtl/gf_mul_x.sv", "rtl/clock_gate.sv", "rtl/sram_256x128.sv",
-            "rtl/lane.sv", "rtl/partition_io.sv", "rtl/partition_reduce.sv", "rtl/gkr_partition.sv"],
+  "files": [
+    "rtl/gf_mult.sv",
+    "rtl/gf_mul_x.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/lane.sv",
+    "rtl/partition_io.sv",
+    "rtl/partition_reduce.sv",
+    "rtl/gkr_partition.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.88889, "target_ns": 0.88889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gkr_tile_tb",
-    "files": ["rtl/tile_package.sv", "rtl/sram_256x64.sv", "rtl/sram_256x32.sv", "rtl/clock_mux.sv", "rtl/reset_sync.sv",
-              "rtl/load_port.sv", "rtl/result_port.sv", "rtl/challenge_port.sv", "rtl/cross_reduce.sv",
-              "rtl/axil_regs.sv", "rtl/clock_control.sv", "rtl/predicate_unit.sv", "rtl/round_sequencer.sv",
-              "rtl/gkr_tile.sv", "model/gkr_model.sv", "tb/gkr_tile_tb.sv"],
+    "files": [
+      "rtl/tile_package.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/sram_256x32.sv",
+      "rtl/clock_mux.sv",
+      "rtl/reset_sync.sv",
+      "rtl/load_port.sv",
+      "rtl/result_port.sv",
+      "rtl/challenge_port.sv",
+      "rtl/cross_reduce.sv",
+      "rtl/axil_regs.sv",
+      "rtl/clock_control.sv",
+      "rtl/predicate_unit.sv",
+      "rtl/round_sequencer.sv",
+      "rtl/gkr_tile.sv",
+      "model/gkr_model.sv",
+      "tb/gkr_tile_tb.sv"
+    ],
     "inc": [],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=shapes +seed=1",
+      "+test=chain +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=axi +seed=4",
+      "+test=errors +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_axi +seed=7",
+      "+test=reset_all +seed=8",
+      "+test=reset_test +seed=9"
+    ]
   },
   "spec": "doc/microarchitecture.rst",
   "model": "model/gkr_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gkr_partition.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["NIST Circuit Complexity, List of circuits"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gkr_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "NIST Circuit Complexity, List of circuits"
+    ]
+  }
 }
