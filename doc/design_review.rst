@@ -33,8 +33,9 @@ R5    Point feeds could not meet the top's share    serious   Bumps fed as pad f
                                                               2.0% top and 0.4% partition
 R6    One eq table over the inner copy bits does    minor     Suffix tables, built once per layer, in one   bench run shapes (c from 6 to 12),
       not give each round's weight                            256x64                                        compared with the model every round
-R7    Four top chains would be 650 to 1,250         minor     Chain counts follow trial synthesis, six at   chain description and the scan shift
-      registers long                                          the top                                       simulation (first full pass)
+R7    Four top chains would be 650 to 1,250         minor     Chain counts follow trial synthesis, seven    chain description and the scan shift
+      registers long                                          at the top (977 registers, against 980 in a   simulation
+                                                              partition chain)
 R8    Hold buffers at SRAM inputs were not in the   minor     Placed count reported beside the planned      run table in runs/
       cell budget                                             count, SRAM channels leave room
 R9    clk and clk_axi were undefined in the test    minor     Both defined in all modes, each reset_sync    early sign-off run in shift and capture

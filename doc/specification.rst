@@ -368,10 +368,12 @@ first read. That is about 1,050 cycles against the limit of 1,060.
 Every register except those of the reset synchronizers and the slot
 generator is a scan register. ASAP7's scan register has only an inverted
 output, so chains invert between registers. Each partition has 8 chains on
-its own slot clock and the top has 6 on slot 0, 38 in all. No chain crosses
+its own slot clock and the top has 7 on slot 0, 39 in all. No chain crosses
 a partition boundary. The chains are stitched by location after the first
 global placement, and their lengths are set to lie within 10% of each
-other. Paths between the top and u_part0 share slot 0 on different trees
+other. A partition's 7,840 registers give 8 chains of 980, and the top's
+6,840 give 7 chains of 977. Six top chains, as first planned, were 1,140
+long, 16% longer than the partitions' chains. Paths between the top and u_part0 share slot 0 on different trees
 and are closed for hold at the fast corner. Paths between different slots
 have at least 2.5 ns of offset. The chain description lists each chain's
 ports, slot, length and inversions for the chip's test controller.

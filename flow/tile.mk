@@ -1,5 +1,5 @@
 # ============================================================================
-# tile.mk : top-level stages of gkr_tile, from synthesis to placement
+# tile.mk : stages of gkr_tile, from synthesis to GDS
 # ============================================================================
 
 TILE         := gkr_tile
@@ -8,31 +8,46 @@ TILE_SDC     := constraints/$(TILE).flow.sdc
 TILE_SDCS    := $(wildcard constraints/$(TILE).*.sdc)
 TILE_NET     := $(TILE_DIR)/1_synth/$(TILE).v
 TILE_PLACED  := $(TILE_DIR)/3_2_detail_place
-TILE_SCRIPTS := $(wildcard flow/tile/*.tcl) $(wildcard flow/common/*.tcl)
+TILE_FINAL   := $(TILE_DIR)/6_final
+TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/setup_check.tcl
 TILE_ORDER   := flow/tile/pin_order.txt
 
-# The partition enters as a hardened block, by the abstract that its own flow
-# writes, with its slow-corner timing view.
-PART_LEF ?= $(PART_ABSTRACT)
-PART_LIB ?= $(PART_VIEW_DIR)/$(PART)_slow.lib
+# The partition enters as a hardened block, by the abstract and the timing
+# views that its own flow writes. The top does not rebuild them: a tile run
+# names them with make -o when the partition's stamps have moved on.
+PART_LEF      ?= $(PART_ABSTRACT)
+PART_LIB      ?= $(PART_VIEW_DIR)/$(PART)_slow.lib
+PART_FAST_LIB ?= $(PART_VIEW_DIR)/$(PART)_fast.lib
+PART_GDS      ?= $(PART_DIR)/6_final.gds
 
 TILE_ROUTING_LAYERS := M2-M7
-TILE_SCAN_CHAINS    := 6
+TILE_SCAN_CHAINS    := 7
 TILE_SCAN_FIRST     := 32
+TILE_SCAN_CLOCK     := shift_clk_0
 
 TILE_LEF_ENV   = MACRO_LEF_FILES="$(MACRO_LEF_FILES) $(PART_LEF)"
 TILE_PNR_ENV   = TOP=$(TILE) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NET) $(TILE_LEF_ENV) \
                  LIBERTY_FILES="$(LIBERTY_FILES) $(PART_LIB)" PIN_ORDER=$(TILE_ORDER) \
                  ROUTING_LAYERS=$(TILE_ROUTING_LAYERS) SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
-                 SCAN_FIRST=$(TILE_SCAN_FIRST) STAGE_DIR=$(TILE_DIR)
+                 SCAN_FIRST=$(TILE_SCAN_FIRST) SCAN_CLOCK=$(TILE_SCAN_CLOCK) STAGE_DIR=$(TILE_DIR)
 TILE_SETTINGS  = $(LIBERTY_FILES) $(LEF_FILES) $(DONT_USE_CELLS) $(SCAN_EXCLUDE) $(PNR) $(TILE_PNR_ENV)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-congestion tile-bumps tile-picture tile-check
+# From the clock tree on, each stage times the slow and the fast corner.
+TILE_CORNERS := FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY)) $(PART_FAST_LIB)"
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds
+.PHONY: tile-congestion tile-route-congestion tile-bumps tile-picture tile-final-picture
+.PHONY: tile-check tile-flat-timing tile-quick-signoff
 
 tile-synth: $(TILE_NET)
 tile-floorplan: $(TILE_DIR)/2_4_scan_swap.odb
 tile-place: $(TILE_PLACED).def
+tile-cts: $(TILE_DIR)/4_1_clock_tree.odb
+tile-route: $(TILE_DIR)/5_2_detail_route.odb
+tile-final: $(TILE_FINAL).odb $(TILE_FINAL).gds
+tile-gds: $(TILE_FINAL).gds
 tile-congestion: $(TILE_DIR)/reports/congestion_regions.rpt
+tile-route-congestion: $(TILE_DIR)/reports/5_1_global_route/congestion_regions.rpt
 tile-bumps: $(TILE_DIR)/bump_sources.toml
 
 # ----------------------------------------------------------------------------
@@ -57,13 +72,15 @@ $(TILE_NET): $(TILE_DIR)/1_synth.md5
 # Layout
 # ----------------------------------------------------------------------------
 
-# $(call tile_stage,STAGE,SCRIPT,INPUTS)
+# A stage's stamp holds its inputs, its own script, the shared scripts and
+# the constraints, so that a new later stage does not redo the earlier ones.
+# $(call tile_stage,STAGE,SCRIPT,INPUTS[,ENVIRONMENT])
 define tile_stage
 $(TILE_DIR)/$(1).md5: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(TILE_SCRIPTS) $(TILE_SDCS) $(TILE_ORDER),$$(TILE_SETTINGS))
+	$$(call stamp,$(3) $(2) $(TILE_COMMON) $(TILE_SDCS) $(TILE_ORDER),$$(TILE_SETTINGS) $(4))
 
 $(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).md5
-	$$(call run_pnr,$(2),$(TILE_DIR)/logs/$(1).log,$$(TILE_PNR_ENV) IN_DB=$(filter %.odb,$(3)) OUT_DB=$$@)
+	$$(call run_pnr,$(2),$(TILE_DIR)/logs/$(1).log,$$(TILE_PNR_ENV) $(4) IN_DB=$(filter %.odb,$(3)) OUT_DB=$$@)
 endef
 
 $(eval $(call tile_stage,2_1_floorplan,flow/tile/floorplan.tcl,$(TILE_NET) $(PART_LEF) $(PART_LIB)))
@@ -72,10 +89,34 @@ $(eval $(call tile_stage,2_3_pins,flow/tile/pins.tcl,$(TILE_DIR)/2_2_pdn.odb))
 $(eval $(call tile_stage,2_4_scan_swap,flow/common/scan_swap.tcl,$(TILE_DIR)/2_3_pins.odb))
 $(eval $(call tile_stage,3_1_global_place,flow/tile/global_place.tcl,$(TILE_DIR)/2_4_scan_swap.odb))
 $(eval $(call tile_stage,3_2_detail_place,flow/tile/detail_place.tcl,$(TILE_DIR)/3_1_global_place.odb))
+$(eval $(call tile_stage,4_1_clock_tree,flow/tile/clock_tree.tcl,$(TILE_PLACED).odb $(PART_FAST_LIB),$(TILE_CORNERS)))
+$(eval $(call tile_stage,5_1_global_route,flow/tile/global_route.tcl,$(TILE_DIR)/4_1_clock_tree.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,5_2_detail_route,flow/tile/detail_route.tcl,$(TILE_DIR)/5_1_global_route.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,5_3_fill,flow/tile/fill.tcl,$(TILE_DIR)/5_2_detail_route.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,6_final,flow/tile/final.tcl,$(TILE_DIR)/5_3_fill.odb,$(TILE_CORNERS)))
 
-# The placed DEF and netlist are written with the last stage's checkpoint.
-$(TILE_PLACED).def: $(TILE_PLACED).odb
+# The placed and final DEF and netlist are written with their stage's
+# checkpoint, and the final parasitics too.
+$(TILE_PLACED).def $(TILE_PLACED).v: $(TILE_PLACED).odb
 	@test -f $@
+
+$(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef: $(TILE_FINAL).odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The partitions' own GDS stands in for their abstract. The SRAMs have no
+# layout in the platform and stay empty cells.
+$(TILE_DIR)/gds.md5: $(TILE_FINAL).def $(PART_GDS) FORCE
+	$(call stamp,$(TILE_FINAL).def $(PART_GDS) flow/common/stream_gds.py,$(LEF_FILES) $(PART_LEF) $(CELL_GDS_FILES))
+
+$(TILE_FINAL).gds: $(TILE_DIR)/gds.md5
+	$(STREAM_GDS) --def $(TILE_FINAL).def --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) $(PART_LEF) \
+	    --cells $(CELL_GDS_FILES) $(PART_GDS) --empty 'fakeram*' \
+	    > $(TILE_DIR)/logs/6_gds.log 2>&1 || { tail $(TILE_DIR)/logs/6_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Congestion, bumps, pictures and checks
@@ -83,6 +124,10 @@ $(TILE_PLACED).def: $(TILE_PLACED).odb
 
 $(TILE_DIR)/reports/congestion_regions.rpt: $(TILE_PLACED).odb flow/tile/congestion.tcl
 	$(call run_pnr,flow/tile/congestion.tcl,$(TILE_DIR)/logs/congestion.log,$(TILE_PNR_ENV) IN_DB=$<)
+
+# The global route stage writes its own region report.
+$(TILE_DIR)/reports/5_1_global_route/congestion_regions.rpt: $(TILE_DIR)/5_1_global_route.odb
+	@test -f $@
 
 # The pdn stage writes bumps.txt, the bump centres and their nets.
 $(TILE_DIR)/bump_sources.toml: $(TILE_PLACED).odb flow/tile/bump_sources.tcl
@@ -93,10 +138,33 @@ tile-picture: $(TILE_PLACED).def
 	DEF_FILE=$< IMAGE_DIR=$(TILE_DIR)/pictures $(TILE_LEF_ENV) \
 	    $(VIEWER) -log $(TILE_DIR)/logs/picture.log flow/tile/picture.tcl
 
+tile-final-picture: $(TILE_DIR)/$(TILE)_final.png
+
+$(TILE_DIR)/$(TILE)_final.png: $(TILE_FINAL).def flow/common/picture.tcl
+	DEF=$< PICTURE=$@ MICRONS_PER_PIXEL=0.5 EXTRA_LEF_FILES=$(PART_LEF) \
+	    $(VIEWER) flow/common/picture.tcl > $(TILE_DIR)/logs/final_picture.log 2>&1 || { tail $(TILE_DIR)/logs/final_picture.log; exit 1; }
+
 tile-check: $(TILE_PLACED).def
 	tclsh scripts/check_channels.tcl $< $(PART_LEF) $(TILE_ORDER)
 
+# Timing of the tile with each partition by its own routed netlist and
+# parasitics, in every mode at both corners
+TILE_FLAT_DIR := $(TILE_DIR)/reports/flat_timing
+
+tile-flat-timing: $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef
+	@mkdir -p $(TILE_FLAT_DIR)
+	FLAT_TOP=$(TILE) FLAT_DIR=$(TILE_FLAT_DIR) PART_NETLIST=$(PART_DIR)/6_final.v PART_SPEF=$(PART_DIR)/6_final.spef \
+	    TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
+	    $(PNR) -log $(TILE_DIR)/logs/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(TILE_DIR)/logs/flat_timing.log; exit 1; }
+	@cat $(TILE_FLAT_DIR)/summary.rpt
+
+# Slack, limits, clocks, placement and routing of the routed tile
+tile-quick-signoff: $(TILE_FINAL).def
+	signoff run signoff/$(TILE).toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff_tile_quick
+
 .PHONY: clean-tile
 clean-tile:
-	rm -rf $(TILE_DIR)/1_synth* $(TILE_DIR)/[23]_* $(TILE_DIR)/logs $(TILE_DIR)/reports \
-	    $(TILE_DIR)/pictures $(TILE_DIR)/bump* $(TILE_DIR)/scan_chains.txt*
+	rm -rf $(TILE_DIR)/1_synth* $(TILE_DIR)/[23456]_* $(TILE_DIR)/logs $(TILE_DIR)/reports \
+	    $(TILE_DIR)/pictures $(TILE_DIR)/bump* $(TILE_DIR)/scan_chains.txt* $(TILE_DIR)/gds.md5 \
+	    $(TILE_DIR)/$(TILE)_final.png

@@ -57,8 +57,8 @@ module gkr_tile_tb;
   logic         test_rst_n;
   logic         test_mode;
   logic         scan_en;
-  logic [37:0]  scan_in;
-  wire  [37:0]  scan_out;
+  logic [38:0]  scan_in;
+  wire  [38:0]  scan_out;
 
   logic [255:0] load_data;
   logic         load_valid;
@@ -1179,7 +1179,7 @@ module gkr_tile_tb;
 
     run_layer(upper);
     reg_read(ADDR_ROUND_CYCLES, first_count);
-    if (first_count > round_one_cycle - start_cycle)
+    if (longint'(first_count) > round_one_cycle - start_cycle)
       fail($sformatf("ROUND_CYCLES reads %0d, more than the %0d cycles from START to the beat of round 1",
                      first_count, round_one_cycle - start_cycle));
     lower.chain_from(upper);
@@ -1188,7 +1188,7 @@ module gkr_tile_tb;
 
     if (first_count[15:0] == 0 || second_count[15:0] == 0)
       fail($sformatf("ROUND_CYCLES reads %0d and %0d after layers with full banks", first_count, second_count));
-    if ((first_count | second_count) & 32'hFFFF_0000)
+    if (((first_count | second_count) & 32'hFFFF_0000) != 0)
       fail("ROUND_CYCLES reserved bits set");
     $display("FIGURE copy_round_cycles %0d", first_count > second_count ? first_count : second_count);
   endtask
@@ -1410,7 +1410,7 @@ module gkr_tile_tb;
       data = $urandom;
       fork
         reg_write(ADDR_SCRATCH, data);
-        check_reg(i % 2 ? ADDR_SHAPE : ADDR_ID, i % 2 ? shadow_shape : TILE_ID);
+        check_reg(i % 2 == 1 ? ADDR_SHAPE : ADDR_ID, i % 2 == 1 ? shadow_shape : TILE_ID);
       join
       check_reg(ADDR_SCRATCH, data);
       fork
@@ -1608,7 +1608,7 @@ module gkr_tile_tb;
 
     for (int i = 0; i < 8; i++) begin
       wait_cycles($urandom_range(20, 120));
-      axi_reset_pulse((0.1 + 0.1 * i) * period_ns, i % 2, i % 3);
+      axi_reset_pulse((0.1 + 0.1 * i) * period_ns, i % 2 == 1, i % 3);
     end
     stop_traffic();
 
@@ -1624,7 +1624,7 @@ module gkr_tile_tb;
           while (write_cycle == handshake)
             wait_cycles(1);
           wait_cycles(step / 2);
-          axi_reset_pulse(0.3 * period_ns, step % 2, 2);
+          axi_reset_pulse(0.3 * period_ns, step % 2 == 1, 2);
         end
       join
       check_reg(ADDR_CTRL, CTRL_ENABLE);
