@@ -1,0 +1,29 @@
+.. ============================================================================
+.. index.rst : table of layout and sign-off runs
+.. ============================================================================
+
+=====================
+GKR Sumcheck Tile: Runs
+=====================
+
+1 Run table
+===========
+
+Every run that decided something is listed in the following table, failed
+runs too. Slacks are in ps at SS for setup (WNS, TNS) and at FF for hold
+unless the row says otherwise; placement rows have ideal clocks. Area is
+the standard-cell and macro area of the layout. A record of each run
+follows the table.
+
+====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
+Run   Level          Stage reached       WNS     TNS     Hold     Overflow  DRC    Area (um2)   Record
+====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
+P1    gkr_partition  detailed placement  +53.0   0       n/a      n/a       n/a    16,473       p1_trial_placement
+P2    gkr_partition  clock tree          -8.7    n/a     -115.3   n/a       n/a    n/a          p2_bank_clocks
+P3    gkr_partition  routed, quick       +46.5   0       +8.9     0         0      n/a          p2_bank_clocks
+      gkr_partition  sign-off
+P4    gkr_partition  GDS, whole          +52.8   0       +8.5     0         0      18,064       p3_final
+                     sign-off
+T1    gkr_tile       detailed placement  -1567   n/a     n/a      n/a       n/a    n/a          t1_clock_mux
+T2    gkr_tile       detailed placement  -8.2    -8.2    -27.9    n/a       n/a    135,799      t1_clock_mux
+====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
