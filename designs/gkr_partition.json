@@ -47,16 +47,18 @@
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=shapes +seed=1",
-      "+test=chain +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=axi +seed=4",
-      "+test=errors +seed=5",
+      "+test=workload +seed=1",
+      "+test=shapes +seed=2",
+      "+test=shapes +seed=12",
+      "+test=chain +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=backpressure +seed=14",
+      "+test=axi +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_axi +seed=7",
       "+test=reset_all +seed=8",
-      "+test=reset_test +seed=9"
+      "+test=reset_test +seed=9",
+      "+test=errors +seed=10"
     ]
   },
   "spec": "doc/microarchitecture.rst",

@@ -179,8 +179,10 @@ Bits     Field      Meaning
 =======  =========  ==========================================
 
 An input index of G or more, in an entry whose kind reads it, sets
-ERROR.WIRING, and that input's term is left out of F. A layer that set an
-ERROR bit still runs to its end, and its beats carry the tag's error bit.
+ERROR.WIRING, and that input's term is left out of F. A layer that set
+ERROR.WIRING or ERROR.KIND still runs to its end and counts as completed,
+and its beats from the one in which the error was found carry the tag's
+error bit.
 
 Values. V(p, x) is held by lane l = p / 2^(c-4) at local index
 i = x * 2^(c-4) + (p mod 2^(c-4)), which is word w = i / 2, half h = i mod 2
@@ -213,7 +215,7 @@ Bits     Field       Meaning
 7:0      round       k (final beat: n)
 9:8      phase       0 copy bit inside a lane, 1 lane bit, 2 gate bit,
                      3 final
-10       error       the layer set an ERROR bit
+10       error       the layer set ERROR.WIRING or ERROR.KIND
 31:11    reserved    0
 47:32    layer       layers started since the core reset, this one
                      included, modulo 2^16
@@ -278,6 +280,11 @@ and a running layer stalls at its next load or challenge transfer.
 
 CTRL.START. Writing 1 starts a layer (section 3.1) with the CHAIN bit of the
 same write. START and ENABLE in one write act in the order ENABLE, START.
+
+STATUS.round and STATUS.phase are defined while BUSY is 1, and hold the
+values of the beat under way, which are those of the final beat (round n,
+phase 3) while it waits. ROUND_CYCLES is cleared by a core reset. A write to
+a read-only register answers OKAY and changes nothing.
 
 SHAPE, CTRL.CHAIN and SCRATCH keep their values until written or until the
 register file reset. A write to SHAPE during a layer takes effect at the next

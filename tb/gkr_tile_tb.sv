@@ -1565,8 +1565,10 @@ module gkr_tile_tb;
     stop_traffic();
     check_core_cleared();
     withdraw_pending();
-    if (scenario == 1)
+    if (scenario == 1) begin
+      reg_write(ADDR_SHAPE, shape_word(layer.c, layer.s, layer.t));
       refused_start(CTRL_ENABLE | CTRL_START | CTRL_CHAIN, ERROR_CHAIN);
+    end
 
     after = random_layer(256);
     run_layer(after);
