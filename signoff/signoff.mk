@@ -35,5 +35,17 @@ signoff: partition-final tile-final
 tile-early: $(TILE_NET)
 	signoff run signoff/gkr_tile.toml --early $(TILE_NET) --out $(SIGNOFF_OUT)/tile_early
 
+# The sign-off function checks, mutants included, in one run so that the
+# bench is built once
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/gkr_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/tile_function
+	signoff run signoff/gkr_partition.toml --only lock,design --out $(SIGNOFF_OUT)/partition_function
+
+# The partition through placement with its checks, proof and early
+# sign-off, the tile's early sign-off and the four-state reset check
+.PHONY: ci-layout
+ci-layout: ci-partition tile-early reset-x
+
 .PHONY: ci
-ci: signoff-function ci-partition tile-early reset-x
+ci: ci-function ci-layout
