@@ -33,6 +33,20 @@ sdc  = ["constraints/gkr_tile.capture.sdc"]
 # Clocks and port budgets beyond the locked ones
 # ----------------------------------------------------------------------------
 
+# clk and clk_axi stay defined in the test modes, where the clock muxes
+# block them, so that no register is unclocked there.
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift", "capture"]
+period_ns      = 0.88889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name           = "clk_axi"
+modes          = ["shift", "capture"]
+period_ns      = 1.77778
+uncertainty_ns = [0.008, 0.025]
+
 # The slot generator keeps its clock in func, so that it stays clocked.
 [[timing.clock]]
 name           = "test_clk"
