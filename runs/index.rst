@@ -24,6 +24,7 @@ P3    gkr_partition  routed, quick       +46.5   0       +8.9     0         0   
       gkr_partition  sign-off
 P4    gkr_partition  GDS, whole          +52.8   0       +8.5     0         0      18,064       p3_final
                      sign-off
+P5    gkr_partition  power and IR drop   n/a     n/a     n/a      n/a       n/a    18,064       p4_power_ir
 T1    gkr_tile       detailed placement  -1567   n/a     n/a      n/a       n/a    n/a          t1_clock_mux
 T2    gkr_tile       detailed placement  -8.2    -8.2    -27.9    n/a       n/a    135,799      t1_clock_mux
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
