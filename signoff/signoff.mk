@@ -42,10 +42,16 @@ ci-function:
 	signoff run signoff/gkr_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/tile_function
 	signoff run signoff/gkr_partition.toml --only lock,design --out $(SIGNOFF_OUT)/partition_function
 
+# Coverage of the RTL by the benches, judged from RTL freeze on
+.PHONY: ci-coverage
+ci-coverage:
+	signoff run signoff/gkr_tile.toml --only coverage --out $(SIGNOFF_OUT)/tile_coverage
+
 # The partition through placement with its checks, proof and early
-# sign-off, the tile's early sign-off and the four-state reset check
+# sign-off, the tile's early sign-off, the four-state reset check and
+# coverage
 .PHONY: ci-layout
-ci-layout: ci-partition tile-early reset-x
+ci-layout: ci-partition tile-early reset-x ci-coverage
 
 .PHONY: ci
 ci: ci-function ci-layout
