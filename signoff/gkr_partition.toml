@@ -81,4 +81,4 @@ reason = "scan flops are swapped in and chained by the layout flow after the flo
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +seed=1"

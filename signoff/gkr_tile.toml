@@ -126,7 +126,7 @@ reason = "scan flops are swapped in and chained by the layout flow after the flo
 
 # Bump feed points are in gkr_tile.bumps.toml, written by the floorplan.
 [power]
-workload = "test=workload"
+workload = "+test=workload +seed=1"
 
 [[rebuilt]]
 committed = "signoff/gkr_tile.bumps.toml"
