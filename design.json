@@ -74,13 +74,13 @@
       "+test=shapes +seed=2",
       "+test=shapes +seed=12",
       "+test=chain +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=backpressure +seed=14",
+      "+test=backpressure +seed=4 +second_seed=14",
       "+test=axi +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_axi +seed=7",
       "+test=reset_all +seed=8",
       "+test=reset_test +seed=9",
+      "+test=shift_slot +seed=11",
       "+test=errors +seed=10"
     ]
   },

@@ -202,6 +202,11 @@ package gkr_model;
       return 1 << t;
     endfunction
 
+    // 512 values in each of the 16 lanes
+    function bit full_banks();
+      return copies() * gates() == MAX_VALUES;
+    endfunction
+
     function int load_beats();
       return (chain ? 0 : (c + t + 3) / 4) + (outputs() + 7) / 8 + copies() * gates() / 4;
     endfunction

@@ -45,6 +45,15 @@ module gkr_tile_tb;
 
   localparam int MAX_FAILURES = 20;
 
+  // Round 0 of a layer with full banks reads 256 words at least three cycles apart to evaluate,
+  // and 256 more to bind
+  localparam int FULL_ROUND_MIN = 3 * 255 + 1 + 256;
+  localparam int FULL_ROUND_MAX = 1060;
+
+  // Scan chains of each slot clock
+  localparam bit [38:0] SLOT_CHAINS [4] = '{39'h7F_0000_00FF, 39'h00_0000_FF00, 39'h00_00FF_0000,
+                                            39'h00_FF00_0000};
+
   // ==========================================================================
   // Tile ports
   // ==========================================================================
@@ -212,6 +221,7 @@ module gkr_tile_tb;
   int        load_expected     = 0;
   int        layer_rounds      = 0;
   longint    start_cycle       = 0;
+  longint    load_done_cycle   = 0;
   longint    round_one_cycle   = 0;
   longint    final_cycle       = 0;
   int        round_beats_seen  = 0;
@@ -220,6 +230,8 @@ module gkr_tile_tb;
   gf_t       last_final_value  = '0;
   bit        accept_any_beat   = 1'b0;
   int        loose_beats       = 0;
+  bit [31:0] round_cycles_kept = '0;
+  int        round_cycles_max  = 0;
 
   // Traffic policy
   int        load_gap_percent     = 0;
@@ -336,6 +348,8 @@ module gkr_tile_tb;
       load_fired = 1'b1;
       load_transfers++;
       load_expected--;
+      if (load_expected == 0)
+        load_done_cycle = cycle;
     end
     if (challenge_fire) begin
       challenge_fired = 1'b1;
@@ -721,20 +735,21 @@ module gkr_tile_tb;
 
   function automatic void on_core_reset();
     core_resets++;
-    core_quiet       = 1'b1;
-    core_stalled     = 1'b0;
-    shadow_enabled   = 1'b0;
-    layers_started   = 0;
-    layers_completed = 0;
-    rounds_completed = 0;
-    expected_error   = '0;
-    last_completed   = null;
-    accept_any_beat  = 1'b0;
+    core_quiet        = 1'b1;
+    core_stalled      = 1'b0;
+    shadow_enabled    = 1'b0;
+    layers_started    = 0;
+    layers_completed  = 0;
+    rounds_completed  = 0;
+    expected_error    = '0;
+    last_completed    = null;
+    accept_any_beat   = 1'b0;
+    round_cycles_kept = '0;
     expected_beats.delete();
-    round_beats_seen = 0;
-    challenges_taken = 0;
-    load_expected    = 0;
-    layer_rounds     = 0;
+    round_beats_seen  = 0;
+    challenges_taken  = 0;
+    load_expected     = 0;
+    layer_rounds      = 0;
   endfunction
 
   function automatic void on_axi_reset();
@@ -969,6 +984,26 @@ module gkr_tile_tb;
     check_reg(ADDR_LAYERS, layers_completed);
     check_reg(ADDR_ROUNDS, rounds_completed);
     check_reg(ADDR_ERROR, {27'h0, expected_error});
+    check_round_cycles(layer);
+  endtask
+
+  // A layer with full banks sets ROUND_CYCLES, and any other leaves it as it was. Round 0 begins
+  // after the last load beat, and round 1 reads its bank before its beat is sent.
+  task automatic check_round_cycles(gkr_layer layer);
+    bit [31:0] count;
+    reg_read(ADDR_ROUND_CYCLES, count);
+    if (!layer.full_banks()) begin
+      if (count != round_cycles_kept)
+        fail($sformatf("ROUND_CYCLES reads %0d after a layer without full banks, %0d before it",
+                       count, round_cycles_kept));
+      return;
+    end
+    if (count < FULL_ROUND_MIN || longint'(count) > round_one_cycle - load_done_cycle)
+      fail($sformatf("ROUND_CYCLES reads %0d, outside %0d to the %0d cycles from the last load beat to round 1",
+                     count, FULL_ROUND_MIN, round_one_cycle - load_done_cycle));
+    if (round_cycles_max > 0 && count > round_cycles_max)
+      fail($sformatf("ROUND_CYCLES reads %0d, more than %0d", count, round_cycles_max));
+    round_cycles_kept = count;
   endtask
 
   task automatic run_layer(gkr_layer layer, bit consistent = 1'b0);
@@ -1011,6 +1046,7 @@ module gkr_tile_tb;
     check_reg(ADDR_ERROR, 32'h0);
     check_reg(ADDR_LAYERS, 32'h0);
     check_reg(ADDR_ROUNDS, 32'h0);
+    check_reg(ADDR_ROUND_CYCLES, 32'h0);
     check_kept_registers();
   endtask
 
@@ -1167,9 +1203,11 @@ module gkr_tile_tb;
     gkr_layer  upper;
     gkr_layer  lower;
     bit [31:0] first_count;
-    bit [31:0] second_count;
+    real       peak_from_ns;
+    real       peak_to_ns;
 
     default_policy();
+    round_cycles_max = FULL_ROUND_MAX;
     check_reg(ADDR_ROUND_CYCLES, 32'h0);
     upper = new(9, 4, 4);
     upper.randomize_all(50, 40);
@@ -1177,25 +1215,30 @@ module gkr_tile_tb;
     lower.randomize_all(50, 40);
     upper.take_outputs_of(lower);
 
-    run_layer(upper);
-    reg_read(ADDR_ROUND_CYCLES, first_count);
-    if (longint'(first_count) > round_one_cycle - start_cycle)
-      fail($sformatf("ROUND_CYCLES reads %0d, more than the %0d cycles from START to the beat of round 1",
-                     first_count, round_one_cycle - start_cycle));
+    // Power window over the binding of round 0 and the evaluation of round 1, with all lanes busy
+    peak_from_ns = 0.0;
+    peak_to_ns   = 0.0;
+    start_layer(upper);
+    fork
+      begin
+        wait (round_beats_seen >= 1);
+        peak_from_ns = $realtime;
+        @(posedge result_valid);
+        peak_to_ns = $realtime;
+      end
+    join_none
+    finish_layer(upper);
+    $display("FIGURE peak_from_ns %0.3f", peak_from_ns);
+    $display("FIGURE peak_to_ns %0.3f", peak_to_ns);
+    first_count = round_cycles_kept;
+
     lower.chain_from(upper);
     run_layer(lower, 1'b1);
-    reg_read(ADDR_ROUND_CYCLES, second_count);
-
-    if (first_count[15:0] == 0 || second_count[15:0] == 0)
-      fail($sformatf("ROUND_CYCLES reads %0d and %0d after layers with full banks", first_count, second_count));
-    if (((first_count | second_count) & 32'hFFFF_0000) != 0)
-      fail("ROUND_CYCLES reserved bits set");
-    $display("FIGURE copy_round_cycles %0d", first_count > second_count ? first_count : second_count);
+    $display("FIGURE copy_round_cycles %0d", first_count > round_cycles_kept ? first_count : round_cycles_kept);
   endtask
 
   task automatic test_shapes();
-    gkr_layer  layer;
-    bit [31:0] round_cycles;
+    gkr_layer layer;
 
     default_policy();
     prompt_delay = -1;
@@ -1215,9 +1258,6 @@ module gkr_tile_tb;
     layer = new(12, 1, $urandom_range(1, 8));
     layer.randomize_all(40, 40);
     run_layer(layer);
-    reg_read(ADDR_ROUND_CYCLES, round_cycles);
-    if (round_cycles == 0)
-      fail("ROUND_CYCLES reads 0 after a layer with full banks");
   endtask
 
   task automatic test_chain();
@@ -1579,7 +1619,9 @@ module gkr_tile_tb;
     bit  falling [6] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
     gkr_layer layer;
 
-    layer = random_layer(256);
+    // ROUND_CYCLES is set here and cleared by the first reset
+    layer = new(8, 5, $urandom_range(1, 8));
+    layer.randomize_all(40, 40);
     run_layer(layer);
     for (int scenario = 0; scenario < 6; scenario++) begin
       $display("reset_core: case %0d, offset %0.2f of the period after a %0s clk edge", scenario,
@@ -1743,6 +1785,78 @@ module gkr_tile_tb;
     check_reg(ADDR_STATUS, 32'h4, 32'h7);
   endtask
 
+  // Switches test_mode while clk, axi_clk and the slot clocks are low, so that no clock mux
+  // passes a short pulse
+  task automatic set_test_mode(bit mode);
+    do
+      @(negedge clk);
+    while (axi_clk !== 1'b0);
+    #(drive_ns);
+    test_mode = mode;
+  endtask
+
+  // Scan shift for the power of slot 0, then a layer in func mode. Only that layer is checked,
+  // because the RTL has no scan chains and its scan_out reads 0.
+  task automatic test_shift_slot();
+    gkr_layer layer;
+    int       edge_count;
+    int       slot;
+    real      slot_edge_ns;
+    real      window_from_ns;
+    real      window_to_ns;
+
+    core_checks = 1'b0;
+    axi_checks  = 1'b0;
+    @(negedge test_clk);
+    test_rst_n = 1'b0;
+    repeat (2)
+      @(negedge test_clk);
+    set_test_mode(1'b1);
+    scan_en = 1'b1;
+    scan_in = 39'({$urandom, $urandom});
+    repeat (4)
+      @(negedge test_clk);
+    test_rst_n = 1'b1;
+
+    // Rising edge 0 samples the release, and slot k pulses on edges 2 + k + 4m. The shift
+    // ends after a pulse of slot 3.
+    slot = -1;
+    slot_edge_ns = 0.0;
+    edge_count = 0;
+    do begin
+      @(posedge test_clk);
+      if (edge_count >= 2) begin
+        slot = (edge_count - 2) % 4;
+        if (slot == 0 && edge_count < 380)
+          slot_edge_ns = $realtime;
+        @(negedge test_clk);
+        scan_in = (scan_in & ~SLOT_CHAINS[slot]) | (39'({$urandom, $urandom}) & SLOT_CHAINS[slot]);
+      end
+      edge_count++;
+    end while (edge_count < 400 || slot != 3);
+
+    // The window holds the rise and fall of one slot 0 pulse and no edge of another slot
+    window_from_ns = slot_edge_ns - 0.625;
+    window_to_ns   = slot_edge_ns + 1.875;
+    $display("FIGURE shift_from_ns %0.3f", window_from_ns);
+    $display("FIGURE shift_to_ns %0.3f", window_to_ns);
+
+    // Func mode and a small layer
+    scan_en = 1'b0;
+    scan_in = '0;
+    test_rst_n = 1'b0;
+    repeat (2)
+      @(negedge test_clk);
+    set_test_mode(1'b0);
+
+    power_on_reset();
+    check_core_cleared();
+    default_policy();
+    layer = new(5, 2, 3);
+    layer.randomize_all(40, 40);
+    run_layer(layer);
+  endtask
+
   task automatic test_errors();
     gkr_layer layer;
     int       polls;
@@ -1848,6 +1962,7 @@ module gkr_tile_tb;
   initial begin : main
     string test;
     string message;
+    int    second_seed;
 
     rst_n      = 1'b0;
     axi_rst_n  = 1'b0;
@@ -1871,12 +1986,19 @@ module gkr_tile_tb;
       "workload":     test_workload();
       "shapes":       test_shapes();
       "chain":        test_chain();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        if ($value$plusargs("second_seed=%d", second_seed)) begin
+          void'($urandom(second_seed));
+          test_backpressure();
+        end
+      end
       "axi":          test_axi();
       "reset_core":   test_reset_core();
       "reset_axi":    test_reset_axi();
       "reset_all":    test_reset_all();
       "reset_test":   test_reset_test();
+      "shift_slot":   test_shift_slot();
       "errors":       test_errors();
       default:        fail({"unknown test ", test});
     endcase
