@@ -5,6 +5,15 @@
 include = "signoff/gkr_partition.limits.toml"
 design  = "designs/gkr_partition.json"
 
+# The sustained workload by default; the worst shift slot with
+# -D workload="+test=shift_slot +seed=11" -D window_from=shift_from_ns
+# -D window_to=shift_to_ns -D power_mode=shift
+[vars]
+workload    = "+test=workload +seed=1"
+window_from = "peak_from_ns"
+window_to   = "peak_to_ns"
+power_mode  = "func"
+
 [files]
 synth = "build/gkr_partition/1_synth/gkr_partition.v"
 def   = "build/gkr_partition/6_final.def"
@@ -81,4 +90,7 @@ reason = "scan flops are swapped in and chained by the layout flow after the flo
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "+test=workload +seed=1"
+workload = "$workload"
+from_ns  = "$window_from"
+to_ns    = "$window_to"
+mode     = "$power_mode"

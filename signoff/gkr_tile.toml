@@ -8,6 +8,15 @@ patience = 3
 
 related_clocks = [["clk", "clk_axi"]]
 
+# The sustained workload by default; the worst shift slot with
+# -D workload="+test=shift_slot +seed=11" -D window_from=shift_from_ns
+# -D window_to=shift_to_ns -D power_mode=shift
+[vars]
+workload    = "+test=workload +seed=1"
+window_from = "peak_from_ns"
+window_to   = "peak_to_ns"
+power_mode  = "func"
+
 [files]
 synth = "build/gkr_tile/1_synth/gkr_tile.v"
 def   = "build/gkr_tile/6_final.def"
@@ -126,7 +135,10 @@ reason = "scan flops are swapped in and chained by the layout flow after the flo
 
 # Bump feed points are in gkr_tile.bumps.toml, written by the floorplan.
 [power]
-workload = "+test=workload +seed=1"
+workload = "$workload"
+from_ns  = "$window_from"
+to_ns    = "$window_to"
+mode     = "$power_mode"
 
 [[rebuilt]]
 committed = "signoff/gkr_tile.bumps.toml"
