@@ -21,10 +21,14 @@ Run   Level          Stage reached       WNS     TNS     Hold     Overflow  DRC 
 P1    gkr_partition  detailed placement  +53.0   0       n/a      n/a       n/a    16,473       p1_trial_placement
 P2    gkr_partition  clock tree          -8.7    n/a     -115.3   n/a       n/a    n/a          p2_bank_clocks
 P3    gkr_partition  routed, quick       +46.5   0       +8.9     0         0      n/a          p2_bank_clocks
-      gkr_partition  sign-off
+                     sign-off
 P4    gkr_partition  GDS, whole          +52.8   0       +8.5     0         0      18,064       p3_final
                      sign-off
 P5    gkr_partition  power and IR drop   n/a     n/a     n/a      n/a       n/a    18,064       p4_power_ir
+P6    gkr_partition  whole sign-off,     +52.8   0       +8.5     0         0      18,064       p5_signoff_pass
+                     SIGNOFF PASS
 T1    gkr_tile       detailed placement  -1567   n/a     n/a      n/a       n/a    n/a          t1_clock_mux
 T2    gkr_tile       detailed placement  -8.2    -8.2    -27.9    n/a       n/a    135,799      t1_clock_mux
+T3    gkr_tile       routed, final       -26.1   n/a     -30.1    0         0      n/a          t3_routed
+                     (flow timing)
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
