@@ -8,8 +8,8 @@ Run T3: Routed tile
 
 T3 took the top from placement through clock tree, global and detailed
 route, a scripted ECO stage, fill and the final extraction, with the routed
-partition's views (flow runs 9 to 18 of the top). The sign-off command was
-not run on it yet. The figures below are the flow's own timing of the final
+partition's views (flow runs 9 to 18 of the top). The whole sign-off was
+not run on it. The figures below are the flow's own timing of the final
 layout with extracted parasitics.
 
 The clock tree detaches the SRAM clock pins, the slot clock gates and the
@@ -48,6 +48,23 @@ the plan names as the hold-critical paths of the test modes::
     Endpoint: u_part0 (rising edge-triggered flip-flop clocked by shift_clk_0)
     -30.1   slack (VIOLATED)
 
-Both are open. Hold repair in the capture and shift scenes against the
+A quick sign-off run (slack, electrical, clocks, placement, routing) on
+the previous routed layout (flow run 17, setup -76.1 ps by the flow) gave::
+
+    FAIL electrical port_buffers: s_axi_wvalid meets logic without a buffer
+    FAIL slack setup/func/SS -60.5 ps, 107 of 15,721 endpoints, TNS -2.018 ns
+         (u_predicate_unit.use_double -> u_mult0.part_product_q[4][6])
+    FAIL slack output_setup/func/SS -9.2 ps, rst_n -> challenge_ready
+    FAIL routing rules/Metal_Spacing/M4: 3 router violations
+
+with hold, removal and recovery passing in every mode and corner. Setup
+repair had removed one port buffer, and the three M4 spacing violations
+sat at the clock pins of SRAMs stacked in a column. Run 18 (the layout
+above) keeps port buffers dont_touch, stands the SRAMs of a column 1.08 um
+apart (0 router violations) and adds a repair stage on the extracted
+routes between detailed route and fill, which took setup from -76.1 to
+-26.1 ps.
+
+Both remaining misses are open. Hold repair in the capture and shift scenes against the
 partition's fast view, and a shorter clear path from rst_n to the
 handshake outputs, are the next work.

@@ -31,8 +31,8 @@ sign-off bench check of the tile testbench.
 |---|---|---|---|---|
 | Partition setup, func, shift, capture at SS | slack >= 0 | +52.8 ps | P4 | met |
 | Partition hold, func, shift, capture at FF | slack >= 0 | +8.5 ps | P4 | met |
-| Tile setup, func, SS (flow timing) | slack >= 0 | -26.1 ps, rst_n to challenge_ready | T3 | open |
-| Tile hold, capture and shift, FF (flow timing) | slack >= 0 | -30.1 ps, top to u_part0 | T3 | open |
+| Tile setup, func, SS | slack >= 0 | -26.1 ps by the flow, rst_n to challenge_ready (quick sign-off on the layout before: -60.5 ps) | T3 | open |
+| Tile hold, all modes, FF | slack >= 0 | -30.1 ps by the flow in capture and shift, top to u_part0 (quick sign-off on the layout before: met) | T3 | open |
 | Copy round over full banks | <= 1,060 cycles | 1,047 cycles | bench | met |
 | Last bank read to result register | <= 14 cycles | 13 cycles, asserted in every bench run | bench | met |
 | Challenge port to lane multipliers | <= 5 cycles | 3 cycles | smoke bench | met |
