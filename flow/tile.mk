@@ -6,11 +6,13 @@ TILE         := gkr_tile
 TILE_DIR     := $(BUILD)/$(TILE)
 TILE_SDC     := constraints/$(TILE).flow.sdc
 TILE_SDCS    := $(wildcard constraints/$(TILE).*.sdc)
+TILE_FLOW_SDCS := $(foreach part,flow common ports,constraints/$(TILE).$(part).sdc)
 TILE_NET     := $(TILE_DIR)/1_synth/$(TILE).v
 TILE_PLACED  := $(TILE_DIR)/3_2_detail_place
 TILE_FINAL   := $(TILE_DIR)/6_final
-TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/setup_check.tcl
+TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/timing.tcl
 TILE_ORDER   := flow/tile/pin_order.txt
+TILE_REPORTS := flow/tile/region_usage.tcl flow/tile/summary.tcl
 
 # The partition enters as a hardened block, by the abstract and the timing
 # views that its own flow writes. The top does not rebuild them: a tile run
@@ -35,7 +37,7 @@ TILE_SETTINGS  = $(LIBERTY_FILES) $(LEF_FILES) $(DONT_USE_CELLS) $(SCAN_EXCLUDE)
 # From the clock tree on, each stage times the slow and the fast corner.
 TILE_CORNERS := FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY)) $(PART_FAST_LIB)"
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds
 .PHONY: tile-congestion tile-route-congestion tile-bumps tile-picture tile-final-picture
 .PHONY: tile-check tile-flat-timing tile-quick-signoff
 
@@ -44,6 +46,7 @@ tile-floorplan: $(TILE_DIR)/2_4_scan_swap.odb
 tile-place: $(TILE_PLACED).def
 tile-cts: $(TILE_DIR)/4_1_clock_tree.odb
 tile-route: $(TILE_DIR)/5_2_detail_route.odb
+tile-eco: $(TILE_DIR)/5_3_eco.odb
 tile-final: $(TILE_FINAL).odb $(TILE_FINAL).gds
 tile-gds: $(TILE_FINAL).gds
 tile-congestion: $(TILE_DIR)/reports/congestion_regions.rpt
@@ -63,7 +66,7 @@ $(TILE_ORDER): scripts/pin_order.tcl
 
 # The partition stays a black box, whose views the layout reads.
 $(TILE_DIR)/1_synth.md5: FORCE
-	$(call stamp,$(RTL_SOURCES) $(TILE_SDCS) tools/synth.tcl tools/tools.mk,$(LIBERTY_FILES) $(DONT_USE_CELLS) $(PART))
+	$(call stamp,$(RTL_SOURCES) $(TILE_FLOW_SDCS) tools/synth.tcl tools/tools.mk,$(LIBERTY_FILES) $(DONT_USE_CELLS) $(PART))
 
 $(TILE_NET): $(TILE_DIR)/1_synth.md5
 	$(call run_synth,$(TILE),$(TILE_SDC),$(@D),RTL_FILES="$(RTL_DIR)/tile_package.sv $(RTL_DIR)/$(TILE).sv" SYNTH_BLACKBOXES=$(PART))
@@ -73,11 +76,13 @@ $(TILE_NET): $(TILE_DIR)/1_synth.md5
 # ----------------------------------------------------------------------------
 
 # A stage's stamp holds its inputs, its own script, the shared scripts and
-# the constraints, so that a new later stage does not redo the earlier ones.
+# the constraints that it reads, so that a new later stage does not redo the
+# earlier ones. Up to placement the stages read the flow's constraints, and
+# from the clock tree on the test modes' too.
 # $(call tile_stage,STAGE,SCRIPT,INPUTS[,ENVIRONMENT])
 define tile_stage
 $(TILE_DIR)/$(1).md5: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(TILE_COMMON) $(TILE_SDCS) $(TILE_ORDER),$$(TILE_SETTINGS) $(4))
+	$$(call stamp,$(3) $(2) $(TILE_COMMON) $(if $(4),$(TILE_SDCS),$(TILE_FLOW_SDCS)) $(TILE_ORDER),$$(TILE_SETTINGS) $(4))
 
 $(TILE_DIR)/$(1).odb: $(TILE_DIR)/$(1).md5
 	$$(call run_pnr,$(2),$(TILE_DIR)/logs/$(1).log,$$(TILE_PNR_ENV) $(4) IN_DB=$(filter %.odb,$(3)) OUT_DB=$$@)
@@ -90,10 +95,11 @@ $(eval $(call tile_stage,2_4_scan_swap,flow/common/scan_swap.tcl,$(TILE_DIR)/2_3
 $(eval $(call tile_stage,3_1_global_place,flow/tile/global_place.tcl,$(TILE_DIR)/2_4_scan_swap.odb))
 $(eval $(call tile_stage,3_2_detail_place,flow/tile/detail_place.tcl,$(TILE_DIR)/3_1_global_place.odb))
 $(eval $(call tile_stage,4_1_clock_tree,flow/tile/clock_tree.tcl,$(TILE_PLACED).odb $(PART_FAST_LIB),$(TILE_CORNERS)))
-$(eval $(call tile_stage,5_1_global_route,flow/tile/global_route.tcl,$(TILE_DIR)/4_1_clock_tree.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,5_1_global_route,flow/tile/global_route.tcl,$(TILE_DIR)/4_1_clock_tree.odb $(TILE_REPORTS),$(TILE_CORNERS)))
 $(eval $(call tile_stage,5_2_detail_route,flow/tile/detail_route.tcl,$(TILE_DIR)/5_1_global_route.odb,$(TILE_CORNERS)))
-$(eval $(call tile_stage,5_3_fill,flow/tile/fill.tcl,$(TILE_DIR)/5_2_detail_route.odb,$(TILE_CORNERS)))
-$(eval $(call tile_stage,6_final,flow/tile/final.tcl,$(TILE_DIR)/5_3_fill.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,5_3_eco,flow/tile/eco.tcl,$(TILE_DIR)/5_2_detail_route.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,5_4_fill,flow/tile/fill.tcl,$(TILE_DIR)/5_3_eco.odb,$(TILE_CORNERS)))
+$(eval $(call tile_stage,6_final,flow/tile/final.tcl,$(TILE_DIR)/5_4_fill.odb $(TILE_REPORTS),$(TILE_CORNERS)))
 
 # The placed and final DEF and netlist are written with their stage's
 # checkpoint, and the final parasitics too.
@@ -115,14 +121,14 @@ $(TILE_DIR)/gds.md5: $(TILE_FINAL).def $(PART_GDS) FORCE
 $(TILE_FINAL).gds: $(TILE_DIR)/gds.md5
 	$(STREAM_GDS) --def $(TILE_FINAL).def --out $@ \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) $(PART_LEF) \
-	    --cells $(CELL_GDS_FILES) $(PART_GDS) --empty 'fakeram*' \
+	    --cells $(CELL_GDS_FILES) --blocks $(PART_GDS) --empty 'fakeram*' \
 	    > $(TILE_DIR)/logs/6_gds.log 2>&1 || { tail $(TILE_DIR)/logs/6_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Congestion, bumps, pictures and checks
 # ----------------------------------------------------------------------------
 
-$(TILE_DIR)/reports/congestion_regions.rpt: $(TILE_PLACED).odb flow/tile/congestion.tcl
+$(TILE_DIR)/reports/congestion_regions.rpt: $(TILE_PLACED).odb flow/tile/congestion.tcl flow/tile/region_usage.tcl
 	$(call run_pnr,flow/tile/congestion.tcl,$(TILE_DIR)/logs/congestion.log,$(TILE_PNR_ENV) IN_DB=$<)
 
 # The global route stage writes its own region report.
@@ -151,9 +157,9 @@ tile-check: $(TILE_PLACED).def
 # parasitics, in every mode at both corners
 TILE_FLAT_DIR := $(TILE_DIR)/reports/flat_timing
 
-tile-flat-timing: $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef
+tile-flat-timing: scripts/flat_timing.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef
 	@mkdir -p $(TILE_FLAT_DIR)
-	FLAT_TOP=$(TILE) FLAT_DIR=$(TILE_FLAT_DIR) PART_NETLIST=$(PART_DIR)/6_final.v PART_SPEF=$(PART_DIR)/6_final.spef \
+	FLAT_TOP=$(TILE) FLAT_DIR=$(TILE_FLAT_DIR) STAGE_DIR=$(TILE_DIR) PART_NETLIST=$(PART_DIR)/6_final.v PART_SPEF=$(PART_DIR)/6_final.spef \
 	    TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
 	    $(PNR) -log $(TILE_DIR)/logs/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(TILE_DIR)/logs/flat_timing.log; exit 1; }

@@ -9,6 +9,10 @@ set first_chain $::env(SCAN_FIRST)
 set strip_width [expr {10.0 * $dbu}]
 set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
+# The clock that the description names for the chains, clk unless the
+# level's flow gives SCAN_CLOCK
+set scan_clock  [expr {[info exists ::env(SCAN_CLOCK)] ? $::env(SCAN_CLOCK) : "clk"}]
+
 # ----------------------------------------------------------------------------
 # Flops along the path
 # ----------------------------------------------------------------------------
@@ -88,7 +92,7 @@ set description [open $::env(SCAN_DESCRIPTION) w]
 set order       [open $::env(SCAN_DESCRIPTION).order w]
 puts $description "# Scan chains of $::env(TOP), written by the scan stitch step of the flow."
 puts $description "# Each flop has only an inverting output, so every flop inverts once."
-puts $description [format "%-6s %-14s %-14s %-6s %7s %11s" chain scan_in scan_out clock length inversions]
+puts $description [format "%-6s %-14s %-14s %-11s %7s %11s" chain scan_in scan_out clock length inversions]
 puts $order "# chain position instance inversions_to_scan_out"
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -119,8 +123,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
     $buffer setPlacementStatus PLACED
 
-    puts $description [format "%-6d %-14s %-14s %-6s %7d %11d" \
-        $port "scan_in\[$port\]" "scan_out\[$port\]" clk $length $length]
+    puts $description [format "%-6d %-14s %-14s %-11s %7d %11d" \
+        $port "scan_in\[$port\]" "scan_out\[$port\]" $scan_clock $length $length]
 }
 close $description
 close $order

@@ -4,6 +4,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -15,6 +16,7 @@ parser.add_argument("--tech", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--cells", nargs="+", required=True)
 parser.add_argument("--empty", nargs="*", default=[])
+parser.add_argument("--blocks", nargs="*", default=[])
 args = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -64,6 +66,37 @@ for name in masters:
         vias += 1
     else:
         missing.append(name)
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+
+# A block's own GDS replaces its LEF view, read into the layout by cell
+# name, so that its standard cells stay the library's cells. Its other
+# cells (vias of its own routing) take the block's name as a prefix first,
+# since they can share a name with the top's vias and differ in shape.
+for path in args.blocks:
+    block = db.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    if not layout.has_cell(block_top.name):
+        print(f"block {block_top.name} of {path} is not placed in {top.name}")
+        sys.exit(1)
+    for index in range(block.cells()):
+        cell = block.cell(index)
+        shared = any(library.has_cell(cell.name) for library in libraries) \
+            or any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.empty)
+        if cell.name != block_top.name and not shared:
+            block.rename_cell(index, f"{block_top.name}_{cell.name}")
+    staged = args.out + f".{block_top.name}.gds"
+    block.write(staged)
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    layout.read(staged, options)
+    os.remove(staged)
+    boxes = [name for name in boxes if name != block_top.name]
+    missing = [name for name in missing if name != block_top.name]
+    print(f"block {block_top.name}: layout from {path}")
 
 for name in boxes:
     print(f"black box, LEF view only: {name}")

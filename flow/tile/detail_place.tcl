@@ -4,6 +4,7 @@
 
 source flow/common/read_design.tcl
 source flow/common/checks.tcl
+source flow/tile/timing.tcl
 
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -26,17 +27,7 @@ check_supplies
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Each clock mux carries clk and a slot clock, which case analysis separates
-# but check_setup's multiple-clock test does not follow, so that test is not
-# run here.
-with_output_to_variable unconstrained {
-    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
-}
-set unconstrained [string trim $unconstrained]
-if {$unconstrained ne ""} {
-    puts $unconstrained
-    error "check_setup reports unconstrained or unclocked points"
-}
+check_tile_constrained
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -45,6 +36,12 @@ if {$unconstrained ne ""} {
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/3_2_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/3_2_hold.rpt
+# Reset assertion to the handshake outputs, through the synchronizers' clear
+set handshakes [get_ports {load_ready result_valid challenge_ready s_axi_awready s_axi_wready
+                           s_axi_bvalid s_axi_arready s_axi_rvalid}]
+report_checks -path_delay max -from [get_ports {rst_n axi_rst_n}] -to $handshakes -group_path_count 8 \
+    -endpoint_path_count 1 > $report_dir/3_2_reset.rpt
+
 with_output_to_variable summary {
     report_wns
     report_tns

@@ -83,19 +83,24 @@ foreach {pattern x y orientation} $partitions {
 # Two columns back to back at mid height, with their pin edges facing the
 # spine's logic on either side. The eq and F tables and the wiring list
 # stand in the west column, the suffix and gathered values in the east one.
+# An SRAM's clock pin is at the top corner of its pin edge, so stacked
+# SRAMs stand four rows apart: abutted, the wire into that pin broke M4
+# spacing to the obstruction of the SRAM above.
 set sram_width  16.72
 set sram_height 42.0
+set sram_gap    1.08
+set sram_pitch  [expr {$sram_height + $sram_gap}]
 set spine_mid   [expr {($spine_west + $spine_east) / 2}]
 set west_x      [expr {$site_width * round(($spine_mid - $sram_width) / $site_width)}]
 set east_x      [expr {$west_x + $sram_width}]
-set column_low  [expr {0.27 * round(($die_height / 2 - $sram_height) / 0.27)}]
+set column_low  [expr {0.27 * round(($die_height / 2 - $sram_pitch) / 0.27)}]
 
 set columns [list \
     *u_ftable*  $west_x $column_low                                R0 \
-    *u_eq_gate* $west_x [expr {$column_low + $sram_height}]        R0 \
-    *u_wiring*  $west_x [expr {$column_low + 2 * $sram_height}]    R0 \
+    *u_eq_gate* $west_x [expr {$column_low + $sram_pitch}]         R0 \
+    *u_wiring*  $west_x [expr {$column_low + 2 * $sram_pitch}]     R0 \
     *u_gather*  $east_x $column_low                                MY \
-    *u_suffix*  $east_x [expr {$column_low + $sram_height}]        MY]
+    *u_suffix*  $east_x [expr {$column_low + $sram_pitch}]         MY]
 
 foreach {pattern x y orientation} $columns {
     set matches {}

@@ -54,16 +54,12 @@ set port_height [expr {36 * $dbu}]
 guide $block ports [list $spine_west [$die yMin] $spine_east $port_height] \
     {u_load_port.* u_result_port.* u_challenge_port.* u_clock_control.u_core_reset.*}
 
-# Register file in the spine's east margin at the channel's mouth, where its
-# pins' wires arrive
-set margin_width [expr {18 * $dbu}]
-set margin_half  [expr {20 * $dbu}]
-set channel_mid  [expr {($channel_low + $channel_top) / 2}]
-guide $block registers [list [expr {$spine_east - $margin_width}] [expr {$channel_mid - $margin_half}] \
-    $spine_east [expr {$channel_mid + $margin_half}]] {u_axil_regs.*}
-
-# Its reset synchronizer at the channel's east end, between axi_rst_n and the
-# AXI handshake outputs that it gates
+# The register file's reset synchronizer and the registers of the AXI
+# handshake outputs that it gates at the channel's east end, beside their
+# pins. The clear path from axi_rst_n to those outputs then stays short,
+# and the registers' own inputs cross the channel within a clk_axi cycle.
+# This guide comes before the register file's, which would take those
+# registers first.
 set reset_length [expr {16 * $dbu}]
 set channel_east $spine_east
 foreach row [$block getRows] {
@@ -73,7 +69,25 @@ foreach row [$block getRows] {
     }
 }
 guide $block register_reset [list [expr {$channel_east - $reset_length}] $channel_low $channel_east $channel_top] \
-    {u_clock_control.u_register_reset.*}
+    {u_clock_control.u_register_reset.* u_axil_regs.awready_q* u_axil_regs.wready_q* u_axil_regs.bvalid_q*
+     u_axil_regs.arready_q* u_axil_regs.rvalid_q*}
+
+# Register file in the spine's east margin at the channel's mouth, where its
+# pins' wires arrive
+set margin_width [expr {18 * $dbu}]
+set margin_half  [expr {20 * $dbu}]
+set channel_mid  [expr {($channel_low + $channel_top) / 2}]
+guide $block registers [list [expr {$spine_east - $margin_width}] [expr {$channel_mid - $margin_half}] \
+    $spine_east [expr {$channel_mid + $margin_half}]] {u_axil_regs.*}
+
+# Clock muxes, slot clock gates and the slot generator just south of the
+# register file, so that each slot clock forks to its muxes over a few um.
+# The skew between the top's trees in shift is then that of functional mode.
+set clock_top [expr {$channel_mid - $margin_half - 2 * $dbu}]
+guide $block clock_control [list [expr {$spine_east - $margin_width}] [expr {$clock_top - 16 * $dbu}] \
+    $spine_east $clock_top] \
+    {u_clock_control.slot_ring* u_clock_control.u_slot_reset.* u_clock_control.g_slot*
+     u_clock_control.u_core_mux.* u_clock_control.u_register_mux.*}
 
 # ----------------------------------------------------------------------------
 # Channel keep-outs

@@ -23,7 +23,9 @@ foreach key {spine_west spine_east channel_low channel_top} {
 
 # The pin order file lists the south pins from west to east. They are spread
 # over the spine's south edge on the M5 tracks that the grid's straps leave
-# free, at least two tracks apart.
+# free, at least two tracks apart. A strap that starts just above the pins
+# also takes its tracks, since a pin's end below it breaks the M5 end-of-line
+# and spacing rules.
 set order_file [open $::env(PIN_ORDER)]
 set south_pins {}
 foreach line [split [read $order_file] \n] {
@@ -38,6 +40,7 @@ set track_offset 0.012
 set edge_margin  1.0
 set clearance    0.072
 set pin_depth    0.2
+set end_keepout  0.3
 
 set straps {}
 foreach net [$block getNets] {
@@ -45,7 +48,7 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
-            if {[[$box getTechLayer] getName] ne "M5" || [$box yMin] > $pin_depth * $dbu} continue
+            if {[[$box getTechLayer] getName] ne "M5" || [$box yMin] > ($pin_depth + $end_keepout) * $dbu} continue
             lappend straps [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
         }
     }
