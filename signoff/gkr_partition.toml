@@ -6,7 +6,7 @@ include = "signoff/gkr_partition.limits.toml"
 design  = "designs/gkr_partition.json"
 
 # The sustained workload by default; the worst shift slot with
-# -D workload="+test=shift_slot +seed=11" -D window_from=shift_from_ns
+# -D workload="+test=shift_slot +seed=11 +period_ns=10" -D window_from=shift_from_ns
 # -D window_to=shift_to_ns -D power_mode=shift
 [vars]
 workload    = "+test=workload +seed=1"

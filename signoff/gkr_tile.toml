@@ -9,7 +9,7 @@ patience = 3
 related_clocks = [["clk", "clk_axi"]]
 
 # The sustained workload by default; the worst shift slot with
-# -D workload="+test=shift_slot +seed=11" -D window_from=shift_from_ns
+# -D workload="+test=shift_slot +seed=11 +period_ns=10" -D window_from=shift_from_ns
 # -D window_to=shift_to_ns -D power_mode=shift
 [vars]
 workload    = "+test=workload +seed=1"
