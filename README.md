@@ -68,7 +68,9 @@ Open, each listed in `signoff/pending`:
 - the tile's timing (setup on the core reset's clear path to
   challenge_ready, hold from the top into u_part0 in the test modes), and
   its whole sign-off, which has not been run;
-- static IR drop at the top, and the worst shift slot at both levels;
+- static IR drop at the top, and the worst shift slot at both levels (the
+  sign-off command refuses a power window shorter than one 10 ns slot
+  period, so the 400 MHz slot window has no figure yet);
 - flat timing across the hierarchy;
 - the partition is 36,081 cells and the top 28,855 against a plan of 27,000
   and 17,000. Four lanes were kept, since two lanes would halve the tile's
