@@ -2,15 +2,21 @@
 # gkr_tile.capture.sdc : tile constraints in scan capture
 # ============================================================================
 
-source constraints/gkr_tile.common.sdc
-source constraints/gkr_tile.test.sdc
-
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
+# Case analysis comes before the clocks' mean arrivals are taken, so that
+# they count only the registers that each clock reaches in this mode.
 # Test mode selects the slot clocks at every clock mux and disables the SRAMs.
 set_case_analysis 1 [get_ports test_mode]
+
+source constraints/gkr_tile.common.sdc
+source constraints/gkr_tile.test.sdc
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
 
 # scan_en is timed here, since it falls and rises between the slot pulses
 # around each capture.

@@ -5,6 +5,16 @@
 # Functional mode with scan_en left free, so that the shift paths get hold
 # repair in the same runs that close clk.
 
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Case analysis comes before the clocks' mean arrivals are taken: without
+# it test_clk reaches the core registers through the clock muxes, and its
+# port budgets would count from a register that it does not clock.
+# Functional mode selects clk and clk_axi at every clock mux.
+set_case_analysis 0 [get_ports test_mode]
+
 source constraints/gkr_tile.common.sdc
 source constraints/gkr_tile.ports.sdc
 
@@ -20,10 +30,3 @@ set_input_delay  {*}$core_outside -max $scan_share [get_ports {scan_in[*] scan_e
 set_input_delay  {*}$core_outside -min 0           [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core_outside -max $scan_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0           [get_ports {scan_out[*]}]
-
-# ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-
-# Functional mode selects clk and clk_axi at every clock mux.
-set_case_analysis 0 [get_ports test_mode]

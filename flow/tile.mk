@@ -10,7 +10,7 @@ TILE_FLOW_SDCS := $(foreach part,flow common ports,constraints/$(TILE).$(part).s
 TILE_NET     := $(TILE_DIR)/1_synth/$(TILE).v
 TILE_PLACED  := $(TILE_DIR)/3_2_detail_place
 TILE_FINAL   := $(TILE_DIR)/6_final
-TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/timing.tcl
+TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/timing.tcl flow/tile/port_buffers.tcl
 TILE_ORDER   := flow/tile/pin_order.txt
 TILE_REPORTS := flow/tile/region_usage.tcl flow/tile/summary.tcl
 

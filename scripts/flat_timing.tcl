@@ -2,11 +2,8 @@
 # flat_timing.tcl : tile timing with the partitions' own netlist and parasitics
 # ============================================================================
 
-# Environment: LIBERTY_FILES and FAST_LIBERTY_FILES (cells and macros at the
-# slow and fast corner), TOP_NETLIST and TOP_SPEF (the routed top),
-# PART_NETLIST and PART_SPEF (the routed partition), FLAT_TOP, FLAT_DIR, and
-# STAGE_DIR for the top's own summary. Fails when a netlist, parasitics file
-# or summary is missing, or when a partition instance gets no parasitics.
+# A missing netlist, parasitics file or summary, or a partition copy
+# without parasitics, stops the run.
 
 set flat_dir $::env(FLAT_DIR)
 file mkdir $flat_dir
@@ -52,19 +49,19 @@ foreach instance $partitions {
 # view only, and get the same doubled derate as the top's SRAMs, which the
 # partition's constraints give them at its own level.
 set ::clock_tree_built 1
-set first 1
 foreach mode {func shift capture} {
     read_sdc -mode $mode constraints/$::env(FLAT_TOP).$mode.sdc
+    if {$mode ne "func"} {
+        define_scene ${mode}_slow -mode $mode -liberty $::env(LIBERTY_FILES)
+        define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBERTY_FILES)
+    }
+    set_mode $mode
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
     set_propagated_clock [all_clocks]
-    if {$first} {
-        set first 0
-        continue
-    }
-    define_scene ${mode}_slow -mode $mode -liberty $::env(LIBERTY_FILES)
-    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBERTY_FILES)
 }
+set_mode func
+puts "Scenes: [lmap scene [sta::scenes] { $scene name }]"
 
 # A partition whose parasitics did not apply would be timed on bare wires.
 # The partition alone leaves some drivers unannotated (ties and pins that

@@ -25,11 +25,13 @@ args = parser.parse_args()
 
 # The technology's LEF paths count from the DEF's folder, and a DEF read from
 # elsewhere then loses its vias with only a warning, so every LEF is given by
-# its full path. Each cell first gets its LEF view, pins included.
+# its full path. So are the LEFs named here: a block whose LEF is not found
+# becomes a macro without size, and its mirrored copies land a block's width
+# off their place. Each cell first gets its LEF view, pins included.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()

@@ -6,6 +6,7 @@ source flow/common/read_design.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/tile/timing.tcl
+source flow/tile/port_buffers.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -125,9 +126,9 @@ proc delay_until {name net lag_script} {
         incr count
         estimate_parasitics -placement
     }
-    puts [format "%s: %d buffers, %.1f ps behind at the slow corner" $name $count $lag]
+    puts [format "%s: %d buffers, %.1f ps behind" $name $count $lag]
     if {$lag > 20.0} {
-        error "$name leaves the register clock [format %.1f $lag] ps behind"
+        error "$name leaves its clock [format %.1f $lag] ps behind"
     }
 }
 
@@ -144,8 +145,8 @@ delay_until register_tree_delay [get_nets -of_objects [get_pins u_clock_control.
 # ----------------------------------------------------------------------------
 
 # Each group gets a buffer beside its pins, fed from the net of its clock's
-# tree, from the port through buffers and clock muxes, that brings its
-# clock nearest to lead ps before the registers' mean at the fast corner.
+# tree, from the port through buffers and its clock mux, that brings its
+# clock nearest to lead ps before the registers' mean at the group's corner.
 proc tree_nets {root mux} {
     set found [list [list $root ""]]
     set pending [list $root]
@@ -256,36 +257,7 @@ estimate_parasitics -placement
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Each data and control port that meets logic directly gets a buffer, so
-# that the neighbor drives or sees one known cell. The clock ports feed
-# their trees and muxes. rst_n's buffer is a fast one beside the core
-# synchronizer, since the clear that gates the core's handshake outputs
-# runs through it.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set net  [$bterm getNet]
-    if {$name in {clk axi_clk test_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set direct 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![string match BUF* [$master getName]] || [$master isBlock]} {
-            set direct 1
-        }
-    }
-    if {!$direct} continue
-    set options {-buffer_cell BUFx2_ASAP7_75t_R}
-    if {$name eq "rst_n"} {
-        set box [[lindex [pins_of u_clock_control.u_core_reset.reset_out_n* CLK] 0] getBBox]
-        set options [list -buffer_cell BUFx6f_ASAP7_75t_SL \
-            -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]]
-    }
-    insert_buffer {*}$options -net [get_nets -of_objects [get_ports $name]] \
-        -buffer_name port_buffer -net_name port_net
-    incr port_buffers
-}
-puts "Port buffers: $port_buffers ports"
-
+buffer_ports
 
 # rst_n's wire to the core synchronizer's output register stays as it is:
 # a hold buffer there would delay the clear that the core's handshake
@@ -325,7 +297,9 @@ add_test_modes
 
 set hold_margin 10
 repair_design
-repair_timing -setup -skip_pin_swap
+# Setup repair keeps every buffer in place: it took out s_axi_wvalid's port
+# buffer, which sign-off asks for at each port.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/common/read_design.tcl
 source flow/common/checks.tcl
 source flow/tile/timing.tcl
+source flow/tile/port_buffers.tcl
 set_propagated_clock [all_clocks]
 add_test_modes
 
@@ -33,11 +34,12 @@ report_worst_slack -min -digits 1
 # nets and extracts again, and is taken back if it lost. Hold keeps 5 ps in
 # hand for the final extraction.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-M6
+set_dont_touch [port_buffer_cells]
 repair_routed_timing \
     -rounds       4 \
     -hold_margin  5 \
     -extract_args [list -ext_model_file $rules] \
-    -repair_args  {-skip_pin_swap} \
+    -repair_args  {-skip_pin_swap -skip_buffer_removal} \
     -route_args   {-bottom_routing_layer M2 -top_routing_layer M7}
 
 # Markers that the router left, such as at pins beside the SRAMs, are mended

@@ -7,6 +7,7 @@ source flow/common/read_design.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/tile/timing.tcl
+source flow/tile/port_buffers.tcl
 source flow/tile/region_usage.tcl
 source flow/tile/summary.tcl
 set_propagated_clock [all_clocks]
@@ -37,8 +38,12 @@ global_route \
     -congestion_report_file $report_dir/congestion.rpt \
     -verbose
 
-# Every gcell edge over its adjusted capacity is one entry of the report.
+# Every gcell edge over its adjusted capacity is one entry of the report,
+# which the router writes only when there is one.
 proc overflow_count {file} {
+    if {![file exists $file]} {
+        return 0
+    }
     set input [open $file]
     set count [regexp -all -line {^violation type} [read $input]]
     close $input
@@ -63,8 +68,13 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10
+
+# Repair can take a port's buffer out of its way. The ports that lost theirs
+# get a new one, and from here on every port buffer stays as it is.
+buffer_ports
+set_dont_touch [port_buffer_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
 
