@@ -31,4 +31,6 @@ T1    gkr_tile       detailed placement  -1567   n/a     n/a      n/a       n/a 
 T2    gkr_tile       detailed placement  -8.2    -8.2    -27.9    n/a       n/a    135,799      t1_clock_mux
 T3    gkr_tile       routed, final       -26.1   n/a     -30.1    0         0      n/a          t3_routed
                      (flow timing)
+T4    gkr_tile       whole sign-off,     -13.2   -94.2   -25.9    0         0      n/a          t4_tile_signoff
+                     SIGNOFF FAIL
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

@@ -17,8 +17,8 @@ The picture is the routed tile of run T3, drawn from its DEF by
 `flow/common/picture.tcl`, with the partitions shown by their abstract.
 
 **Status: not signed off.** The partition `gkr_partition` gives SIGNOFF PASS
-(run P6). The tile `gkr_tile` is routed (run T3) but misses timing, and its
-whole sign-off has not been run. The figures below come from the runs named
+(run P6). The tile `gkr_tile` is routed, and its whole sign-off (run T4)
+gives SIGNOFF FAIL with 24 checks passed and 7 failed. The figures below come from the runs named
 in the table, on the RTL frozen at commit `e3d743b`.
 
 ## Targets and results
@@ -31,8 +31,9 @@ sign-off bench check of the tile testbench.
 |---|---|---|---|---|
 | Partition setup, func, shift, capture at SS | slack >= 0 | +52.8 ps | P4 | met |
 | Partition hold, func, shift, capture at FF | slack >= 0 | +8.5 ps | P4 | met |
-| Tile setup, func, SS | slack >= 0 | -26.1 ps by the flow, rst_n to challenge_ready (quick sign-off on the layout before: -60.5 ps) | T3 | open |
-| Tile hold, all modes, FF | slack >= 0 | -30.1 ps by the flow in capture and shift, top to u_part0 (quick sign-off on the layout before: met) | T3 | open |
+| Tile setup, func, SS | slack >= 0 | -13.2 ps, rst_n through the core reset synchronizer's clear | T4 | open |
+| Tile removal, core reset synchronizer | slack >= 0 | -25.9 ps SS, -18.0 ps FF | T4 | open |
+| Tile hold, all modes | slack >= 0 | met | T4 | met |
 | Copy round over full banks | <= 1,060 cycles | 1,047 cycles | bench | met |
 | Last bank read to result register | <= 14 cycles | 13 cycles, asserted in every bench run | bench | met |
 | Challenge port to lane multipliers | <= 5 cycles | 3 cycles | smoke bench | met |
@@ -43,13 +44,13 @@ sign-off bench check of the tile testbench.
 | Channel between partitions | <= 12 um | 10.8 um | T2 | met |
 | SLVT share | <= 32% of cells | 3.1% partition, 11.8% tile | P4, T2 | met |
 | Static IR drop, partition, sustained workload (peak window) | <= 0.4% | 0.390% VDD, 0.365% VSS (estimate, typical-only SRAM model) | P6 | met |
-| Static IR drop, top | <= 2.0% | not run | | open |
+| Static IR drop, top | <= 2.0% | 3.36% VDD, 3.21% VSS | T4 | open |
 | Static IR drop, worst shift slot | 0.4% and 2.0% | not run | | open |
 | Partition DRC and LVS | no class beyond a stock block's | pass | P4 | met |
 | Scan chains within 10% of each other | 10% | 980 (partition), 977 (top) | P4, T2 | met |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 | function run of the final bench | met |
 | Coverage, lines and branches | 90% | 99.7% lines, 99.7% branches | P6 and CI | met |
-| Flat timing across the hierarchy | slack >= 0 | not obtained: the partitions' parasitics did not annotate | T3 | open |
+| Flat timing across the hierarchy | slack >= 0 | setup -78.8 ps, hold -54.6 ps (func, SS) | T4 | open |
 
 ## What is closed and what is open
 
@@ -65,13 +66,17 @@ eight chains, four-state reset simulation, SLVT share, floorplan check).
 
 Open, each listed in `signoff/pending`:
 
-- the tile's timing (setup on the core reset's clear path to
-  challenge_ready, hold from the top into u_part0 in the test modes), and
-  its whole sign-off, which has not been run;
-- static IR drop at the top, and the worst shift slot at both levels (the
-  sign-off command refuses a power window shorter than one 10 ns slot
-  period, so the 400 MHz slot window has no figure yet);
-- flat timing across the hierarchy;
+- the tile's sign-off (run T4): setup and removal on the core reset's
+  clear path, IR drop at the top (3.36% against 2.0%), gate-level
+  simulation (the lane's operation stage registers have no reset, so its
+  hazard assertion fires from a random start), two unread AXI address bits,
+  and the record; the test-clock constraint faults of that run are fixed
+  but not yet re-run;
+- the worst shift slot's IR drop at both levels (the sign-off command
+  refuses a power window shorter than one 10 ns slot period, so the 400 MHz
+  slot window has no figure yet);
+- flat timing across the hierarchy (setup -78.8 ps, hold -54.6 ps in func
+  at SS);
 - the partition is 36,081 cells and the top 28,855 against a plan of 27,000
   and 17,000. Four lanes were kept, since two lanes would halve the tile's
   capacity and give 21 SRAMs instead of 37; the figures are reported, not
