@@ -58,6 +58,7 @@ module gkr_partition #(
     ) u_io (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .ld_valid        (ld_valid),
         .ld_sel          (ld_sel),
         .ld_addr         (ld_addr),

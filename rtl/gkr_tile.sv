@@ -493,12 +493,29 @@ module gkr_tile
     // A copy round's result must be valid within 14 cycles of the round's
     // last bank read, which comes BANK_READ_LATENCY edges after its last
     // EVAL leaves bc. The window is checked from its end, as a run of 17
-    // past samples.
+    // past samples. The check is for simulation alone, and judges nothing
+    // until a core reset has acted (a gate-level run starts from random
+    // register values) nor in test mode, where scan shifting fills the
+    // registers with test data.
+`ifndef SYNTHESIS
     logic last_evaluation;
+    bit   checks_armed = 1'b0;
+    logic checks_off;
 
-    assign last_evaluation = bc_valid && bc_op == OP_EVAL && bc_last;
+    always @(posedge core_clock) begin
+        if (test_mode !== 1'b0) begin
+            checks_armed <= 1'b0;
+        end else if (core_reset_n === 1'b0) begin
+            checks_armed <= 1'b1;
+        end
+    end
 
-    result_budget : assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    assign checks_off = core_reset_n !== 1'b1 || test_mode !== 1'b0 || !checks_armed;
+
+    // Only an EVAL seen with the check on starts a window.
+    assign last_evaluation = !checks_off && bc_valid && bc_op == OP_EVAL && bc_last;
+
+    result_budget : assert property (@(posedge core_clock) disable iff (checks_off)
         $past(last_evaluation, BANK_READ_LATENCY + 14) |->
             result_valid || $past(result_valid, 1) || $past(result_valid, 2) ||
             $past(result_valid, 3) || $past(result_valid, 4) || $past(result_valid, 5) ||
@@ -507,5 +524,6 @@ module gkr_tile
             $past(result_valid, 12) || $past(result_valid, 13) || $past(result_valid, 14) ||
             $past(result_valid, 15) || $past(result_valid, 16))
         else $error("result_valid later than 14 cycles after the last bank read");
+`endif
 
 endmodule

@@ -435,20 +435,39 @@ module lane (
 
     // The operation spacing rules keep the multiplier, the word register, the
     // banks and the write register to one user at a time. These catch a
-    // sequence that breaks them.
-    multiplier_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    // sequence that breaks them. They are for simulation alone, and judge
+    // nothing until a reset has acted on the lane (a gate-level run starts
+    // from random register values, and the lane's reset is itself a
+    // register) nor in test mode, where scan shifting fills the registers
+    // with test data. A return to functional mode waits for a reset again.
+`ifndef SYNTHESIS
+    bit checks_armed = 1'b0;
+    logic checks_off;
+
+    always @(posedge clk) begin
+        if (test_mode !== 1'b0) begin
+            checks_armed <= 1'b0;
+        end else if (reset_n === 1'b0) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    assign checks_off = reset_n !== 1'b1 || test_mode !== 1'b0 || !checks_armed;
+
+    multiplier_one_user : assert property (@(posedge clk) disable iff (checks_off)
         $onehot0({next_start_early, next_start_late, next_a0_m, next_bind, next_dot, next_scale, next_a1_m}));
 
-    read_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    read_one_user : assert property (@(posedge clk) disable iff (checks_off)
         $onehot0({read_stage0, read_stage1, read_stage2}));
 
-    word_held : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    word_held : assert property (@(posedge clk) disable iff (checks_off)
         issue_a1_m |-> !$past(read_request, 2) && !$past(read_request, 3));
 
-    bank_one_access : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    bank_one_access : assert property (@(posedge clk) disable iff (checks_off)
         !(read_request && write_valid && read_bank == write_bank));
 
-    write_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    write_one_user : assert property (@(posedge clk) disable iff (checks_off)
         !(load_valid && bind_write));
+`endif
 
 endmodule

@@ -7,6 +7,7 @@ module partition_io #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_mode,
     input  logic              ld_valid,
     input  logic              ld_sel,
     input  logic [7:0]        ld_addr,
@@ -105,28 +106,47 @@ module partition_io #(
     assign binding = operation && op_code == BIND;
     assign reading = operation && op_code inside {[EVAL:SCALE]};
 
+    // The checks are for simulation alone. They judge nothing until a reset
+    // has acted on the lanes (a gate-level run starts from random register
+    // values) nor in test mode, where scan shifting at the top drives the
+    // ports with test data; test_mode serves them alone. A return to
+    // functional mode waits for a reset again.
+`ifndef SYNTHESIS
+    bit checks_armed = 1'b0;
+    logic checks_off;
+
+    always @(posedge clk) begin
+        if (test_mode !== 1'b0) begin
+            checks_armed <= 1'b0;
+        end else if (reset_n === 1'b0) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    assign checks_off = reset_n !== 1'b1 || test_mode !== 1'b0 || !checks_armed;
+
     // An operation before a reset of the lanes does not count against one after it.
-    eval_rate : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    eval_rate : assert property (@(posedge clk) disable iff (checks_off)
         evaluation |-> !$past(evaluation, 1) && (!$past(evaluation, 2) || !$past(reset_n, 1)));
 
-    kind_spacing : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    kind_spacing : assert property (@(posedge clk) disable iff (checks_off)
         operation |-> (!$past(operation, 1) || $past(op_code, 1) == op_code)
                    && (!$past(operation, 2) || $past(op_code, 2) == op_code || !$past(reset_n, 1))
                    && (!$past(operation, 3) || $past(op_code, 3) == op_code || !$past(reset_n, 1) || !$past(reset_n, 2))
                    && (!$past(operation, 4) || $past(op_code, 4) == op_code || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
                    && (!$past(operation, 5) || $past(op_code, 5) == op_code || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
 
-    read_after_bind : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    read_after_bind : assert property (@(posedge clk) disable iff (checks_off)
         reading |-> (!$past(binding, 1) || $past(op_bank, 1) == op_bank)
                  && (!$past(binding, 2) || $past(op_bank, 2) == op_bank || !$past(reset_n, 1))
                  && (!$past(binding, 3) || $past(op_bank, 3) == op_bank || !$past(reset_n, 1) || !$past(reset_n, 2))
                  && (!$past(binding, 4) || $past(op_bank, 4) == op_bank || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
                  && (!$past(binding, 5) || $past(op_bank, 5) == op_bank || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
 
-    challenge_after_bind : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    challenge_after_bind : assert property (@(posedge clk) disable iff (checks_off)
         challenge_valid |-> !$past(binding, 1) && (!$past(binding, 2) || !$past(reset_n, 1)));
 
-    load_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    load_apart : assert property (@(posedge clk) disable iff (checks_off)
         ld_valid_q |-> !operation
                     && (!$past(operation, 1))
                     && (!$past(operation, 2) || !$past(reset_n, 1))
@@ -134,11 +154,13 @@ module partition_io #(
                     && (!$past(operation, 4) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
                     && (!$past(operation, 5) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
 
-    operation_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    operation_apart : assert property (@(posedge clk) disable iff (checks_off)
         operation |-> (!$past(ld_valid_q, 1))
                    && (!$past(ld_valid_q, 2) || !$past(reset_n, 1))
                    && (!$past(ld_valid_q, 3) || !$past(reset_n, 1) || !$past(reset_n, 2))
                    && (!$past(ld_valid_q, 4) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
                    && (!$past(ld_valid_q, 5) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
+
+`endif
 
 endmodule
