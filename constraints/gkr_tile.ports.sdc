@@ -57,3 +57,13 @@ set_input_delay {*}$core_outside -max $core_reset_budget [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0                  [get_ports rst_n]
 set_input_delay {*}$axi_outside  -max $register_reset_budget [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside  -min 0                      [get_ports axi_rst_n]
+
+# The core synchronizer's second stage has its first stage's output as D,
+# and both stages are cleared by rst_n itself. When rst_n is released, the
+# first stage still holds its reset value 0 until the next clock edge, so
+# whether the second stage takes an edge close to the release as released
+# or not, it stays 0: its removal check is a false path (proof: make
+# reset-release-proof, tests/formal). Its recovery check stays timed, as do
+# the first stage's recovery and removal, and the assertion through the
+# clear arc.
+set_false_path -hold -to [get_pins {u_clock_control.u_core_reset.reset_out_n*/RESETN}]

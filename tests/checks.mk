@@ -87,3 +87,27 @@ check-slvt-partition: $(SLVT_PART_LAYOUT)
 # Each partition instance counts with the partition's own cells.
 check-slvt-tile: $(SLVT_TILE_LAYOUT) $(SLVT_PART_LAYOUT)
 	tclsh scripts/check_slvt.tcl $(SLVT_LIMIT) $(SLVT_TILE_LAYOUT) $(SLVT_PART_LAYOUT)
+
+# ----------------------------------------------------------------------------
+# Reset release of the core synchronizer
+# ----------------------------------------------------------------------------
+
+# The proof behind the false removal path of the synchronizer's second
+# stage (tile constraints), with covers of each release case. The same
+# proof is then run on a copy of the synchronizer whose first stage clears
+# to 1, and must fail there, so that the proof is seen to catch a bad input.
+RELEASE_DIR := $(CHECK_DIR)/reset_release
+
+.PHONY: reset-release-proof
+reset-release-proof: $(RTL_DIR)/reset_sync.sv tests/formal/reset_release_check.sv tests/formal/reset_release.sby
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/good $(RELEASE_DIR)/bad
+	cp $(RTL_DIR)/reset_sync.sv tests/formal/reset_release_check.sv tests/formal/reset_release.sby $(RELEASE_DIR)/good/
+	cp tests/formal/reset_release_check.sv tests/formal/reset_release.sby $(RELEASE_DIR)/bad/
+	sed '/if (!reset_in_n)/,/end/ s/stage_n <= 1.b0;/stage_n <= 1'"'"'b1;/' $(RTL_DIR)/reset_sync.sv > $(RELEASE_DIR)/bad/reset_sync.sv
+	! cmp -s $(RTL_DIR)/reset_sync.sv $(RELEASE_DIR)/bad/reset_sync.sv
+	cd $(RELEASE_DIR)/good && sby -f reset_release.sby > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -q 'reset_release_prove.*DONE (PASS' $(RELEASE_DIR)/good/sby.log
+	grep -q 'reset_release_cover.*DONE (PASS' $(RELEASE_DIR)/good/sby.log
+	cd $(RELEASE_DIR)/bad && ! sby -f reset_release.sby prove > sby.log 2>&1
+	grep -q 'DONE (FAIL' $(RELEASE_DIR)/bad/sby.log
+	@echo "reset-release-proof: proof passes, and fails on a synchronizer whose first stage clears to 1"
