@@ -130,6 +130,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and chained by the layout flow after the floorplan"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register map takes 32-bit words at byte addresses, and the interface (section 4, Registers) has address bits 1:0 ignored"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
