@@ -174,3 +174,23 @@ clean-tile:
 	rm -rf $(TILE_DIR)/1_synth* $(TILE_DIR)/[23456]_* $(TILE_DIR)/logs $(TILE_DIR)/reports \
 	    $(TILE_DIR)/pictures $(TILE_DIR)/bump* $(TILE_DIR)/scan_chains.txt* $(TILE_DIR)/gds.md5 \
 	    $(TILE_DIR)/$(TILE)_final.png
+
+# ----------------------------------------------------------------------------
+# IR estimate of the grid under the partitions
+# ----------------------------------------------------------------------------
+
+# A quick comparison of grids on the power grid stage: each partition draws
+# the power of its own sign-off run, fed from the bumps. Not a sign-off
+# figure; sign-off's own analysis of the final layout is.
+TILE_IR_DIR := $(TILE_DIR)/ir_estimate
+PART_POWER_MW ?= 54.51
+
+.PHONY: tile-ir-estimate
+tile-ir-estimate: $(TILE_DIR)/2_2_pdn.odb scripts/ir_estimate.tcl
+	@mkdir -p $(TILE_IR_DIR)
+	for net in VDD VSS; do \
+	    IN_DB=$< BUMPS=$(TILE_DIR)/bumps.txt NET=$$net VOLTS=0.7 PART_MW=$(PART_POWER_MW) PAD_UM=16 OUT_DIR=$(TILE_IR_DIR) \
+	        $(PNR) -log $(TILE_IR_DIR)/$$net.log scripts/ir_estimate.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(TILE_IR_DIR)/$$net.log; exit 1; }; \
+	    grep -H 'Percentage drop' $(TILE_IR_DIR)/$$net.log; \
+	done

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Each bump feeds its net over its whole pad, so every M9 strap of that net
-# under the pad gets a point every 2 um along it. The points go to
+# wholly under the pad gets a point every 2 um along it. The points go to
 # bump_sources.toml as the power sources of sign-off.
 read_db $::env(IN_DB)
 
@@ -44,7 +44,8 @@ foreach line [split [read $bump_file] \n] {
     set found 0
     foreach strap [dict get $straps $net_name] {
         lassign $strap x0 y0 x1 y1
-        if {$x1 < $x - $pad_size / 2 || $x0 > $x + $pad_size / 2} continue
+        # Only a strap wholly under the pad is fed by it.
+        if {$x0 < $x - $pad_size / 2 || $x1 > $x + $pad_size / 2} continue
         set centre [expr {($x0 + $x1) / 2}]
         set low    [expr {max($y0, $y - $pad_size / 2)}]
         set high   [expr {min($y1, $y + $pad_size / 2)}]

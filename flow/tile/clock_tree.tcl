@@ -60,14 +60,15 @@ set groups [detach $groups slot_gate_clock [pins_of u_clock_control.g_slot*.u_sl
 
 # The reset ports change at the mean clock arrival (their minimum input
 # delay is 0), so a synchronizer clocked with its domain's registers misses
-# its removal check. The core's clear path to its handshake outputs has no
-# room for a hold buffer, so its synchronizer is clocked ahead instead, by
-# as much as the skew limit on port registers (5% of the period, 44 ps)
-# allows at the slow corner, where the lead is largest. That does not cover
-# the whole removal time. The register file's clear path has a full clk_axi
-# cycle, so its synchronizer stays with its registers and repair delays
-# axi_rst_n.
-set core_reset_lead 36.0
+# its removal check. The core synchronizer's second stage needs none (the
+# constraints take it off, with the proof of tests/formal), and the clear
+# path from rst_n through it to the handshake outputs has no room for a
+# hold buffer. Its first stage has a branch of its own, which repair delays
+# for removal; the synchronizer is clocked a little ahead, well inside the
+# skew limit on port registers (5% of the period, 44 ps), so that the delay
+# stays short. The register file's clear path has a full clk_axi cycle, so
+# its synchronizer stays with its registers and repair delays axi_rst_n.
+set core_reset_lead 15.0
 set groups [detach $groups core_reset_clock [pins_of u_clock_control.u_core_reset.* CLK] clk $core_reset_lead slow]
 set groups [detach $groups register_reset_clock [pins_of u_clock_control.u_register_reset.* CLK] clk_axi 0.0 slow]
 puts "Sinks off the tree: [join [dict keys $groups] {, }]"
@@ -261,8 +262,9 @@ buffer_ports
 
 # rst_n's wire to the core synchronizer's output register stays as it is:
 # a hold buffer there would delay the clear that the core's handshake
-# outputs wait for within the cycle. Its first register gets a branch of
-# its own, which repair may delay for removal. The register file's reset
+# outputs wait for within the cycle, and that register's removal check is
+# a false path. Its first register gets a branch of its own, which repair
+# delays for removal. The register file's reset
 # has a full clk_axi cycle for that clear and is repaired as any input.
 set core_reset_net [get_nets -of_objects [get_pins u_clock_control.u_core_reset.reset_out_n*/RESETN]]
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_clock_control.u_core_reset.stage_n*/RESETN] \
