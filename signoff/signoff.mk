@@ -48,10 +48,40 @@ ci-coverage:
 	signoff run signoff/gkr_tile.toml --only coverage --out $(SIGNOFF_OUT)/tile_coverage
 
 # The partition through placement with its checks, proof and early
-# sign-off, the tile's early sign-off, the four-state reset check and
-# coverage
+# sign-off, the tile's early sign-off, the four-state reset check, the
+# reset release proof and coverage
 .PHONY: ci-layout
-ci-layout: ci-partition tile-early reset-x ci-coverage
+ci-layout: ci-partition tile-early reset-x reset-release-proof shift-slot-ir-selftest ci-coverage
 
 .PHONY: ci
 ci: ci-function ci-layout
+
+# ----------------------------------------------------------------------------
+# Worst shift slot
+# ----------------------------------------------------------------------------
+
+# The sign-off power check takes no window shorter than a whole cycle of
+# the mode's clock, so the worst shift slot (slot 0's quarter of the 10 ns
+# slot period, at 400 MHz) is run over one whole slot period, and
+# scripts/shift_slot_ir.py bounds the quarter's drop by four times the
+# period's. The run's own verdict is left to the bound, which fails on a
+# run that did not finish.
+SHIFT_IR_VARS = -D workload="+test=shift_slot +seed=11 +period_ns=10" \
+                -D window_from=shift_period_from_ns -D window_to=shift_period_to_ns -D power_mode=shift
+
+.PHONY: shift-slot-ir-partition shift-slot-ir-tile shift-slot-ir-selftest
+
+shift-slot-ir-partition:
+	-signoff run signoff/gkr_partition.toml --only power,ir $(SHIFT_IR_VARS) --out $(SIGNOFF_OUT)/partition_shift_ir
+	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/partition_shift_ir/report.json 0.4
+
+shift-slot-ir-tile:
+	-signoff run signoff/gkr_tile.toml --only power,ir $(SHIFT_IR_VARS) --out $(SIGNOFF_OUT)/tile_shift_ir
+	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/tile_shift_ir/report.json 2.0
+
+# The bound fails on a report whose drop is within the limit over the
+# period but not four times over, and on a report of functional mode.
+shift-slot-ir-selftest:
+	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_over.json 0.4
+	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_func.json 0.4
+	python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.4

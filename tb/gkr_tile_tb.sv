@@ -1840,6 +1840,9 @@ module gkr_tile_tb;
     window_to_ns   = slot_edge_ns + 1.875;
     $display("FIGURE shift_from_ns %0.3f", window_from_ns);
     $display("FIGURE shift_to_ns %0.3f", window_to_ns);
+    // A whole slot period from the same start holds one pulse of each slot
+    $display("FIGURE shift_period_from_ns %0.3f", window_from_ns);
+    $display("FIGURE shift_period_to_ns %0.3f", window_from_ns + 4 * 2.5);
 
     // Func mode and a small layer
     scan_en = 1'b0;
