@@ -502,11 +502,23 @@ module gkr_tile
     bit   checks_armed = 1'b0;
     logic checks_off;
 
+    // Armed once the reset has been seen low at seven edges in a row, which
+    // a real reset gives (the interface asks eight cycles of rst_n) and a
+    // register's random start value does not.
+    int unsigned reset_edges = 0;
+
     always @(posedge core_clock) begin
         if (test_mode !== 1'b0) begin
+            reset_edges <= 0;
             checks_armed <= 1'b0;
         end else if (core_reset_n === 1'b0) begin
-            checks_armed <= 1'b1;
+            if (reset_edges < 6) begin
+                reset_edges <= reset_edges + 1;
+            end else begin
+                checks_armed <= 1'b1;
+            end
+        end else begin
+            reset_edges <= 0;
         end
     end
 
