@@ -57,9 +57,7 @@ set sta_preset_clear_arcs_enabled 1
 # ----------------------------------------------------------------------------
 
 # The tester drives its inputs from the falling edge of test_clk, and a tenth
-# of its period is its own share.
+# of its period is its own share. Its budgets count from test_clk's mean
+# arrival, which gkr_tile.tester.sdc takes once every clock of the mode is
+# defined.
 set test_share [expr {0.1 * $test_period}]
-set tester     [at_mean_arrival test_clk]
-
-set_input_delay {*}$tester -clock_fall -max $test_share [get_ports {test_rst_n test_mode}]
-set_input_delay {*}$tester -clock_fall -min 0           [get_ports {test_rst_n test_mode}]

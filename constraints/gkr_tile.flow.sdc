@@ -16,6 +16,7 @@
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/gkr_tile.common.sdc
+source constraints/gkr_tile.tester.sdc
 source constraints/gkr_tile.ports.sdc
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/gkr_tile.common.sdc
+source constraints/gkr_tile.tester.sdc
 source constraints/gkr_tile.ports.sdc
 
 # ----------------------------------------------------------------------------

@@ -19,6 +19,8 @@ for {set slot 0} {$slot < 4} {incr slot} {
 set_clock_uncertainty -setup 25 [get_clocks shift_clk_*]
 set_clock_uncertainty -hold  8  [get_clocks shift_clk_*]
 
+source constraints/gkr_tile.tester.sdc
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
