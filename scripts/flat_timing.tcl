@@ -140,6 +140,33 @@ foreach scene [sta::scenes] {
         > $flat_dir/hold_$flat_name.rpt
 }
 
+# Hold at each of u_part0's inputs in the test modes, where the top and
+# u_part0 share slot clock 0 on different trees: the worst hold slack of
+# the paths through each input pin, for the top's hold ECO.
+set part0_inputs [get_pins -of_objects [get_cells u_part0] -filter "direction == input"]
+if {[llength $part0_inputs] == 0} {
+    error "u_part0 has no input pins in the flat netlist"
+}
+set rows {}
+foreach mode {shift capture} {
+    set_mode $mode
+    foreach pin $part0_inputs {
+        set name [get_full_name $pin]
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} continue
+        if {![dict exists $rows $name] || $slack < [dict get $rows $name]} {
+            dict set rows $name $slack
+        }
+    }
+}
+set_mode func
+set output [open $flat_dir/part0_input_hold.txt w]
+puts $output "# Written by scripts/flat_timing.tcl: worst hold slack (ps) through each input of u_part0 in shift and capture."
+foreach {name slack} [lsort -stride 2 -index 1 -real $rows] {
+    puts $output [format "%s %.1f" $name $slack]
+}
+close $output
+
 set output [open $flat_dir/summary.rpt w]
 puts $output "# Written by scripts/flat_timing.tcl: worst slack of the flat tile by scene, beside the"
 puts $output "# top's own run against the partition's timing views (views_*; - where that run has no scene)."
