@@ -164,7 +164,7 @@ tile-flat-timing: scripts/flat_timing.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(P
 	    TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
 	    $(PNR) -log $(TILE_DIR)/logs/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(TILE_DIR)/logs/flat_timing.log; exit 1; }
-	@cat $(TILE_FLAT_DIR)/summary.rpt
+	@cat $(TILE_FLAT_DIR)/summary.rpt $(TILE_FLAT_DIR)/internal.rpt
 
 # Slack, limits, clocks, placement and routing of the routed tile
 tile-quick-signoff: $(TILE_FINAL).def

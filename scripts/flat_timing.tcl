@@ -140,6 +140,35 @@ foreach scene [sta::scenes] {
         > $flat_dir/hold_$flat_name.rpt
 }
 
+# Paths between registers and macros alone. The port budgets count from
+# the mean clock arrival of the registers, which here takes in the
+# partitions' own registers as well, so the ports' flat figures are not the
+# interface's; sign-off times the ports against the top's registers. The
+# check below judges the paths inside the tile, across the partitions'
+# boundaries, and cuts the port paths for that.
+foreach mode {func shift capture} {
+    set_mode $mode
+    set_false_path -from [all_inputs]
+    set_false_path -to [all_outputs]
+}
+set_mode func
+set internal_lines [list [format "%-14s %10s %10s" scene setup_ps hold_ps]]
+set misses {}
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    set flat_name [expr {$name eq "slow" ? "func_slow" : $name eq "fast" ? "func_fast" : $name}]
+    set setup [worst -max $name]
+    set hold  [worst -min $name]
+    lappend internal_lines [format "%-14s %10s %10s" $flat_name $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+        lappend misses "$flat_name setup $setup ps, hold $hold ps"
+    }
+    report_checks -path_delay max -scenes $name -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+        > $flat_dir/internal_setup_$flat_name.rpt
+    report_checks -path_delay min -scenes $name -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+        > $flat_dir/internal_hold_$flat_name.rpt
+}
+
 # Hold at each of u_part0's inputs in the test modes, where the top and
 # u_part0 share slot clock 0 on different trees: the worst hold slack of
 # the paths through each input pin, for the top's hold ECO.
@@ -173,3 +202,14 @@ puts $output "# top's own run against the partition's timing views (views_*; - w
 puts $output [join $lines \n]
 close $output
 puts [join $lines \n]
+set output [open $flat_dir/internal.rpt w]
+puts $output "# Written by scripts/flat_timing.tcl: worst slack of the flat tile by scene, paths from and to ports cut."
+puts $output [join $internal_lines \n]
+close $output
+puts "Paths between registers and macros, ports cut:"
+puts [join $internal_lines \n]
+if {[llength $misses]} {
+    error "flat timing misses inside the tile: [join $misses {; }]"
+}
+puts "FLAT TIMING PASS: every path between registers and macros meets setup and hold in every scene"
+
