@@ -45,8 +45,10 @@ pin by pin. AXI4-Lite and test pins are on the east edge around the mouth
 of the channel between the north and south partitions.
 
 The tile routes signals on M1 to M7. M8 and M9 carry power only. Supply
-enters from bumps at 50 um pitch on M9, VDD and VSS alternating, over the
-whole tile.
+enters from bumps at 50 um pitch on M9, VDD and VSS alternating by column,
+over the whole tile: eleven columns of six rows, centred on the die, with
+VDD columns at both die edges (build/gkr_tile/bumps.txt lists each bump's
+rail and centre; signoff/gkr_tile.bumps.toml its feed points).
 
 3 Clocks and resets
 ===================

@@ -269,10 +269,15 @@ far from all four partitions. axil_regs sits near the mid-height channel.
 =======
 
 Supply enters from bumps at 50 um pitch over the whole tile, VDD and VSS
-alternating, on M9. Each rail has one bump per 5,000 um2. M8 and M9 carry
-power only. The top's grid has wide M9 straps over the bump columns, wide
-M8 straps, and M7 straps that are dense over the partitions and sparse in
-the spine. The spine and the channel have M1 and M2 rails. A partition's
+alternating by column, on M9. The array holds as many columns and rows as
+fit with each 16 um pad inside the die: on the 520.5 x 308.9 um tile that
+is eleven columns (VDD at both die edges) of six rows, 36 VDD and 30 VSS
+bumps, so that no part of the die lies a whole column pitch from a column
+of each rail. Each rail has about one bump per 5,000 um2. M8 and M9 carry
+power only. Each bump column has a band of seven 1.6 um M9 straps, 4 um
+apart, whose three middle straps lie under the pad; M8 straps are 1.6 um
+wide and 1.0 um apart (a third of each rail's width); M7 straps are dense
+over the partitions and sparse in the spine. The spine and the channel have M1 and M2 rails. A partition's
 grid ends on M6, with M5 straps over the banks to reach their M4 supply
 pins.
 
