@@ -3,8 +3,9 @@
 # ============================================================================
 
 # A quick estimate for comparing grids before a layout is finished: each
-# partition draws its own run's power, the top's cells draw nothing, and
-# every bump of bumps.txt feeds its net over a square pad. Run in the router
+# partition (or each named in PART_INSTANCES) draws PART_MW, the top's
+# cells draw nothing, and every bump of bumps.txt feeds its net over a
+# square pad. Run in the router
 # with IN_DB, BUMPS, NET, VOLTS, PART_MW and PAD_UM set, and OUT_DIR for the
 # voltage file. Sheet resistances are those that the sign-off report lists
 # for the kit's upper layers; the lower layers keep the router's own.
@@ -42,10 +43,12 @@ close $in
 close $out
 puts "$count bumps feed $net"
 
-# Loads: the partitions alone
+# Loads: the partitions alone, or those named in PART_INSTANCES
+set chosen [expr {[info exists ::env(PART_INSTANCES)] ? $::env(PART_INSTANCES) : ""}]
 set parts 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "gkr_partition"} {
+    if {[[$inst getMaster] getName] eq "gkr_partition"
+        && ($chosen eq "" || [$inst getName] in $chosen)} {
         set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(PART_MW) * 1e-3}]
         incr parts
     } else {
