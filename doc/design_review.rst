@@ -60,3 +60,16 @@ C5    The slot phase after test_rst_n release was   serious   test_rst_n is laun
       not known to the tester                                 slot 0 pulses a fixed two edges after its     simulation (first full pass)
                                                               release is sampled
 ====  ============================================  ========  ============================================  ==========================================
+
+2 Runs that cover the findings
+==============================
+
+R5 was covered for the sustained workload by the sign-off ir check at both
+levels: 0.390% (VDD) and 0.365% (VSS) in the partition (run P8) against
+0.4%, and 1.25% and 1.26% at the top (run T7) against 2.0%. For the worst
+shift slot the sign-off command refuses the slot's 2.5 ns window, and the
+project's own bound stands in (README, and signoff/pending): 0.302% and
+0.213% in the partition, 1.44% and 1.79% at the top. R4's channel was
+checked by the floorplan check and the top's global route, and R9 by the
+early sign-off in shift and capture, which the continuous integration
+runs.

@@ -33,4 +33,18 @@ T3    gkr_tile       routed, final       -26.1   n/a     -30.1    0         0   
                      (flow timing)
 T4    gkr_tile       whole sign-off,     -13.2   -94.2   -25.9    0         0      n/a          t4_tile_signoff
                      SIGNOFF FAIL
+P7    gkr_partition  whole sign-off,     +52.8   0       +8.5     0         0      18,064       p7_rtl_checks
+                     SIGNOFF PASS
+T5    gkr_tile       whole sign-off      +37.8   0       +9.6     0         0      n/a          t5_tile_closure
+                     (flow run 32),
+                     SIGNOFF FAIL
+P8    gkr_partition  whole sign-off,     +52.8   0       +8.5     0         0      18,064       p7_rtl_checks
+                     SIGNOFF PASS
+T6    gkr_tile       whole sign-off      +37.8   0       +9.6     0         0      n/a          t5_tile_closure
+                     (flow run 33),
+                     SIGNOFF FAIL
+                     (levels)
+T7    gkr_tile       whole sign-off      +37.8   0       +9.6     0         0      n/a          t5_tile_closure
+                     (flow run 33),
+                     SIGNOFF PASS
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

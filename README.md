@@ -13,80 +13,119 @@ AXI4-Lite register file.
 
 ![Routed tile: four partitions around the top's spine](doc/images/tile.png)
 
-The picture is the routed tile of run T3, drawn from its DEF by
-`flow/common/picture.tcl`, with the partitions shown by their abstract.
+The picture is the routed tile of flow run 33 (sign-off runs T6 and T7),
+drawn from its DEF by `flow/common/picture.tcl`, with the partitions shown by their
+abstract.
 
-**Status: not signed off.** The partition `gkr_partition` gives SIGNOFF PASS
-(run P6). The tile `gkr_tile` is routed, and its whole sign-off (run T4)
-gives SIGNOFF FAIL with 24 checks passed and 7 failed. The figures below come from the runs named
-in the table, on the RTL frozen at commit `e3d743b`.
+**Status: signed off at both levels.** The partition `gkr_partition` gives
+SIGNOFF PASS (run P8) and the tile `gkr_tile` gives SIGNOFF PASS (run T7).
+The worst shift slot's IR drop stays open as a tool row, with the
+project's own bound in its place (see below). The figures below come
+from the runs named in the table, made at commit `0fde8f4` (the tile's layout is flow run 33 of
+the flow at `5eee3b0`; later commits change documents and checks only);
+the runs are recorded in [runs/index.rst](runs/index.rst), with excerpts
+of the sign-off logs in runs/excerpts/.
 
 ## Targets and results
 
 Each target is given below with its measured figure and the run that gave
-it. Run names refer to [runs/index.rst](runs/index.rst); "bench" means the
-sign-off bench check of the tile testbench.
+it. "bench" means the sign-off bench check of the tile testbench.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Partition setup, func, shift, capture at SS | slack >= 0 | +52.8 ps | P4 | met |
-| Partition hold, func, shift, capture at FF | slack >= 0 | +8.5 ps | P4 | met |
-| Tile setup, func, SS | slack >= 0 | -13.2 ps, rst_n through the core reset synchronizer's clear | T4 | open |
-| Tile removal, core reset synchronizer | slack >= 0 | -25.9 ps SS, -18.0 ps FF | T4 | open |
-| Tile hold, all modes | slack >= 0 | met | T4 | met |
+| Partition setup, func, shift, capture at SS | slack >= 0 | +52.8 ps | P8 | met |
+| Partition hold, all modes, all corners | slack >= 0 | +8.5 ps (func, FF) | P8 | met |
+| Tile setup, all modes at SS | slack >= 0 | +37.8 ps (func, SS, u_cross_reduce to the predicate unit's multiplier); output setup +38.3 ps on rst_n to challenge_ready | T7 | met |
+| Tile hold, recovery and removal, all modes and corners | slack >= 0 | hold +9.6 ps (FF), removal +18.2 ps (FF), recovery +412.6 ps (SS) | T7 | met |
+| Port-register skew | 5% of the period | 21.3 ps of 44.4 (clk, SS) | T7 | met |
 | Copy round over full banks | <= 1,060 cycles | 1,047 cycles | bench | met |
 | Last bank read to result register | <= 14 cycles | 13 cycles, asserted in every bench run | bench | met |
 | Challenge port to lane multipliers | <= 5 cycles | 3 cycles | smoke bench | met |
-| Partition cells (plan) | about 27,000 | 36,081 synthesized, 43,210 placed | P1, P4 | off plan |
-| Top cells (plan) | about 17,000 | 28,855 synthesized | T3 | off plan |
+| Partition cells (plan) | about 27,000 | 36,073 synthesized, 43,210 placed | P8 | off plan |
+| Top cells (plan) | about 17,000 | 28,846 synthesized, 45,826 placed with fill and taps | T7 | off plan |
 | Partition utilization at RTL freeze | 53% | 52.9% | P1 | met |
-| Tile aspect ratio | about 1.7:1 | 520.5 x 308.9 um, 1.69:1 | T2 | met |
+| Tile aspect ratio | about 1.7:1 | 520.5 x 308.9 um, 1.69:1 | T7 | met |
 | Channel between partitions | <= 12 um | 10.8 um | T2 | met |
-| SLVT share | <= 32% of cells | 3.1% partition, 11.8% tile | P4, T2 | met |
-| Static IR drop, partition, sustained workload (peak window) | <= 0.4% | 0.390% VDD, 0.365% VSS (estimate, typical-only SRAM model) | P6 | met |
-| Static IR drop, top | <= 2.0% | 3.36% VDD, 3.21% VSS | T4 | open |
-| Static IR drop, worst shift slot | 0.4% and 2.0% | not run | | open |
-| Partition DRC and LVS | no class beyond a stock block's | pass | P4 | met |
-| Scan chains within 10% of each other | 10% | 980 (partition), 977 (top) | P4, T2 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 15 of 20 | function run of the final bench | met |
-| Coverage, lines and branches | 90% | 99.7% lines, 99.7% branches | P6 and CI | met |
-| Flat timing across the hierarchy | slack >= 0 | setup -78.8 ps, hold -54.6 ps (func, SS) | T4 | open |
+| SLVT share | <= 32% of cells | 3.1% partition, 4.2% tile with its partitions (final netlists) | P4, T7 | met |
+| Static IR drop, partition, sustained workload (peak window) | <= 0.4% | 0.390% VDD, 0.365% VSS (estimate, typical-only SRAM model) | P8 | met |
+| Static IR drop, top, sustained workload | <= 2.0% | 1.25% VDD, 1.26% VSS (worst in the spine; the partitions at 0.17% and 0.20%) | T7 | met |
+| Static IR drop, worst shift slot, partition | <= 0.4% | bound 0.302% VDD, 0.213% VSS (own bound from a whole slot period; the command refuses the slot's quarter) | P4 layout | met by own bound; tool row open |
+| Static IR drop, worst shift slot, top | <= 2.0% | bound 1.44% VDD, 1.79% VSS (own bound: the top's cells from a whole slot period in sign-off, u_part0 from the tile grid estimate) | flow run 33 | met by own bound; tool row open |
+| DRC and LVS, both levels | no class beyond a stock block's | pass, 258 rules; LVS pass (ASAP7 has no LVS deck: metal traced to the cells' pins) | P8, T7 | met |
+| Scan chains within 10% of each other | 10% | 980 (partition), 977 to 978 (top) | P4, T7 | met |
+| Scan shift through every chain | every bit in order | 8 partition chains (P4 layout), 7 top chains (flow run 33) pass | own check | met |
+| Gate-level simulation, both netlists, random and all-ones starts | pass | 24 of 24 items at each level: 12 runs on both netlists, three random starts and all ones | P8, T7 | met |
+| Mutants caught | 85% of all, 70% of control | partition 27 of 30, 16 of 20; tile 29 of 30, 15 of 20 | P8, T7 | met |
+| Coverage, lines and branches | 90% | partition 100%, 100%; tile 99.7% of 1,320 lines, 99.7% of 596 branches | P8, T7 | met |
+| Flat timing across the hierarchy, paths between registers and macros | slack >= 0 | setup +23.5 ps, hold +0.6 ps | own check on flow run 33 | met |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit `e3d743b`, the last RTL change (the top's
-seventh scan chain). The die and core of the partition that 53% utilization
-gives at freeze are 213.1 x 149.0 um (31,758 um2) and 212.0 x 149.0 um
-(31,597 um2); the tile is 520.5 x 308.9 um.
+RTL freeze is declared at commit `e3d743b`. Two later RTL changes, each
+asked for by a failing sign-off line, touch only simulation-only checks,
+which synthesis does not read (both synthesized netlists stayed byte for
+byte the same): `3456887` (run T4's gatesim) and `4b6e268` (run T5's
+gatesim). The die and core of the partition that 53% utilization gives at
+freeze are 213.1 x 149.0 um (31,758 um2) and 212.0 x 149.0 um
+(31,597 um2); the tile is 520.5 x 308.9 um (160,774 um2).
 
-Closed: the specification, the reference model and the tile testbench
-(twelve runs), the partition's layout and its whole sign-off (SIGNOFF PASS,
-run P6), and the partition's own checks (scan shift simulation through all
-eight chains, four-state reset simulation, SLVT share, floorplan check).
+Closed:
+
+- the partition: layout, and whole sign-off SIGNOFF PASS (run P8, with
+  `--record`);
+- the tile: layout (flow run 33: routed with no router violation, GDS merged with the partition's), and whole sign-off SIGNOFF PASS (run T7, with `--record`): setup +37.8 ps, hold +9.6 ps, IR drop 1.25% VDD and 1.26% VSS against 2.0%, DRC, LVS, gate-level simulation, equivalence, crossings, clocks, mutants and coverage;
+- the project's own checks, each seen to fail once on a bad input: scan
+  shift simulation through every chain at both levels, four-state reset
+  simulation, SLVT share, floorplan and channel checks, the formal proof
+  of the reset synchronizer's release (`make reset-release-proof`, which
+  also runs on a broken copy and must fail there), flat timing across the
+  hierarchy (`make tile-flat-timing`: paths between registers and macros
+  in every scene, setup +23.5 ps and hold +0.6 ps on flow run 33; it
+  failed with -6.7 ps on run 25's layout), and the worst-shift-slot bound
+  (`make shift-slot-ir-selftest`).
 
 Open, each listed in `signoff/pending`:
 
-- the tile's sign-off (run T4): setup and removal on the core reset's
-  clear path, IR drop at the top (3.36% against 2.0%), gate-level
-  simulation (the lane's operation stage registers have no reset, so its
-  hazard assertion fires from a random start), two unread AXI address bits,
-  and the record; the test-clock constraint faults of that run are fixed
-  but not yet re-run;
-- the worst shift slot's IR drop at both levels (the sign-off command
-  refuses a power window shorter than one 10 ns slot period, so the 400 MHz
-  slot window has no figure yet);
-- flat timing across the hierarchy (setup -78.8 ps, hold -54.6 ps in func
-  at SS);
-- the partition is 36,081 cells and the top 28,855 against a plan of 27,000
-  and 17,000. Four lanes were kept, since two lanes would halve the tile's
-  capacity and give 21 SRAMs instead of 37; the figures are reported, not
-  met;
+- the worst shift slot's IR drop through the sign-off command: it refuses
+  a power window shorter than a whole cycle of the mode's clock, so slot
+  0's 2.5 ns quarter (400 MHz) cannot be run (tried again with version
+  1.6d). The project's own bound stands in: four times the drop over one
+  whole 10 ns slot period, since static drop is linear in the currents.
+  Partition: 0.302% VDD and 0.213% VSS against 0.4%. Tile: 1.44% VDD and 1.79% VSS against 2.0%, as four times the top's own cells' drop over the period (the period run counts the partitions at no power) plus u_part0 at four times its period power on the tile's grid by the project's estimate; the two parts come from different analyses, so the tile's figure is an estimate.
+- the cell counts are off the plan: the partition is 36,073 cells and the
+  top 28,846 against 27,000 and 17,000. Four lanes were kept, since two
+  lanes would halve the tile's capacity and give 21 SRAMs instead of 37;
+  the figures are reported, not met;
 - product gates, which the layer sum cannot express
   ([specification](doc/specification.rst), section 2.4);
-- six mutants survive the last mutant run; each was traced to behaviour
-  that the interface does not define at the ports (for example STATUS.round
-  while idle, or an EVAL spacing that the top never issues), or to the slot
-  clocks, which have no scan chains in RTL.
+- mutants that survive. In the tile's run (T7) one of 30 and five of 20
+  control mutants survive; each was traced to behaviour that the interface
+  does not define at the ports, logic the top never drives, or slot clocks
+  with no scan chains in RTL. In the partition's run (P8) three of 30
+  survive in the lane datapath (a bit of the alpha term in lane 2, a bit of
+  a0 * m in lane 2, a bit of the even bound word in lane 0) and four of 20
+  control mutants (a write-valid reset, the EVAL late-start select twice,
+  the bind write select); the bench does not yet drive those lanes through
+  cases that expose them, and no better test has been written yet. The
+  mutant totals pass the limits (85% and 70%).
+
+Weaknesses found along the way and not closed:
+
+- The top-level IR figure depends on how the partition's abstract gives
+  its supply pins. The sign-off analysis takes a block's current in at
+  the centre of each supply pin shape; with each M6 strap as one shape,
+  95% of a partition's current entered in a 10 um line down its centre
+  and VSS read 2.76% (run T5). The abstract now gives each strap as
+  abutting pieces, one per M5 crossing of the partition's own grid
+  (runs/t5_tile_closure.rst, section 2).
+- The router's own timer reads the resets' port-to-port paths about
+  70 ps worse than sign-off; the flow's reports therefore show a miss of
+  -28.6 ps on rst_n to challenge_ready that sign-off meets with +38 ps.
+- The IR and power figures rest on the SRAMs' typical-only Liberty and
+  the requirement's power estimates for them.
+- The hold ECO into u_part0 (`flow/tile/part0_hold_pins.txt`) is a list
+  written from one run's flat timing; a layout that moves must have it
+  written again (`make tile-part0-hold-pins`).
 
 ## Use
 
@@ -97,14 +136,15 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the partition through placement with its floorplan check, its
 proof against the RTL and its early sign-off, the tile's early sign-off on
-its synthesized netlist and the four-state reset check, in about 20
-minutes. `make signoff` builds both levels from a clean checkout to GDS and
-runs the whole sign-off, partition first.
+its synthesized netlist, the four-state reset check, the reset release
+proof and the shift-slot bound's self-test, in about 20 minutes.
+`make signoff` builds both levels from a clean checkout to GDS and runs
+the whole sign-off, partition first.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with
-their versions in [tools/README.rst](tools/README.rst). Only SIGNOFF PASS is
-signed off.
+their versions in [tools/README.rst](tools/README.rst), with sby and z3
+for the proof. Only SIGNOFF PASS is signed off.
 
 ## Documents
 
