@@ -84,7 +84,8 @@ Closed:
   failed with -6.7 ps on run 25's layout), and the worst-shift-slot bound
   (`make shift-slot-ir-selftest`).
 
-Open, each listed in `signoff/pending`:
+Open (the first is the row of `signoff/pending`; the others are reported
+here):
 
 - the worst shift slot's IR drop through the sign-off command: it refuses
   a power window shorter than a whole cycle of the mode's clock, so slot
@@ -117,7 +118,7 @@ Weaknesses found along the way and not closed:
   95% of a partition's current entered in a 10 um line down its centre
   and VSS read 2.76% (run T5). The abstract now gives each strap as
   abutting pieces, one per M5 crossing of the partition's own grid
-  (runs/t5_tile_closure.rst, section 2).
+  (runs/t5_tile_closure.rst); run T7's partitions then read 0.2%.
 - The router's own timer reads the resets' port-to-port paths about
   70 ps worse than sign-off; the flow's reports therefore show a miss of
   -28.6 ps on rst_n to challenge_ready that sign-off meets with +38 ps.
