@@ -180,12 +180,12 @@ clean-tile:
 # IR estimate of the grid under the partitions
 # ----------------------------------------------------------------------------
 
-# A quick comparison of grids on the power grid stage: each partition (or
-# each of PART_INSTANCES) draws PART_POWER_MW, fed from the bumps. Not a
-# sign-off figure; sign-off's own analysis of the final layout is. The
-# worst shift slot's bound takes u_part0 alone at four times its power over
-# a slot period: PART_INSTANCES=u_part0 PART_POWER_MW=34.34.
-TILE_IR_DIR := $(TILE_DIR)/ir_estimate
+# A quick comparison of grids on the power grid stage: each partition draws
+# PART_POWER_MW, or what PART_POWERS gives it (instance and mW pairs), fed
+# from the bumps. Not a sign-off figure; sign-off's own analysis of the
+# final layout is. The worst shift slot's bound uses it for the partitions
+# (shift-slot-ir-tile).
+TILE_IR_DIR   ?= $(TILE_DIR)/ir_estimate
 PART_POWER_MW ?= 54.51
 
 .PHONY: tile-ir-estimate
@@ -193,7 +193,7 @@ tile-ir-estimate: $(TILE_DIR)/2_2_pdn.odb scripts/ir_estimate.tcl
 	@mkdir -p $(TILE_IR_DIR)
 	for net in VDD VSS; do \
 	    IN_DB=$< BUMPS=$(TILE_DIR)/bumps.txt NET=$$net VOLTS=0.7 PART_MW=$(PART_POWER_MW) PAD_UM=16 OUT_DIR=$(TILE_IR_DIR) \
-	        $(if $(PART_INSTANCES),PART_INSTANCES="$(PART_INSTANCES)") \
+	        PART_POWERS="$(PART_POWERS)" \
 	        $(PNR) -log $(TILE_IR_DIR)/$$net.log scripts/ir_estimate.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(TILE_IR_DIR)/$$net.log; exit 1; }; \
 	    grep -H 'Percentage drop' $(TILE_IR_DIR)/$$net.log; \

@@ -3,10 +3,10 @@
 # ============================================================================
 
 # A quick estimate for comparing grids before a layout is finished: each
-# partition (or each named in PART_INSTANCES) draws PART_MW, the top's
-# cells draw nothing, and every bump of bumps.txt feeds its net over a
-# square pad. Run in the router
-# with IN_DB, BUMPS, NET, VOLTS, PART_MW and PAD_UM set, and OUT_DIR for the
+# partition draws PART_MW, or the power that PART_POWERS gives it (a list
+# of instance and mW pairs), the top's cells draw nothing, and every bump
+# of bumps.txt feeds its net over a square pad. Run in the router with
+# IN_DB, BUMPS, NET, VOLTS, PART_MW and PAD_UM set, and OUT_DIR for the
 # voltage file. Sheet resistances are those that the sign-off report lists
 # for the kit's upper layers; the lower layers keep the router's own.
 # Not a sign-off figure: sign-off runs its own analysis on the final layout.
@@ -43,18 +43,27 @@ close $in
 close $out
 puts "$count bumps feed $net"
 
-# Loads: the partitions alone, or those named in PART_INSTANCES
-set chosen [expr {[info exists ::env(PART_INSTANCES)] ? $::env(PART_INSTANCES) : ""}]
+# Loads: the partitions alone
+set part_powers [expr {[info exists ::env(PART_POWERS)] ? $::env(PART_POWERS) : ""}]
 set parts 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "gkr_partition"
-        && ($chosen eq "" || [$inst getName] in $chosen)} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(PART_MW) * 1e-3}]
-        incr parts
-    } else {
-        set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne "gkr_partition"} {
+        set_pdnsim_inst_power -inst $name -power 0.0
+        continue
+    }
+    set milliwatts [expr {[dict exists $part_powers $name] ? [dict get $part_powers $name] : $::env(PART_MW)}]
+    set_pdnsim_inst_power -inst $name -power [expr {$milliwatts * 1e-3}]
+    puts "partition $name at $milliwatts mW"
+    incr parts
+}
+if {$parts == 0} {
+    error "the top holds no partition"
+}
+foreach name [dict keys $part_powers] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "PART_POWERS names $name, which is not an instance of the top"
     }
 }
-puts "$parts partitions at $::env(PART_MW) mW"
 
 analyze_power_grid -net $net -vsrc $vsrc -voltage_file [file join $::env(OUT_DIR) $net.voltage.csv]

@@ -13,7 +13,13 @@ slot 0 pulses once. Static drop is linear in the currents, so four times
 that drop bounds the drop of slot 0's quarter from above: it counts the
 other slots, leakage and the SRAMs' standby power four times as well.
 
-Usage: shift_slot_ir.py REPORT_JSON LIMIT_PCT [--scale 4]
+At the top, the sign-off run counts the partitions at no power, so their
+share comes from the grid estimate of the top (scripts/ir_estimate.tcl),
+run with each partition at its own bound for the quarter: --add-log
+NET=LOG adds that run's worst drop on NET, and is needed for every net.
+
+Usage: shift_slot_ir.py REPORT_JSON LIMIT_PCT [--scale 4] [--volts 0.7]
+                        [--add-log NET=LOG ...]
 Exits 1 if a bound is over the limit, and 2 if the report lacks the power
 run in shift mode or a drop item, or a line cannot be read.
 """
@@ -29,11 +35,28 @@ def fail(message, code=2):
     sys.exit(code)
 
 
+def estimate_drop(log, volts):
+    """Worst drop of an estimate run, in percent of the supply."""
+    try:
+        with open(log) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {log}: {error}")
+    match = re.search(r"^Worstcase IR drop:\s*([0-9.eE+-]+) V", text, re.MULTILINE)
+    if not match:
+        fail(f"{log} has no worst-case drop line")
+    drop = 100.0 * float(match.group(1)) / volts
+    print(f"shift-slot IR: {log}: worst drop {drop:.4f} %")
+    return drop
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("limit", type=float)
     parser.add_argument("--scale", type=float, default=4.0)
+    parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--add-log", action="append", default=[])
     args = parser.parse_args()
 
     try:
@@ -67,12 +90,23 @@ def main():
     if not drops:
         fail("the ir check has no drop items")
 
+    added = {}
+    for entry in args.add_log:
+        net, _, log = entry.partition("=")
+        added[net] = estimate_drop(log, args.volts)
+    if added and set(added) != set(drops):
+        fail(f"estimates given for {sorted(added)}, but the report has {sorted(drops)}")
+
     over = False
     for net, drop in sorted(drops.items()):
         bound = args.scale * drop
+        text = f"{drop:.4f} % over the period, times {args.scale:g}"
+        if net in added:
+            bound += added[net]
+            text += f", plus {added[net]:.4f} % for the partitions by estimate"
         state = "over" if bound > args.limit else "within"
         over |= bound > args.limit
-        print(f"shift-slot IR: {net}: {drop:.4f} % over the period, bound {bound:.4f} % "
+        print(f"shift-slot IR: {net}: {text}: bound {bound:.4f} % "
               f"for slot 0's quarter, {state} the limit of {args.limit} %")
     sys.exit(1 if over else 0)
 

@@ -21,10 +21,31 @@ signoff-mutants:
 # Whole sign-off, partition first
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
-signoff: partition-final tile-final
-	signoff run signoff/gkr_partition.toml
-	signoff run signoff/gkr_tile.toml
+# Both levels, then the project's own checks on the final layouts. Each
+# part runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff own-checks
+signoff: partition-final partition-abstract tile-final
+	status=0; \
+	signoff run signoff/gkr_partition.toml || status=1; \
+	signoff run signoff/gkr_tile.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# Scan shift and SLVT share on the final netlists, flat timing, the
+# four-state reset check, the reset release proof and the worst shift
+# slot's bound at both levels
+own-checks:
+	status=0; \
+	$(MAKE) scan-sim-partition SCAN_PART_NETLIST=$(PART_DIR)/6_final.v || status=1; \
+	$(MAKE) scan-sim-tile SCAN_PART_NETLIST=$(PART_DIR)/6_final.v SCAN_TILE_NETLIST=$(TILE_FINAL).v || status=1; \
+	$(MAKE) check-slvt-partition SLVT_PART_LAYOUT=$(PART_DIR)/6_final.v || status=1; \
+	$(MAKE) check-slvt-tile SLVT_PART_LAYOUT=$(PART_DIR)/6_final.v SLVT_TILE_LAYOUT=$(TILE_FINAL).v || status=1; \
+	$(MAKE) tile-flat-timing || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) reset-release-proof || status=1; \
+	$(MAKE) shift-slot-ir-partition || status=1; \
+	$(MAKE) shift-slot-ir-tile || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -75,9 +96,20 @@ shift-slot-ir-partition:
 	-signoff run signoff/gkr_partition.toml --only power,ir $(SHIFT_IR_VARS) --out $(SIGNOFF_OUT)/partition_shift_ir
 	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/partition_shift_ir/report.json 0.4
 
+# The top's sign-off run counts the partitions at no power. Their share
+# comes from the grid estimate, with u_part0 at four times its power over
+# the slot period (from the partition's run above) and the quiet
+# partitions at that period power, which bounds their leakage and standby.
+SHIFT_PART_REPORT := $(SIGNOFF_OUT)/partition_shift_ir/report.json
+SHIFT_TILE_IR_DIR := $(TILE_DIR)/ir_shift_slot
+
 shift-slot-ir-tile:
 	-signoff run signoff/gkr_tile.toml --only power,ir $(SHIFT_IR_VARS) --out $(SIGNOFF_OUT)/tile_shift_ir
-	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/tile_shift_ir/report.json 2.0
+	period_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SHIFT_PART_REPORT)) && \
+	$(MAKE) tile-ir-estimate TILE_IR_DIR=$(SHIFT_TILE_IR_DIR) PART_POWER_MW=$$period_mw \
+	    PART_POWERS="u_part0 $$(python3 -c "print(4 * $$period_mw)")"
+	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/tile_shift_ir/report.json 2.0 \
+	    --add-log VDD=$(SHIFT_TILE_IR_DIR)/VDD.log --add-log VSS=$(SHIFT_TILE_IR_DIR)/VSS.log
 
 # The bound fails on a report whose drop is within the limit over the
 # period but not four times over, and on a report of functional mode.
@@ -85,3 +117,7 @@ shift-slot-ir-selftest:
 	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_over.json 0.4
 	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_func.json 0.4
 	python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.4
+	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.4 \
+	    --add-log VDD=tests/cases/shift_ir_estimate_vdd.log --add-log VSS=tests/cases/shift_ir_estimate_vss.log
+	python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.5 \
+	    --add-log VDD=tests/cases/shift_ir_estimate_vdd.log --add-log VSS=tests/cases/shift_ir_estimate_vss.log
