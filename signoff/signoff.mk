@@ -24,7 +24,7 @@ signoff-mutants:
 # Both levels, then the project's own checks on the final layouts. Each
 # part runs even when one before it fails, and the target fails if any did.
 .PHONY: signoff own-checks
-signoff: partition-final partition-abstract tile-final
+signoff: partition-final partition-abstract tile-final tile-bumps
 	status=0; \
 	signoff run signoff/gkr_partition.toml || status=1; \
 	signoff run signoff/gkr_tile.toml || status=1; \
