@@ -76,6 +76,21 @@ name  = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 # ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+
+# The tile's sequencer spaces EVALs by exactly 3 cycles, issues even EVAL
+# counts and BIND pairs back to back, so the lanes' late start, odd counts
+# and split pairs, which the partition contract allows, are driven only by
+# this bench at the partition's own ports.
+[[extra_bench]]
+top       = "partition_tb"
+files     = ["tests/unit/partition_tb.sv"]
+defines   = ["PORTS_ONLY"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

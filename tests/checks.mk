@@ -111,3 +111,27 @@ reset-release-proof: $(RTL_DIR)/reset_sync.sv tests/formal/reset_release_check.s
 	cd $(RELEASE_DIR)/bad && ! sby -f reset_release.sby prove > sby.log 2>&1
 	grep -q 'DONE (FAIL' $(RELEASE_DIR)/bad/sby.log
 	@echo "reset-release-proof: proof passes, and fails on a synchronizer whose first stage clears to 1"
+
+# ----------------------------------------------------------------------------
+# Partition bench with its bank read probe
+# ----------------------------------------------------------------------------
+
+# The sign-off runs this bench at the partition's ports only (PORTS_ONLY).
+# Here it also checks at the bank macros that the last EVAL read reaches
+# the sum register within 7 cycles.
+PART_BENCH_DIR := $(CHECK_DIR)/partition_bench
+
+# $(call partition_bench_seed,SEED)
+define partition_bench_seed
+	$(call run_sim,$(PART_BENCH_DIR)/files.f,partition_tb,$(PART_BENCH_DIR)/seed$(1).log,+seed=$(1))
+	@grep '^emissions' $(PART_BENCH_DIR)/seed$(1).log
+	@grep -q '^BENCH PASS' $(PART_BENCH_DIR)/seed$(1).log || { echo "$(PART_BENCH_DIR)/seed$(1).log: no pass line"; exit 1; }
+endef
+
+.PHONY: partition-bench
+partition-bench:
+	@mkdir -p $(PART_BENCH_DIR)
+	@{ python3 -c 'import json; print("\n".join(json.load(open("designs/gkr_partition.json"))["files"]))' && \
+	  printf '%s\n' $(SRAM_MODELS) $(KIT_MODELS) tests/unit/partition_tb.sv; } > $(PART_BENCH_DIR)/files.f
+	$(call partition_bench_seed,1)
+	$(call partition_bench_seed,2)

@@ -480,7 +480,10 @@ module partition_tb;
     int last_read_edge = -1000;
     int worst_read_to_sum = 0;
 
-    // Reads are seen at the bank macros of every lane.
+    // Reads are seen at the bank macros of every lane. PORTS_ONLY leaves
+    // this probe out where the partition is simulated flat, as in the
+    // sign-off's mutant runs, and only the ports are checked.
+`ifndef PORTS_ONLY
     always @(negedge clk) begin
         if ((dut.lanes[0].u_lane.u_bank0.u_macro.ce_in && !dut.lanes[0].u_lane.u_bank0.u_macro.we_in)
             || (dut.lanes[0].u_lane.u_bank1.u_macro.ce_in && !dut.lanes[0].u_lane.u_bank1.u_macro.we_in)
@@ -493,6 +496,7 @@ module partition_tb;
             last_read_edge = edges + 1;
         end
     end
+`endif
 
     // Outputs are undefined until the first reset has reached the sum register.
     always @(negedge clk) begin
@@ -525,9 +529,11 @@ module partition_tb;
                     end
                     if (want.eval_last) begin
                         eval_emissions++;
+`ifndef PORTS_ONLY
                         if (edges - last_read_edge > worst_read_to_sum) begin
                             worst_read_to_sum = edges - last_read_edge;
                         end
+`endif
                     end
                 end
             end
@@ -595,7 +601,7 @@ module partition_tb;
             words = 2 * $urandom_range(1, 12);
             bank = 1'($urandom());
             case ($urandom_range(0, 6))
-                0: eval_pass(words, bank, 4'($urandom()));
+                0: eval_pass(words - int'($urandom_range(0, 1)), bank, 4'($urandom()));
                 1: bind_pass(words, bank, 4'($urandom()));
                 2: dot_pass(words, bank, 4'($urandom()), 1'($urandom()));
                 3: scale_pass(words, bank);
@@ -633,8 +639,13 @@ module partition_tb;
         eval_pass(16, 1'b0, 4'b1111);
         drain();
 
+`ifdef PORTS_ONLY
+        $display("emissions %0d, latency %0d cycles, %0d EVAL emissions (bank reads not probed)",
+                 emissions, fixed_latency, eval_emissions);
+`else
         $display("emissions %0d, latency %0d cycles, last EVAL read to sum register %0d cycles (%0d seen)",
                  emissions, fixed_latency, worst_read_to_sum, eval_emissions);
+`endif
         if (expected.size() != 0) begin
             errors++;
             $display("ERROR %0d emissions never arrived", expected.size());
