@@ -332,27 +332,25 @@ from the third axi_clk edge on.
 The outcome where two requests meet on one resource is given in the
 following table.
 
-==========================================  ==========================================
-Case                                        Outcome
-==========================================  ==========================================
-Load beat while no load is open            Waits (load_ready 0)
-Challenge before its round's result beat   Waits (challenge_ready 0)
-  is accepted
-Result beat not accepted                    The tile waits, with no limit
-START while BUSY                            Ignored, ERROR.BUSY set
-SHAPE written during a layer                Used by the next START only
-CTRL.ENABLE written 0 during a layer        The layer stalls at its next load or
-                                            challenge transfer, and resumes when
-                                            enabled again
-ERROR written 1 in the cycle the core sets  The bit stays set
-  the same bit
-Read of STATUS, LAYERS, ROUNDS during a     Returns a value that the core held in one
-  layer                                     cycle within the read (order free)
-AXI write and read at the same time         Order free, each completes
-rst_n during any transfer                   Section 5
-axi_rst_n during an AXI transaction         The transaction is dropped, the core
-                                            continues
-==========================================  ==========================================
+====================================================  =========================================
+Case                                                  Outcome
+====================================================  =========================================
+Load beat while no load is open                       Waits (load_ready 0)
+Challenge before its round's result beat is accepted  Waits (challenge_ready 0)
+Result beat not accepted                              The tile waits, with no limit
+START while BUSY                                      Ignored, ERROR.BUSY set
+SHAPE written during a layer                          Used by the next START only
+CTRL.ENABLE written 0 during a layer                  The layer stalls at its next load or
+                                                      challenge transfer, and resumes when
+                                                      enabled again
+ERROR written 1 in the cycle the core sets the bit    The bit stays set
+Read of STATUS, LAYERS, ROUNDS during a layer         Returns a value that the core held in one
+                                                      cycle within the read (order free)
+AXI write and read at the same time                   Order free, each completes
+rst_n during any transfer                             Section 5
+axi_rst_n during an AXI transaction                   The transaction is dropped, the core
+                                                      continues
+====================================================  =========================================
 
 7 Test
 ======

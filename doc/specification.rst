@@ -311,16 +311,16 @@ derate.
 
 The port budgets are given in the following table.
 
-=================================  ===========================================
-Path                               Budget
-=================================  ===========================================
-load and result ports              355 ps outside the tile, against clk
-challenge port                     445 ps outside the tile, against clk
-AXI4-Lite ports                    890 ps outside the tile, against clk_axi
-reset ports                        as their domain's interface
-last bank read to result register  14 cycles
-challenge port to lane multipliers 5 cycles
-=================================  ===========================================
+==================================  ===========================================
+Path                                Budget
+==================================  ===========================================
+load and result ports               355 ps outside the tile, against clk
+challenge port                      445 ps outside the tile, against clk
+AXI4-Lite ports                     890 ps outside the tile, against clk_axi
+reset ports                         as their domain's interface
+last bank read to result register   14 cycles
+challenge port to lane multipliers  5 cycles
+==================================  ===========================================
 
 8.3 Result path
 ---------------

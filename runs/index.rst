@@ -2,9 +2,9 @@
 .. index.rst : table of layout and sign-off runs
 .. ============================================================================
 
-=====================
+=======================
 GKR Sumcheck Tile: Runs
-=====================
+=======================
 
 1 Run table
 ===========

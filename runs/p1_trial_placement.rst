@@ -2,9 +2,9 @@
 .. p1_trial_placement.rst : first synthesis and placement of the partition
 .. ============================================================================
 
-=========================================
+===============================================
 Run P1: Partition trial synthesis and placement
-=========================================
+===============================================
 
 The partition was synthesized at full size with four lanes and placed on
 the designed floorplan (``make partition-place``, 8 threads).

@@ -2,9 +2,9 @@
 .. p2_bank_clocks.rst : partition clock tree and the bank clock pins
 .. ============================================================================
 
-=========================================
+=====================================
 Runs P2 and P3: Partition bank clocks
-=========================================
+=====================================
 
 P2 built the first clock tree with the bank clock pins hung on the nearest
 leaf's feed net. It was stopped in hold repair, which hit the buffer limit

@@ -2,9 +2,9 @@
 .. p3_final.rst : routed partition and its whole sign-off run
 .. ============================================================================
 
-=========================================
+===========================================
 Run P4: Partition final layout and sign-off
-=========================================
+===========================================
 
 P4 is the final partition layout (clock tree to views in about 3 minutes on
 8 threads) and the whole sign-off run on it

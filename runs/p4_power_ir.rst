@@ -2,9 +2,9 @@
 .. p4_power_ir.rst : partition power and static IR drop
 .. ============================================================================
 
-=========================================
+===================================
 Run P5: Partition power and IR drop
-=========================================
+===================================
 
 P5 ran the sign-off command's power and ir checks on the final partition
 layout of P4 (``signoff run signoff/gkr_partition.toml --only power,ir``),

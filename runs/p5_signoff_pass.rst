@@ -2,9 +2,9 @@
 .. p5_signoff_pass.rst : partition whole sign-off with SIGNOFF PASS
 .. ============================================================================
 
-=========================================
+===============================
 Run P6: Partition sign-off pass
-=========================================
+===============================
 
 P6 is the whole sign-off run of the partition on the final layout of P4,
 with the bench's twelve runs, the top's memory models named, and the power

@@ -2,9 +2,9 @@
 .. p7_rtl_checks.rst : partition sign-off after the simulation-check change
 .. ============================================================================
 
-=========================================
+========================================
 Run P7: Partition sign-off, checks armed
-=========================================
+========================================
 
 P7 repeats the partition's whole sign-off (``signoff run
 signoff/gkr_partition.toml --out build/signoff_partition_p7``) after the

@@ -2,9 +2,9 @@
 .. t1_clock_mux.rst : tile placement and the behavioural clock mux
 .. ============================================================================
 
-=========================================
+================================================
 Runs T1 and T2: Tile clock mux and reset budgets
-=========================================
+================================================
 
 T1 placed the top with the partitions as macros. WNS was -1,567 ps at SS,
 on paths launched by test_clk and captured by clk in func. Synthesis had

@@ -2,9 +2,9 @@
 .. t3_routed.rst : first routed tile
 .. ============================================================================
 
-=========================================
+===================
 Run T3: Routed tile
-=========================================
+===================
 
 T3 took the top from placement through clock tree, global and detailed
 route, a scripted ECO stage, fill and the final extraction, with the routed

@@ -2,9 +2,9 @@
 .. t4_tile_signoff.rst : first whole sign-off run of the tile
 .. ============================================================================
 
-=========================================
+===========================
 Run T4: Tile whole sign-off
-=========================================
+===========================
 
 T4 is the whole sign-off run of the routed tile (flow run 23, with the
 partition of P6 as its hardened block), ``signoff run signoff/gkr_tile.toml

@@ -2,9 +2,9 @@
 .. t5_tile_closure.rst : tile closure runs after T4
 .. ============================================================================
 
-=========================================
+============================
 Runs T5 and T6: Tile closure
-=========================================
+============================
 
 1 Changes after T4
 ==================
@@ -19,8 +19,9 @@ gatesim         The RTL's simulation checks (lane, partition_io, the    3456887
                 test mode. Both synthesized netlists are unchanged.
 removal         The core reset synchronizer's second stage has its      8d6d29b
                 removal check taken off, with a formal proof
-                (tests/formal, make reset-release-proof) that its input
-                holds the reset value at every edge next to a release.
+                (tests/formal, make reset-release-proof) that its
+                input holds the reset value at every edge next to a
+                release.
 structure       s_axi_awaddr[1:0] and s_axi_araddr[1:0] listed under    aefbe60
                 [[allow]], as the interface ignores them.
 ir              Denser grid above M7 and eleven bump columns: see 2.    54cb4bd
