@@ -183,8 +183,7 @@ clean-tile:
 # A quick comparison of grids on the power grid stage: each partition draws
 # PART_POWER_MW, or what PART_POWERS gives it (instance and mW pairs), fed
 # from the bumps. Not a sign-off figure; sign-off's own analysis of the
-# final layout is. The worst shift slot's bound uses it for the partitions
-# (shift-slot-ir-tile).
+# final layout is.
 TILE_IR_DIR   ?= $(TILE_DIR)/ir_estimate
 PART_POWER_MW ?= 54.51
 

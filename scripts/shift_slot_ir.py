@@ -13,13 +13,14 @@ slot 0 pulses once. Static drop is linear in the currents, so four times
 that drop bounds the drop of slot 0's quarter from above: it counts the
 other slots, leakage and the SRAMs' standby power four times as well.
 
-At the top, the sign-off run counts the partitions at no power, so their
-share comes from the grid estimate of the top (scripts/ir_estimate.tcl),
-run with each partition at its own bound for the quarter: --add-log
-NET=LOG adds that run's worst drop on NET, and is needed for every net.
+At the top, the sign-off run must count the partitions at no power
+(--unpowered-block NAME checks its note for that), and their share comes
+from the grid estimate of the top (scripts/ir_estimate.tcl), run with each
+partition at its own bound for the quarter: --add-log NET=LOG adds that
+run's worst drop on NET, and is needed for every net.
 
 Usage: shift_slot_ir.py REPORT_JSON LIMIT_PCT [--scale 4] [--volts 0.7]
-                        [--add-log NET=LOG ...]
+                        [--unpowered-block NAME ...] [--add-log NET=LOG ...]
 Exits 1 if a bound is over the limit, and 2 if the report lacks the power
 run in shift mode or a drop item, or a line cannot be read.
 """
@@ -57,6 +58,7 @@ def main():
     parser.add_argument("--scale", type=float, default=4.0)
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--add-log", action="append", default=[])
+    parser.add_argument("--unpowered-block", action="append", default=[])
     args = parser.parse_args()
 
     try:
@@ -89,6 +91,17 @@ def main():
         drops[match.group(1)] = float(value.group(1))
     if not drops:
         fail("the ir check has no drop items")
+
+    # A block that counted with the power of a functional run would be
+    # counted four times over; the estimate adds the blocks instead.
+    notes = checks["power"].get("notes", [])
+    for name in args.unpowered_block:
+        powered = [note for note in notes if re.match(rf"each {re.escape(name)} counts with", note)]
+        unpowered = [note for note in notes
+                     if re.match(rf"the power of (.*, )?{re.escape(name)}(,| is)", note) and "only what Liberty" in note]
+        if powered or not unpowered:
+            fail(f"block {name} did not count at no power: " + "; ".join(powered or ["no note on it"]))
+        print(f"shift-slot IR: {name} counted at no power in the sign-off run")
 
     added = {}
     for entry in args.add_log:

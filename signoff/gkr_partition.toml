@@ -5,9 +5,8 @@
 include = "signoff/gkr_partition.limits.toml"
 design  = "designs/gkr_partition.json"
 
-# The sustained workload by default; the worst shift slot with
-# -D workload="+test=shift_slot +seed=11 +period_ns=10" -D window_from=shift_from_ns
-# -D window_to=shift_to_ns -D power_mode=shift
+# The sustained workload by default. The worst shift slot's bound runs one
+# slot period in shift (signoff.mk, SHIFT_IR_VARS).
 [vars]
 workload    = "+test=workload +seed=1"
 window_from = "peak_from_ns"

@@ -8,14 +8,15 @@ patience = 3
 
 related_clocks = [["clk", "clk_axi"]]
 
-# The sustained workload by default; the worst shift slot with
-# -D workload="+test=shift_slot +seed=11 +period_ns=10" -D window_from=shift_from_ns
-# -D window_to=shift_to_ns -D power_mode=shift
+# The sustained workload by default. The worst shift slot's bound runs one
+# slot period in shift (signoff.mk, SHIFT_IR_VARS), with each partition at
+# the power of the partition's own run of that period (part_report).
 [vars]
 workload    = "+test=workload +seed=1"
 window_from = "peak_from_ns"
 window_to   = "peak_to_ns"
 power_mode  = "func"
+part_report = "build/signoff/gkr_partition/report.json"
 
 [files]
 synth = "build/gkr_tile/1_synth/gkr_tile.v"
@@ -118,6 +119,7 @@ name = "gkr_partition"
 lef  = "build/gkr_partition/abstract/gkr_partition.lef"
 gds  = "build/gkr_partition/6_final.gds"
 lib  = { slow = "build/gkr_partition/abstract/gkr_partition_slow.lib", typical = "build/gkr_partition/abstract/gkr_partition_typical.lib", fast = "build/gkr_partition/abstract/gkr_partition_fast.lib" }
+report = "$part_report"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -98,28 +98,34 @@ shift-slot-ir-partition:
 	-signoff run signoff/gkr_partition.toml --only power,ir $(SHIFT_IR_VARS) --out $(SIGNOFF_OUT)/partition_shift_ir
 	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/partition_shift_ir/report.json 0.4
 
-# The top's sign-off run counts the partitions at no power. Their share
-# comes from the grid estimate, with u_part0 at four times its power over
-# the slot period (from the partition's run above) and the quiet
-# partitions at that period power, which bounds their leakage and standby.
+# The top's run is pointed at the partition's run above, which is not a
+# whole sign-off run, so it counts the partitions at no power (the script
+# checks its note). Their share comes from the grid estimate, with u_part0
+# at four times its power over the slot period and the quiet partitions at
+# that period power, which bounds their leakage and standby.
 SHIFT_PART_REPORT := $(SIGNOFF_OUT)/partition_shift_ir/report.json
 SHIFT_TILE_IR_DIR := $(TILE_DIR)/ir_shift_slot
 
 shift-slot-ir-tile:
-	-signoff run signoff/gkr_tile.toml --only power,ir $(SHIFT_IR_VARS) --out $(SIGNOFF_OUT)/tile_shift_ir
+	test -f $(SHIFT_PART_REPORT)
+	-signoff run signoff/gkr_tile.toml --only power,ir $(SHIFT_IR_VARS) -D part_report=$(SHIFT_PART_REPORT) \
+	    --out $(SIGNOFF_OUT)/tile_shift_ir
 	period_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SHIFT_PART_REPORT)) && \
 	$(MAKE) tile-ir-estimate TILE_IR_DIR=$(SHIFT_TILE_IR_DIR) PART_POWER_MW=$$period_mw \
 	    PART_POWERS="u_part0 $$(python3 -c "print(4 * $$period_mw)")"
-	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/tile_shift_ir/report.json 2.0 \
+	python3 scripts/shift_slot_ir.py $(SIGNOFF_OUT)/tile_shift_ir/report.json 2.0 --unpowered-block gkr_partition \
 	    --add-log VDD=$(SHIFT_TILE_IR_DIR)/VDD.log --add-log VSS=$(SHIFT_TILE_IR_DIR)/VSS.log
 
 # The bound fails on a report whose drop is within the limit over the
-# period but not four times over, and on a report of functional mode.
+# period but not four times over, on a report of functional mode, on an
+# estimate that takes the sum over the limit, and on a top's report whose
+# partitions counted with the power of their functional run.
 shift-slot-ir-selftest:
 	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_over.json 0.4
 	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_func.json 0.4
 	python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.4
-	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.4 \
-	    --add-log VDD=tests/cases/shift_ir_estimate_vdd.log --add-log VSS=tests/cases/shift_ir_estimate_vss.log
 	python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.5 \
 	    --add-log VDD=tests/cases/shift_ir_estimate_vdd.log --add-log VSS=tests/cases/shift_ir_estimate_vss.log
+	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_within.json 0.4 \
+	    --add-log VDD=tests/cases/shift_ir_estimate_vdd.log --add-log VSS=tests/cases/shift_ir_estimate_vss.log
+	! python3 scripts/shift_slot_ir.py tests/cases/shift_ir_block.json 2.0 --unpowered-block gkr_partition
