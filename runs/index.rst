@@ -47,4 +47,21 @@ T6    gkr_tile       whole sign-off      +37.8   0       +9.6     0         0   
 T7    gkr_tile       whole sign-off      +37.8   0       +9.6     0         0      n/a          t5_tile_closure
                      (flow run 33),
                      SIGNOFF PASS
+P9    gkr_partition  mutants and         n/a     n/a     n/a      n/a       n/a    n/a          p9_partition_bench
+                     coverage, with the
+                     partition bench
+R1    both levels    layout from an      +52.8   0       +8.5     0         0      18,064       r1_release
+                     empty build; part.
+                     PASS, tile FAIL
+                     (missing view)
+R2    both levels    partition PASS,     +52.8   0       +8.5     0         0      18,064       r1_release
+                     tile stopped
+                     (bump sources)
+R3    both levels    make signoff:       +37.8   0       +9.6     0         0      n/a          r1_release
+                     SIGNOFF PASS at
+                     both levels, own
+                     checks pass but
+                     the tile's shift
+                     slot (stopped,
+                     fixed after)
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
