@@ -107,8 +107,9 @@ functional power, and again by the estimate. It was stopped, and with it the mak
 9b5a6d8 points the tile's shift-period run at the partition's
 shift-period run, which is not a whole run and leaves the partitions at no
 power, and makes the bound fail unless the power check's note says so
-(``make shift-slot-ir-selftest`` has a case for it). The bound then gave
-1.44% VDD and 1.79% VSS against 2.0% on the same layout: four times the
+(``make shift-slot-ir-selftest`` has a case for it). ``make
+shift-slot-ir-tile`` at 9b5a6d8, in R3's clone and build, then gave
+1.44% VDD and 1.79% VSS against 2.0%: four times the
 top's own drop over the period (0.278%, 0.340%) plus 0.331% and 0.426% by
 the estimate, with u_part0 at 34.34 mW and the other partitions at
 8.59 mW. The tile's levels check passed again with the changed

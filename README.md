@@ -22,7 +22,8 @@ at commit `15f8dd0` (release run R3) gives SIGNOFF PASS for the partition
 `gkr_partition` and for the tile `gkr_tile`, and the project's own checks
 pass. The tile's worst-shift-slot bound was stopped in R3, because its
 run counted the partitions at their functional power; commit `9b5a6d8`
-fixed its configuration, and the bound then passed on the same layout.
+fixed its configuration, and `make shift-slot-ir-tile` then passed in
+R3's clone and build.
 R3's layouts were rebuilt from an empty build folder (run R1) and equal
 those of the earlier runs P8 and T7 (flow run 33) file for file. The
 worst shift slot's IR drop stays open as a tool row, with the project's
@@ -55,7 +56,7 @@ it. "bench" means the sign-off bench check of the tile testbench.
 | Static IR drop, partition, sustained workload (peak window) | <= 0.4% | 0.390% VDD, 0.365% VSS (estimate, typical-only SRAM model) | R3 (P8) | met |
 | Static IR drop, top, sustained workload | <= 2.0% | 1.25% VDD, 1.26% VSS (worst in the spine; the partitions at 0.17% and 0.20%) | R3 (T7) | met |
 | Static IR drop, worst shift slot, partition | <= 0.4% | bound 0.302% VDD, 0.213% VSS (own bound from a whole slot period; the command refuses the slot's quarter) | own check in R3 | met by own bound; tool row open |
-| Static IR drop, worst shift slot, top | <= 2.0% | bound 1.44% VDD, 1.79% VSS (own bound: the top's cells from a whole slot period in sign-off, the partitions from the tile grid estimate) | own check after R3 (`9b5a6d8`), same layout | met by own bound, estimate; tool row open |
+| Static IR drop, worst shift slot, top | <= 2.0% | bound 1.44% VDD, 1.79% VSS (own bound: the top's cells from a whole slot period in sign-off, the partitions from the tile grid estimate) | `make shift-slot-ir-tile` at `9b5a6d8` in R3's clone and build | met by own bound, estimate; tool row open |
 | DRC and LVS, both levels | no class beyond a stock block's | pass, 258 rules; LVS pass (ASAP7 has no LVS deck: metal traced to the cells' pins) | R3 (P8, T7) | met |
 | Scan chains within 10% of each other | 10% | 980 (partition), 977 to 978 (top) | P4, T7 | met |
 | Scan shift through every chain | every bit in order | 8 partition chains, 7 top chains pass (final netlists) | own check in R3 | met |
