@@ -20,64 +20,99 @@ is XOR. The element written 0x2 (the polynomial x) is called alpha below.
 A layer has C = 2^c copies of G = 2^s input gates and G_out = 2^t output
 gates, with 4 <= c, 1 <= s <= 8, 1 <= t <= 8 and C * G <= 8192. V(p, x) is
 the value of input gate x in copy p. Output gate g has a kind and two input
-indices in0(g) and in1(g), the same in every copy. The kinds are given in
-the following table.
+indices a(g) and b(g), the same in every copy. The kinds are given in the
+following table.
 
 =====  ======  ====================================================
 Code   Kind    Output value of gate g in copy p
 =====  ======  ====================================================
 0      NONE    0
-1      PASS    V(p, in0(g))
-2      ADD     V(p, in0(g)) + V(p, in1(g))
-3      MUL     not supported: counts as NONE and sets ERROR.KIND
+1      PASS    V(p, a(g))
+2      ADD     V(p, a(g)) + V(p, b(g))
+3      MUL     V(p, a(g)) * V(p, b(g))
 =====  ======  ====================================================
 
-The claim point is (z_p, z_g), with c elements z_p[0..c-1] for the copy
-bits and t elements z_g[0..t-1] for the output gate bits. For a bit b and an
-element z, eq(z, b) = 1 + z + b. For a bit vector, eq is the product over the
-bits. The wiring predicate is
+A layer's claim has a copy point z_p (c elements), two output gate points
+z0 and z1 (t elements each) and a combining element rho. For a bit b and an
+element z, eq(z, b) = 1 + z + b, and for a bit vector eq is the product over
+the bits. The weight of output gate g is
 
-    F(x) = sum over g of eq(z_g, g) * ([kind(g) in {PASS, ADD}] * [x = in0(g)]
-                                       + [kind(g) = ADD] * [x = in1(g)])
+    w(g) = eq(z0, g) + rho * eq(z1, g),
 
-and the layer sum is
+and the tile proves
 
-    S = sum over p, x of eq(z_p, p) * F(x) * V(p, x),
+    y = sum over p of eq(z_p, p) * H(p),   H(p) = sum over g of w(g) * out_g(p),
 
-which equals the output layer's value at (z_p, z_g).
+where out_g(p) is the output value of gate g in copy p and V is taken as
+its multilinear extension in the copy bits. y is the output layer's
+multilinear extension at (z_p, z0) plus rho times its value at (z_p, z1).
+A layer whose claim comes from the load port may give one gate point, with
+z1 any value and rho = 0.
 
 1.2 Rounds
 ----------
 
-A layer has n = c + s rounds. Round k binds variable k of the list p[0],
-p[1], ..., p[c-1], x[0], ..., x[s-1], where p[i] is bit i of the copy index
-and x[i] bit i of the gate index. Let f be the product of the multilinear
-extensions of eq(z_p, .), F and V. With the challenges r_0 .. r_(k-1) of the
-earlier rounds,
+A layer has n = c + 2s rounds. The first c rounds bind the copy bits p[0]
+to p[c-1], the next s (gate phase 1) the first input's bits x[0] to
+x[s-1], and the last s (gate phase 2) the second input's bits y[0] to
+y[s-1]. r_k is the challenge of round k, r_p = (r_0, ..., r_(c-1)),
+r_x = (r_c, ..., r_(c+s-1)) and r_y = (r_(c+s), ..., r_(n-1)). Each round
+sends three values h(0), h(1) and h(alpha) of a polynomial h of degree at
+most 2, and h(r) below is the value at r of the polynomial through them.
 
-    g_k(X) = sum over b in {0,1}^(n-k-1) of f(r_0, ..., r_(k-1), X, b).
+Copy round k. Let H~ be H with V replaced by its multilinear extension in
+the copy bits. Then
 
-g_k has degree at most 2. Its result beat carries g_k(0), g_k(1) and
-g_k(alpha). The values satisfy g_0(0) + g_0(1) = S and
-g_k(0) + g_k(1) = g_(k-1)(r_(k-1)), so every round can be checked from the
-previous one.
+    h_k(X) = sum over b in {0,1}^(c-k-1) of eq(z_p[k+1..c-1], b) * H~(r_0, ..., r_(k-1), X, b).
 
-After the last challenge the tile sends a final beat with three elements:
-V~(r_p, r_x), the multilinear extension of V at the challenges, F~(r_x), the
-extension of F, and eq(z_p, r_p). Here r_p = (r_0, ..., r_(c-1)) and
-r_x = (r_c, ..., r_(n-1)). The verifier checks
-g_(n-1)(r_(n-1)) = eq(z_p, r_p) * F~(r_x) * V~(r_p, r_x), and the layer's
-claim passes to the next layer as the value V~(r_p, r_x) at the point
-(r_p, r_x).
+The round's polynomial in the usual form is P_k (1 + z_p[k] + X) h_k(X),
+where P_k is the product of eq(z_p[i], r_i) for i < k. The verifier keeps
+P_k and checks (1 + z_p[k]) h_k(0) + z_p[k] h_k(1) = h_(k-1)(r_(k-1)), and
+against y in round 0.
+
+Gate phase 1. Let A(x) = V~(r_p, x), the extension of V at the copy point
+r_p, and let
+
+    F(x)  = sum over PASS gates with a(g) = x of w(g)
+            + sum over ADD gates of w(g) * ([a(g) = x] + [b(g) = x]),
+    M1(x) = sum over MUL gates with a(g) = x of w(g) * A(b(g)),
+    Q(x)  = F(x) + M1(x).
+
+Round c + j sends h(X) = sum over b in {0,1}^(s-j-1) of
+A~(r_c, ..., r_(c+j-1), X, b) * Q~(r_c, ..., r_(c+j-1), X, b). The verifier
+checks h(0) + h(1) against the previous round's h at its challenge, which
+for the first gate round is h_(c-1)(r_(c-1)). After the challenge of the
+last phase 1 round the tile sends a claim beat with A(r_x).
+
+Gate phase 2. With A as before,
+
+    M2(y) = A(r_x) * sum over MUL gates with b(g) = y of w(g) * eq(r_x, a(g)).
+
+Round c + s + j sends the same form of h with M2 in place of Q and the
+challenges of phase 2. The first round is checked against the last phase 1
+round's h at its challenge plus A(r_x) F~(r_x), where the verifier computes
+F~(r_x), the extension of F at r_x, from the wiring list and w. A layer
+without MUL gates runs phase 2 with M2 = 0. After the last challenge the
+tile sends a final beat with A(r_y) and A(r_x). The verifier checks
+
+    h_(n-1)(r_(n-1)) = A(r_y) * A(r_x) * W(r_x, r_y),
+    W(r_x, r_y)      = sum over MUL gates of w(g) * eq(r_x, a(g)) * eq(r_y, b(g)).
+
+The tile sends neither F~(r_x) nor W. The verifier must compute both from
+the wiring list itself, because a prover that lied in an earlier round could
+choose them so that a later check passes.
 
 1.3 Chained layers
 ------------------
 
-A layer started with CTRL.CHAIN set takes its claim point from the previous
-layer instead of the load port: z_p = r_p and z_g = r_x of that layer. Its t
-must equal the previous layer's s, and its c the previous c. A chained start
-with other shapes, or with no completed layer since the core reset, sets
-ERROR.CHAIN and does not start.
+The layer ends with two claims, V~(r_p, r_x) and V~(r_p, r_y). A layer
+started with CTRL.CHAIN set takes its claim from the previous layer instead
+of the load port: z_p = r_p, z0 = r_x and z1 = r_y of that layer, and rho
+from its first challenge transfer, which the tile takes after START and
+before the layer's load beats. Its y is V~(r_p, r_x) + rho V~(r_p, r_y).
+Its t must equal the previous layer's s, and its c the previous c. A chained
+start with other shapes, or with no completed layer since the core reset,
+sets ERROR.CHAIN and does not start.
 
 2 Ports
 =======
@@ -156,14 +191,14 @@ number of beats follows from the shape, and no beat carries a header.
 =============  ===================================  ================================
 Part           Beats                                Present
 =============  ===================================  ================================
-Claim point    ceil((c + t) / 4)                    only when CHAIN is 0
+Claim          ceil((c + 2t + 1) / 4)               only when CHAIN is 0
 Wiring list    ceil(2^t / 8)                        always
 Values         C * G / 4                            always
 =============  ===================================  ================================
 
-Claim point. Element k of the list z_p[0], ..., z_p[c-1], z_g[0], ...,
-z_g[t-1] is in beat k / 4, bits [64w+63:64w] with w = k mod 4. Unused words
-of the last beat are ignored.
+Claim. Element k of the list z_p[0], ..., z_p[c-1], z0[0], ..., z0[t-1],
+z1[0], ..., z1[t-1], rho is in beat k / 4, bits [64w+63:64w] with
+w = k mod 4. Unused words of the last beat are ignored.
 
 Wiring list. The entry of output gate g is in beat g / 8, bits
 [32w+31:32w] with w = g mod 8. Unused entries of the last beat are ignored.
@@ -172,17 +207,17 @@ An entry is laid out as follows.
 =======  =========  ==========================================
 Bits     Field      Meaning
 =======  =========  ==========================================
-7:0      in0        first input gate
-15:8     in1        second input gate
+7:0      a          first input gate a(g)
+15:8     b          second input gate b(g)
 17:16    kind       gate kind (section 1.1)
 31:18    reserved   ignored
 =======  =========  ==========================================
 
-An input index of G or more, in an entry whose kind reads it, sets
-ERROR.WIRING, and that input's term is left out of F. A layer that set
-ERROR.WIRING or ERROR.KIND still runs to its end and counts as completed,
-and its beats from the one in which the error was found carry the tag's
-error bit.
+PASS reads a, and ADD and MUL read a and b. An input index of G or more,
+in an entry whose kind reads it, sets ERROR.WIRING, and the gate counts as
+NONE. A layer that set ERROR.WIRING still runs to its end and counts as
+completed, and its beats from the one in which the error was found carry
+the tag's error bit.
 
 Values. V(p, x) is held by lane l = p / 2^(c-4) at local index
 i = x * 2^(c-4) + (p mod 2^(c-4)), which is word w = i / 2, half h = i mod 2
@@ -196,27 +231,29 @@ of cycles within a load. A beat offered when no load is open waits.
 3.3 Result beats
 ----------------
 
-Each round ends with one result beat, and each layer with one final beat.
+Each round ends with one result beat. Gate phase 1 is followed by a claim
+beat, and the layer ends with a final beat. Their words are given in the
+following table.
 
-=========  ====================  ==========================
-Bits       Round beat            Final beat
-=========  ====================  ==========================
-63:0       g_k(0)                V~(r_p, r_x)
-127:64     g_k(1)                F~(r_x)
-191:128    g_k(alpha)            eq(z_p, r_p)
-255:192    tag                   tag
-=========  ====================  ==========================
+=========  ====================  ===============  ==================
+Bits       Round beat            Claim beat       Final beat
+=========  ====================  ===============  ==================
+63:0       h(0)                  V~(r_p, r_x)     V~(r_p, r_y)
+127:64     h(1)                  0                V~(r_p, r_x)
+191:128    h(alpha)              0                0
+255:192    tag                   tag              tag
+=========  ====================  ===============  ==================
 
 The tag word is laid out as follows.
 
 =======  ==========  ==================================================
 Bits     Field       Meaning
 =======  ==========  ==================================================
-7:0      round       k (final beat: n)
-9:8      phase       0 copy bit inside a lane, 1 lane bit, 2 gate bit,
-                     3 final
-10       error       the layer set ERROR.WIRING or ERROR.KIND
-31:11    reserved    0
+7:0      round       k (claim beat: c + s, final beat: n)
+10:8     phase       0 copy bit inside a lane, 1 lane bit, 2 gate phase 1,
+                     3 gate phase 2, 4 claim, 5 final
+11       error       the layer set ERROR.WIRING
+31:12    reserved    0
 47:32    layer       layers started since the core reset, this one
                      included, modulo 2^16
 63:48    reserved    0
@@ -233,8 +270,10 @@ After the result beat of round k has been accepted, the tile raises
 challenge_ready and takes r_k with the next challenge transfer.
 challenge_ready is 0 at all other times, so a challenge offered early waits
 at the port, and a late challenge stalls the tile with no limit. A challenge
-reaches every lane at most 5 cycles after its transfer. After r_(n-1) the
-final beat is sent.
+reaches every lane at most 5 cycles after its transfer. No challenge
+follows the claim beat or the final beat. After r_(c+s-1) the claim beat
+is sent, and after r_(n-1) the final beat. A chained layer also takes rho
+with a challenge transfer (section 1.3).
 
 3.5 Throughput
 --------------
@@ -244,8 +283,12 @@ A copy round inside a lane with full banks (512 values a lane) takes at most
 round, when the result is accepted at once and the challenge arrives one
 cycle after it. The core counts this length for round 0 of every layer
 whose lanes hold 512 values each, up to the next bank read after round 0's
-binding (round 1's, or the gather's when c = 5), and ROUND_CYCLES holds the
-count of the last such layer (0 before the first).
+binding (round 1's, or that of the lane sums when c = 5), and ROUND_CYCLES
+holds the count of the last such layer (0 before the first). The limit
+applies to a layer with c >= 6 in which every input feeds exactly one gate,
+so that each bank word is read once in a round's evaluation. A round whose
+inputs feed both a linear and a MUL gate reads those words twice and takes
+longer (Specification, section 8.5).
 
 4 Registers
 ===========
@@ -259,12 +302,12 @@ Address bits 1:0 are ignored.
 =======  ============  ======  =======================================================
 Offset   Name          Access  Fields
 =======  ============  ======  =======================================================
-0x000    ID            RO      [31:0] 0x474B5201
+0x000    ID            RO      [31:0] 0x474B5202
 0x004    CTRL          RW      [0] ENABLE, [1] START (reads 0), [2] CHAIN
 0x008    SHAPE         RW      [3:0] c, [11:8] s, [19:16] t
 0x00C    STATUS        RO      [0] BUSY, [1] LOADING, [2] ENABLED, [15:8] round,
-                               [17:16] phase
-0x010    ERROR         W1C     [0] SHAPE, [1] BUSY, [2] CHAIN, [3] WIRING, [4] KIND
+                               [18:16] phase
+0x010    ERROR         W1C     [0] SHAPE, [1] BUSY, [2] CHAIN, [3] WIRING
 0x014    LAYERS        RO      [31:0] layers completed since the core reset
 0x018    ROUNDS        RO      [31:0] challenges taken since the core reset
 0x01C    SCRATCH       RW      [31:0] no effect on the core
@@ -281,9 +324,10 @@ and a running layer stalls at its next load or challenge transfer.
 CTRL.START. Writing 1 starts a layer (section 3.1) with the CHAIN bit of the
 same write. START and ENABLE in one write act in the order ENABLE, START.
 
-STATUS.round and STATUS.phase are defined while BUSY is 1, and hold the
-values of the beat under way, which are those of the final beat (round n,
-phase 3) while it waits. ROUND_CYCLES is cleared by a core reset. A write to
+STATUS.round and STATUS.phase hold the tag fields of the beat under way
+while BUSY is 1, which are those of the final beat (round n, phase 5) while
+it waits, and read 0 while BUSY is 0. ROUNDS counts every challenge
+transfer, rho included. ROUND_CYCLES is cleared by a core reset. A write to
 a read-only register answers OKAY and changes nothing.
 
 SHAPE, CTRL.CHAIN and SCRATCH keep their values until written or until the

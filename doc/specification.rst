@@ -45,49 +45,79 @@ document.
 2.1 Layer sum and rounds
 ------------------------
 
-The tile proves S = sum over p, x of eq(z_p, p) F(x) V(p, x) for one layer,
-binding the c copy bits first (the c - 4 bits inside a lane, then the four
-lane bits) and then the s gate bits. Each round's polynomial is defined in
-the Interface document, section 1.2, directly from the multilinear
-extensions, so that the result does not depend on how the tile splits the
-work.
+The tile proves y = sum over p of eq(z_p, p) H(p) for one layer, where
+H(p) is the sum of w(g) times the output value of every output gate g in
+copy p, and w(g) = eq(z0, g) + rho eq(z1, g) combines the two claims that
+the previous layer left (Interface, section 1.1). Gates are NONE, PASS, ADD
+or MUL, so H has degree 2 in each copy bit once V is taken as its
+multilinear extension. The c copy bits are bound first (the c - 4 bits
+inside a lane, then the four lane bits), then the s bits of the first
+input (gate phase 1) and the s bits of the second input (gate phase 2).
+Each round's polynomial is defined in the Interface document, section 1.2,
+directly from the multilinear extensions, so that the result does not
+depend on how the tile splits the work.
 
 In GF(2^64) eq(z, b) = 1 + z + b for a bit b, because z b + (1 + z)(1 + b)
 = 1 + z + b in characteristic 2. The copy bits' eq factors out of every
-round:
+copy round:
 
-    eq(z_p, p) = P * eq(z_p[j], X) * eq(z_rest, rest)
+    eq(z_p, p) = P_k * eq(z_p[k], X) * eq(z_rest, rest)
 
-where P is the product of eq(z_p[i], r_i) over the bits already bound. An
-inner copy round therefore multiplies the lanes' three sums by
-P (1 + z_p[j]), P z_p[j] and P (1 + z_p[j] + alpha), all formed at the top.
-P carries into the lane rounds, whose sums are multiplied by it, and into
-the gate rounds, after it has been multiplied by the last entry of the
-bound lane table E, which is eq(z_p[lane bits], r_lane). Each round's beat therefore holds the whole
-polynomial, and the verifier's check g_k(0) + g_k(1) = g_(k-1)(r_(k-1))
-holds across the change from inner to lane rounds and from lane to gate
-rounds.
+where P_k is the product of eq(z_p[i], r_i) over the bits already bound.
+A copy round's beat therefore carries the degree-2 factor h_k at 0, 1 and
+alpha, and the verifier keeps P_k and the factor of bit k itself. The tile
+never multiplies a copy round's sums, so they go from the reduction trees
+straight to the result port.
+
+The two gate phases are product sumchecks of two tables of G entries at the
+top: A = V~(r_p, .) with Q = F + M1 in phase 1, and A again with M2 in
+phase 2. F holds the linear gates' weights by input, M1 the MUL gates'
+weights times their second input's value by first input, and M2 the MUL
+gates' weights times eq(r_x, a(g)) by second input, times A(r_x). The tile
+sends A(r_x) after phase 1 and A(r_y) at the end. F~(r_x) and the MUL
+wiring value at (r_x, r_y) are computed by the verifier from the wiring
+list, because a prover could otherwise choose them to make a false claim
+pass.
 
 2.2 Lanes
 ---------
 
-A pair (a0, a1) of one gate and two copies that differ only in the bit
-being bound sits in one bank word. Its weight is
-lambda_l * u, with lambda_l = eq(z_p[lane bits], l) held in the lane as its
-coefficient and u = e_j(q) F(x) broadcast to all lanes. The lane forms
-m = lambda_l u, then a0 m and a1 m, in three multiplier cycles, and adds
-a0 m, a1 m and a0 m + alpha (a0 m + a1 m) to its three accumulators. The
-constant multiplier forms the product by alpha as a shift with the four
-reduction taps. Binding writes a0 + r (a0 + a1) with one multiply a pair,
-and packs two bound values into one word of the other bank, so that each
-written word is the next round's pair.
+With the inner copy bits after bit k bound to their suffix table e_k and
+lambda_l = eq(z_p[lane bits], l) held in lane l as its coefficient, an inner
+copy round is
 
-The lane rounds work on T_l = sum over x of F(x) A_l(x), which every lane
-forms from its remaining G values by a DOT pass and which are gathered at
-the top one lane at a time. The gate rounds work on A(r_p, x), which the
-reduction trees form from each lane's values scaled by
-mu_l = eq(r_lane, l). Both are product sumchecks of two tables held in one
-top SRAM.
+    h_k(X) = sum over l, q' of lambda_l e_k(q') [ sum over x of F(x) a_X(x, q')
+             + sum over MUL gates of w(g) a_X(a(g), q') a_X(b(g), q') ]
+
+where a_X = a0 + X (a0 + a1) for the pair (a0, a1) of one input and two
+copies that differ only in bit k. A pair sits in one bank word. Each lane
+makes two passes. In the linear pass the lane reads the word of every input
+x with F(x) /= 0 once, takes the weight u = e_k(q') F(x) from the
+broadcast, forms m = lambda_l u, then a0 m and a1 m, and adds a0 m, a1 m
+and a0 m + alpha (a0 m + a1 m) to its three accumulators (operation EVAL,
+three multiplier cycles). In the product pass the lane reads the two words
+of every MUL gate with u = e_k(q') w(g), forms m, a0 m and a1 m as before,
+and then (a0 m) b0, (a1 m) b1 and (a_x m) b_x, with
+b_x = b0 + alpha (b0 + b1) (operation PRODUCT, six multiplier cycles).
+Binding writes a0 + r (a0 + a1) with one multiply a pair, and packs two
+bound values into one word of the other bank, so that each written word is
+the next round's pair.
+
+After the inner rounds lane l holds A_l(x), its table bound to the inner
+challenges. The four lane rounds pair values of different lanes, so they
+run at the top on the 16 x 16 table
+
+    K*(l, l') = T(l) + sum over MUL gates of w(g) A_l(a(g)) A_l'(b(g)),
+    T(l)      = sum over x of F(x) A_l(x),
+
+because H at a lane point lam is the sum over l and l' of eq(lam, l)
+eq(lam, l') K*(l, l') (the eq weights of the lane bits sum to 1). The lanes
+form T by one DOT pass with the weights F(x), and K by a SCALE gather of
+A_l'(b(g)) from lane l' alone, which the top multiplies by w(g) and
+broadcasts in a DOT pass against each lane's own A_l(a(g)), for each l'.
+The lane rounds then bind K* in both indices, from 256 entries to 64, 16,
+4 and 1. The gate phases work on A(x) = V~(r_p, x), which the reduction
+trees form from each lane's values scaled by mu_l = eq(r_lane, l).
 
 2.3 Field multiplier
 --------------------
@@ -107,12 +137,11 @@ polynomial, written as two folds by x^4 + x^3 + x + 1.
 2.4 Gate kinds
 --------------
 
-The layer sum is linear in V. It proves layers whose gates are linear in
-their inputs (PASS and ADD). A product gate V(p, x) V(p, y) needs a second
-term eq(z_p, p) M(x, y) V(p, x) V(p, y) with a different lane schedule,
-different gathered tables and a degree-3 copy round. That term is not part
-of this design, and a wiring entry of kind MUL ends the layer with
-ERROR.KIND (Interface, section 1.1). Section 10 lists it as open.
+The four kinds of Interface, section 1.1, are supported in any mix. This
+is the second revision of the design. The first revision's layer sum was
+linear in V, so it proved only PASS and ADD gates and reported MUL with an
+error bit. The change reopened the RTL freeze declared at commit e3d743b
+(section 10).
 
 3 Units
 =======
@@ -126,12 +155,12 @@ Unit                   Level      Contents
 gf_mult                both       64 x 64 carry-less product and reduction, 2 stages
 gf_mul_x               both       product by alpha
 lane                   partition  two banks, bank control, operand registers, one gf_mult,
-                                  one gf_mul_x, three accumulators, write packing
+                                  two gf_mul_x, three accumulators, write packing
 partition_reduce       partition  four-lane XOR tree for three sums, registered
 partition_io           partition  port registers, operation and challenge fan-out
 round_sequencer        top        layer and round control, operation stream
-predicate_unit         top        eq, F and suffix tables, weights, lane and gate rounds,
-                                  c(X) products, two gf_mult
+predicate_unit         top        eq, w, F, Q, M2, K* and suffix tables, weights, lane and
+                                  gate rounds, two gf_mult
 cross_reduce           top        four-partition XOR tree, registered
 load_port              top        load valid/ready with skid buffer, bank load stream
 result_port            top        result valid/ready with skid buffer
@@ -158,28 +187,36 @@ behavioural model of each macro (in ``rtl/models``) is used in simulation
 and named in the sign-off configuration. The memories are listed in the
 following table.
 
-================  ================  =====  ==============  ======================================
-Role              Macro             Count  Size (um)       Users
-================  ================  =====  ==============  ======================================
-Lane banks        fakeram_256x128   32     16.72 x 84.0    load (bank 0), EVAL, BIND, DOT, SCALE
-Wiring list       fakeram7_256x32   1      8.36 x 42.0     load, F build
-Gate eq table     fakeram_256x64    1      16.72 x 42.0    eq(z_g, .) build, F build
-F table           fakeram_256x64    1      16.72 x 42.0    F build, weights, DOT weights,
-                                                           gate rounds
-Suffix tables     fakeram_256x64    1      16.72 x 42.0    suffix build, weights
-Gathered values   fakeram_256x64    1      16.72 x 42.0    E and T, lane rounds, then A(r_p, x),
-                                                           gate rounds
-================  ================  =====  ==============  ======================================
+=================  ================  =====  ==============  =====================================
+Instance           Macro             Count  Size (um)       Roles in layer order
+=================  ================  =====  ==============  =====================================
+u_bank0, u_bank1   fakeram_256x128   32     16.72 x 84.0    load (bank 0), EVAL, PRODUCT, BIND,
+(in every lane)                                             DOT, SCALE
+u_wiring           fakeram7_256x32   1      8.36 x 42.0     wiring list, entry g at address g
+u_weight           fakeram_256x64    1      16.72 x 42.0    eq(z0, .), then w for the whole layer
+u_eq_aux           fakeram_256x64    1      16.72 x 42.0    eq(z1, .) while w is formed, suffix
+                                                            tables in the inner rounds, T while
+                                                            K* is formed, F from the lane rounds
+                                                            on, then Q in phase 1, eq(r_x, .) in
+                                                            phase 2
+u_lane_gather      fakeram_256x64    1      16.72 x 42.0    F in the inner rounds and for T, K*
+                                                            in the lane rounds, M2 in phase 2
+u_gate_gather      fakeram_256x64    1      16.72 x 42.0    lane eq table, weighted A_l'(b(g))
+                                                            while K* is formed, eq(r_lane, .),
+                                                            A in phase 1 and again in phase 2
+=================  ================  =====  ==============  =====================================
 
 Each memory has one port, and its users follow each other in the layer
-sequence (Microarchitecture, section 4.2). The two cases in which one phase
-reads and writes one memory are the doubling builds and the in-place binds.
-A doubling step reads entry q and writes entries q and q + 2^k, which no
-later read of the same step needs. A bind reads entries 2a and 2a + 1 and
-then writes entry a, which is never ahead of the reads. The F build is a
-read-modify-write of one entry at a time, with the write completed before
-the next read. In a lane, the load writes only while no operation runs,
-and a BIND pass writes the bank that the same pass does not read.
+sequence (Microarchitecture, section 4), which gives the argument phase by
+phase. F is built twice a layer, because K* is written over its first
+copy. The builds of F, Q and M2 are read-modify-writes of one entry at a
+time, with the write done before the next read of the same entry, so two
+gates that share an input add into it in turn. A doubling step reads entry
+q and writes entries q and q + 2^k, which no later read of the same step
+needs. A bind reads entries 2a and 2a + 1 and then writes entry a, which is
+never ahead of the reads. In a lane, the load writes only while no
+operation runs, and a BIND pass writes the bank that the same pass does not
+read.
 
 Reads return 218 ps after the clock in the typical-only view, which
 sign-off derates by 10%, and every read goes straight into a register.
@@ -325,47 +362,57 @@ challenge port to lane multipliers  5 cycles
 8.3 Result path
 ---------------
 
-The result path is planned register by register in the following table,
-with the last bank read of a round at edge 0.
+A copy round's sums go from the lanes through partition_reduce and
+cross_reduce to the result port with no product at the top. The path is
+planned register by register in the following table, with a PRODUCT as the
+round's last operation and the read of its second word at edge 0.
 
 =====  ===================================================================
 Edge   Register
 =====  ===================================================================
-0      bank read (address at the bank)
-1      operand register in the lane
-3      a0 m leaves the multiplier
-5      a1 m leaves the multiplier
-6      accumulators hold the totals
-7      partition_reduce, the partition's output port register
-8      top-side boundary register
-9      cross_reduce at the spine's centre
-11     first two c(X) products leave the multipliers
-12     third c(X) product
-13     result port register at the spine's south end
+0      bank read of the PRODUCT's second word (address at the bank)
+4      first product with the second word leaves the lane's multiplier
+8      accumulators hold the totals
+9      partition_reduce, the partition's output port register
+10     top-side boundary register in cross_reduce
+11     cross_reduce sum at the spine's centre
+12     result port register at the spine's south end
 =====  ===================================================================
 
-This leaves one cycle for a repeater register on the spine's longest leg.
-The a1 m product leaves two cycles after a0 m, because the lane's
-multiplier takes the weight product, a0 m and a1 m on three distinct cycles
-of every three.
+This leaves two cycles for repeater registers on the spine's longest leg.
+With an EVAL last the accumulators hold the totals 6 cycles after its read,
+and the result port register comes at edge 10. The testbench asserts the
+limit of 14 cycles in every round of every run.
 
 8.4 Challenge path
 ------------------
 
 A challenge is captured in the challenge port's register at its transfer
-(edge 0), passes the top's challenge register (1), the top-side boundary
-register (2), the partition's port register (3) and the lane's r register
-(4), which feeds the multiplier. That is within the limit of 5 cycles.
+(edge 0), passes the sequencer's challenge register on the top side of the
+partition boundary (1) and the partition's port register (2), and reaches
+the lane's r register (3), which feeds the multiplier. That is within the
+limit of 5 cycles.
 
 8.5 Copy round
 --------------
 
-A copy round over full banks has 256 pairs a lane. Evaluation takes
-3 x 256 = 768 cycles, the result reaches the port at most 14 cycles after
-the last read, the transcript engine answers one cycle after it accepts
-the result, the challenge reaches the lanes within 5 cycles, and binding
-takes 256 cycles plus the lane's write pipeline before the next round's
-first read. That is about 1,050 cycles against the limit of 1,060.
+An inner copy round takes 3 (n_F + 2 n_M) 2^(m-1) cycles of evaluation,
+where n_F is the number of inputs with F(x) /= 0, n_M the number of MUL
+gates and 2^(m-1) the number of pairs that one input has in each lane
+(m inner bits left). Binding takes one cycle a word, G 2^(m-1) in all, and
+the round trip of the result beat and the challenge adds about 20 cycles.
+Microarchitecture, section 4.5, gives the length of every other step of a
+layer.
+
+The limit of 1,060 cycles applies to a full-bank layer (512 values a lane,
+c >= 6) in which every input feeds exactly one gate, so that
+n_F + 2 n_M = G and each bank word is read once: 768 cycles of evaluation,
+256 of binding and the round trip. The testbench's workload run measures
+it on a layer with c = 6, s = 7, t = 6 and half of its gates MUL. A layer in
+which inputs feed both a linear and a MUL gate reads those words twice. A
+constant-width layer (t = s) with half of its gates MUL therefore takes
+about 1,440 to 1,820 cycles a round, as its wiring decides. The testbench
+reports that figure as copy_round_cycles_wide, which has no limit.
 
 9 Test
 ======

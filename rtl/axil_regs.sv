@@ -28,7 +28,7 @@ module axil_regs (
     output logic        enable_set_request,
     output logic        enable_clear_request,
     output logic        error_clear_request,
-    output logic [4:0]  error_clear_mask,
+    output logic [3:0]  error_clear_mask,
     output logic        chain,
     output logic [3:0]  shape_copy_bits,
     output logic [3:0]  shape_gate_bits,
@@ -38,8 +38,8 @@ module axil_regs (
     input  logic        busy,
     input  logic        loading,
     input  logic [7:0]  round_index,
-    input  logic [1:0]  round_phase,
-    input  logic [4:0]  error,
+    input  logic [2:0]  round_phase,
+    input  logic [3:0]  error,
     input  logic [31:0] layers,
     input  logic [31:0] rounds,
     input  logic [15:0] round_cycles
@@ -55,7 +55,7 @@ module axil_regs (
     localparam logic [9:0] ADDRESS_SCRATCH      = 10'h007;
     localparam logic [9:0] ADDRESS_ROUND_CYCLES = 10'h008;
 
-    localparam logic [31:0] IDENTITY = 32'h474B_5201;
+    localparam logic [31:0] IDENTITY = 32'h474B_5202;
     localparam logic [1:0]  OKAY     = 2'b00;
     localparam logic [1:0]  SLVERR   = 2'b10;
 
@@ -187,7 +187,7 @@ module axil_regs (
 
     always_ff @(posedge clk) begin
         if (write_now && write_address == ADDRESS_ERROR && write_strobe[0]) begin
-            error_clear_mask <= write_data[4:0];
+            error_clear_mask <= write_data[3:0];
         end
     end
 
@@ -213,8 +213,9 @@ module axil_regs (
             ADDRESS_ID:           read_value = IDENTITY;
             ADDRESS_CTRL:         read_value = {29'd0, chain, 1'b0, enabled};
             ADDRESS_SHAPE:        read_value = {12'd0, shape_output_bits, 4'd0, shape_gate_bits, 4'd0, shape_copy_bits};
-            ADDRESS_STATUS:       read_value = {14'd0, round_phase, round_index, 5'd0, enabled, loading, busy};
-            ADDRESS_ERROR:        read_value = {27'd0, error};
+            ADDRESS_STATUS:       read_value = {13'd0, busy ? round_phase : 3'd0, busy ? round_index : 8'd0,
+                                                5'd0, enabled, loading, busy};
+            ADDRESS_ERROR:        read_value = {28'd0, error};
             ADDRESS_LAYERS:       read_value = layers;
             ADDRESS_ROUNDS:       read_value = rounds;
             ADDRESS_SCRATCH:      read_value = scratch;

@@ -9,6 +9,7 @@ module challenge_port (
     input  logic        enabled,
 
     input  logic        round_accepted,
+    input  logic        open,
     output logic        value_valid,
     output logic [63:0] value,
     input  logic        value_take,
@@ -23,11 +24,11 @@ module challenge_port (
     logic ready_q;
     logic accept;
 
-    // Exactly one challenge follows each accepted round beat, so a single
-    // holding register serves as the buffer.
+    // Exactly one challenge follows each accepted round beat or chained
+    // start, so a single holding register serves as the buffer.
     assign challenge_ready = ready_q && port_enable;
     assign accept = challenge_valid && challenge_ready;
-    assign awaiting_next = (awaiting || round_accepted) && !accept;
+    assign awaiting_next = (awaiting || round_accepted || open) && !accept;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

@@ -53,8 +53,8 @@ module cross_reduce (
         end
     end
 
-    // The sums hold until the next emission, since the c(X) products read
-    // them over two cycles.
+    // The sums hold until the next emission, since the K* table build reads
+    // them two cycles after they arrive.
     always_ff @(posedge clk) begin
         if (&boundary_valid) begin
             sum0 <= boundary_sum0[0] ^ boundary_sum0[1] ^ boundary_sum0[2] ^ boundary_sum0[3];

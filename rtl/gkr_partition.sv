@@ -19,6 +19,7 @@ module gkr_partition #(
     input  logic [2:0]   bc_op,
     input  logic         bc_last,
     input  logic [7:0]   bc_addr,
+    input  logic [7:0]   bc_addr_b,
     input  logic         bc_bank,
     input  logic         bc_half,
     input  logic [3:0]   bc_mask,
@@ -46,6 +47,7 @@ module gkr_partition #(
     logic [2:0]       op_code;
     logic             op_last;
     logic [7:0]       op_address;
+    logic [7:0]       op_address_b;
     logic             op_bank;
     logic             op_half;
     logic [3:0]       op_mask;
@@ -67,6 +69,7 @@ module gkr_partition #(
         .bc_op           (bc_op),
         .bc_last         (bc_last),
         .bc_addr         (bc_addr),
+        .bc_addr_b       (bc_addr_b),
         .bc_bank         (bc_bank),
         .bc_half         (bc_half),
         .bc_mask         (bc_mask),
@@ -81,6 +84,7 @@ module gkr_partition #(
         .op_code         (op_code),
         .op_last         (op_last),
         .op_address      (op_address),
+        .op_address_b    (op_address_b),
         .op_bank         (op_bank),
         .op_half         (op_half),
         .op_mask         (op_mask),
@@ -111,6 +115,7 @@ module gkr_partition #(
             .op_code         (op_code),
             .op_last         (op_last),
             .op_address      (op_address),
+            .op_address_b    (op_address_b),
             .op_bank         (op_bank),
             .op_half         (op_half),
             .op_selected     (op_mask[i]),

@@ -43,8 +43,9 @@ module gkr_tile
     input  logic         s_axi_rready
 );
 
-    // Clock edges from a lane operation on bc to its bank read
-    localparam int BANK_READ_LATENCY = 3;
+    // Clock edges from a lane operation on bc to its last bank read
+    localparam int EVAL_READ_LATENCY    = 3;
+    localparam int PRODUCT_READ_LATENCY = 6;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -84,7 +85,7 @@ module gkr_tile
     logic        enable_set_request;
     logic        enable_clear_request;
     logic        error_clear_request;
-    logic [4:0]  error_clear_mask;
+    logic [3:0]  error_clear_mask;
     logic        chain;
     logic [3:0]  shape_copy_bits;
     logic [3:0]  shape_gate_bits;
@@ -93,8 +94,8 @@ module gkr_tile
     logic        busy;
     logic        loading;
     logic [7:0]  round_index;
-    logic [1:0]  round_phase;
-    logic [4:0]  error;
+    logic [2:0]  round_phase;
+    logic [3:0]  error;
     logic [31:0] layers;
     logic [31:0] rounds;
     logic [15:0] round_cycles;
@@ -153,6 +154,7 @@ module gkr_tile
     logic [63:0]  result_tag;
     logic         result_accepted;
     logic         round_accepted;
+    logic         challenge_open;
     logic         challenge_held;
     logic [63:0]  challenge_value;
     logic         challenge_take;
@@ -192,6 +194,7 @@ module gkr_tile
         .port_enable     (core_port_enable),
         .enabled         (enabled),
         .round_accepted  (round_accepted),
+        .open            (challenge_open),
         .value_valid     (challenge_held),
         .value           (challenge_value),
         .value_take      (challenge_take),
@@ -214,16 +217,25 @@ module gkr_tile
     logic [7:0]   wiring_load_address;
     logic [31:0]  wiring_load_entry;
     logic         job_start;
-    logic [3:0]   job_code;
+    logic [4:0]   job_code;
     logic         job_busy;
     logic         wiring_error;
-    logic         kind_error;
-    logic         weight_start;
-    logic [1:0]   weight_mode;
-    logic         weight_valid;
-    logic [63:0]  weight;
-    logic         weight_take;
-    logic [1:0]   sink_mode;
+    logic         stream_start;
+    logic [2:0]   stream_kind;
+    logic [3:0]   stream_lane;
+    logic         stream_idle;
+    logic         stream_valid;
+    logic [2:0]   stream_op;
+    logic         stream_last;
+    logic [7:0]   stream_address;
+    logic [7:0]   stream_address_b;
+    logic         stream_half;
+    logic         stream_single;
+    logic [3:0]   stream_select;
+    logic [63:0]  stream_data;
+    logic         stream_take;
+    logic [2:0]   sink_mode;
+    logic [3:0]   sink_lane;
     logic         sink_done;
     logic         sum_valid;
     logic [63:0]  sum0;
@@ -238,6 +250,7 @@ module gkr_tile
     logic [2:0]   bc_op;
     logic         bc_last;
     logic [7:0]   bc_addr;
+    logic [7:0]   bc_addr_b;
     logic         bc_bank;
     logic         bc_half;
     logic [15:0]  bc_mask;
@@ -272,6 +285,7 @@ module gkr_tile
         .beat_take            (beat_take),
         .result_tag           (result_tag),
         .result_accepted      (result_accepted),
+        .challenge_open       (challenge_open),
         .challenge_valid      (challenge_held),
         .challenge_value      (challenge_value),
         .challenge_take       (challenge_take),
@@ -288,13 +302,22 @@ module gkr_tile
         .job_code             (job_code),
         .job_busy             (job_busy),
         .wiring_error         (wiring_error),
-        .kind_error           (kind_error),
-        .weight_start         (weight_start),
-        .weight_mode          (weight_mode),
-        .weight_valid         (weight_valid),
-        .weight               (weight),
-        .weight_take          (weight_take),
+        .stream_start         (stream_start),
+        .stream_kind          (stream_kind),
+        .stream_lane          (stream_lane),
+        .stream_idle          (stream_idle),
+        .stream_valid         (stream_valid),
+        .stream_op            (stream_op),
+        .stream_last          (stream_last),
+        .stream_address       (stream_address),
+        .stream_address_b     (stream_address_b),
+        .stream_half          (stream_half),
+        .stream_single        (stream_single),
+        .stream_select        (stream_select),
+        .stream_data          (stream_data),
+        .stream_take          (stream_take),
         .sink_mode            (sink_mode),
+        .sink_lane            (sink_lane),
         .sink_done            (sink_done),
         .ld_valid             (ld_valid),
         .ld_sel               (ld_sel),
@@ -304,6 +327,7 @@ module gkr_tile
         .bc_op                (bc_op),
         .bc_last              (bc_last),
         .bc_addr              (bc_addr),
+        .bc_addr_b            (bc_addr_b),
         .bc_bank              (bc_bank),
         .bc_half              (bc_half),
         .bc_mask              (bc_mask),
@@ -331,17 +355,26 @@ module gkr_tile
         .challenge           (challenge_value),
         .job_busy            (job_busy),
         .wiring_error        (wiring_error),
-        .kind_error          (kind_error),
-        .weight_start        (weight_start),
-        .weight_mode         (weight_mode),
-        .weight_valid        (weight_valid),
-        .weight              (weight),
-        .weight_take         (weight_take),
+        .stream_start        (stream_start),
+        .stream_kind         (stream_kind),
+        .stream_lane         (stream_lane),
+        .stream_idle         (stream_idle),
+        .stream_valid        (stream_valid),
+        .stream_op           (stream_op),
+        .stream_last         (stream_last),
+        .stream_address      (stream_address),
+        .stream_address_b    (stream_address_b),
+        .stream_half         (stream_half),
+        .stream_single       (stream_single),
+        .stream_select       (stream_select),
+        .stream_data         (stream_data),
+        .stream_take         (stream_take),
         .sum_valid           (sum_valid),
         .sum0                (sum0),
         .sum1                (sum1),
         .sum2                (sum2),
         .sink_mode           (sink_mode),
+        .sink_lane           (sink_lane),
         .sink_done           (sink_done),
         .beat_valid          (result_beat_valid),
         .beat_data           (result_beat_data)
@@ -380,6 +413,7 @@ module gkr_tile
         .bc_op     (bc_op),
         .bc_last   (bc_last),
         .bc_addr   (bc_addr),
+        .bc_addr_b (bc_addr_b),
         .bc_bank   (bc_bank),
         .bc_half   (bc_half),
         .bc_mask   (bc_mask[3:0]),
@@ -407,6 +441,7 @@ module gkr_tile
         .bc_op     (bc_op),
         .bc_last   (bc_last),
         .bc_addr   (bc_addr),
+        .bc_addr_b (bc_addr_b),
         .bc_bank   (bc_bank),
         .bc_half   (bc_half),
         .bc_mask   (bc_mask[7:4]),
@@ -434,6 +469,7 @@ module gkr_tile
         .bc_op     (bc_op),
         .bc_last   (bc_last),
         .bc_addr   (bc_addr),
+        .bc_addr_b (bc_addr_b),
         .bc_bank   (bc_bank),
         .bc_half   (bc_half),
         .bc_mask   (bc_mask[11:8]),
@@ -461,6 +497,7 @@ module gkr_tile
         .bc_op     (bc_op),
         .bc_last   (bc_last),
         .bc_addr   (bc_addr),
+        .bc_addr_b (bc_addr_b),
         .bc_bank   (bc_bank),
         .bc_half   (bc_half),
         .bc_mask   (bc_mask[15:12]),
@@ -491,16 +528,21 @@ module gkr_tile
     // ------------------------------------------------------------------------
 
     // A copy round's result must be valid within 14 cycles of the round's
-    // last bank read, which comes BANK_READ_LATENCY edges after its last
-    // EVAL leaves bc. The window is checked from its end, as a run of 17
-    // past samples. The check is for simulation alone, and judges nothing
-    // until a core reset has acted (a gate-level run starts from random
-    // register values) nor in test mode, where scan shifting fills the
-    // registers with test data.
+    // last bank read. That read comes EVAL_READ_LATENCY edges after a last
+    // EVAL leaves bc, and PRODUCT_READ_LATENCY edges after a last PRODUCT,
+    // whose second word is read 3 cycles after its first. A counter runs
+    // from the read until result_valid, and a core reset, which aborts the
+    // round, clears it. The check is for simulation alone, and judges
+    // nothing until a core reset has acted (a gate-level run starts from
+    // random register values) nor in test mode, where scan shifting fills
+    // the registers with test data.
 `ifndef SYNTHESIS
-    logic last_evaluation;
-    bit   checks_armed = 1'b0;
-    logic checks_off;
+    logic        last_evaluation;
+    logic        last_product;
+    logic        last_read;
+    int unsigned result_wait = 0;
+    bit          checks_armed = 1'b0;
+    logic        checks_off;
 
     // Armed once the reset has been seen low at seven edges in a row, which
     // a real reset gives (the interface asks eight cycles of rst_n) and a
@@ -524,17 +566,35 @@ module gkr_tile
 
     assign checks_off = core_reset_n !== 1'b1 || test_mode !== 1'b0 || !checks_armed;
 
-    // Only an EVAL seen with the check on starts a window.
+    // Only an operation seen with the check on starts a window.
     assign last_evaluation = !checks_off && bc_valid && bc_op == OP_EVAL && bc_last;
+    assign last_product = !checks_off && bc_valid && bc_op == OP_PRODUCT && bc_last;
+
+    logic [PRODUCT_READ_LATENCY:1] evaluation_history;
+    logic [PRODUCT_READ_LATENCY:1] product_history;
+
+    always @(posedge core_clock) begin
+        if (checks_off) begin
+            evaluation_history <= '0;
+            product_history <= '0;
+            result_wait <= 0;
+        end else begin
+            evaluation_history <= {evaluation_history[PRODUCT_READ_LATENCY-1:1], last_evaluation};
+            product_history <= {product_history[PRODUCT_READ_LATENCY-1:1], last_product};
+            if (last_read) begin
+                result_wait <= 1;
+            end else if (result_valid === 1'b1) begin
+                result_wait <= 0;
+            end else if (result_wait != 0) begin
+                result_wait <= result_wait + 1;
+            end
+        end
+    end
+
+    assign last_read = evaluation_history[EVAL_READ_LATENCY] || product_history[PRODUCT_READ_LATENCY];
 
     result_budget : assert property (@(posedge core_clock) disable iff (checks_off)
-        $past(last_evaluation, BANK_READ_LATENCY + 14) |->
-            result_valid || $past(result_valid, 1) || $past(result_valid, 2) ||
-            $past(result_valid, 3) || $past(result_valid, 4) || $past(result_valid, 5) ||
-            $past(result_valid, 6) || $past(result_valid, 7) || $past(result_valid, 8) ||
-            $past(result_valid, 9) || $past(result_valid, 10) || $past(result_valid, 11) ||
-            $past(result_valid, 12) || $past(result_valid, 13) || $past(result_valid, 14) ||
-            $past(result_valid, 15) || $past(result_valid, 16))
+        result_wait <= 14)
         else $error("result_valid later than 14 cycles after the last bank read");
 `endif
 

@@ -14,6 +14,7 @@ module lane (
     input  logic [2:0]   op_code,
     input  logic         op_last,
     input  logic [7:0]   op_address,
+    input  logic [7:0]   op_address_b,
     input  logic         op_bank,
     input  logic         op_half,
     input  logic         op_selected,
@@ -26,64 +27,55 @@ module lane (
     output logic [63:0]  result2
 );
 
-    localparam logic [2:0] EVAL  = 3'd1;
-    localparam logic [2:0] BIND  = 3'd2;
-    localparam logic [2:0] DOT   = 3'd3;
-    localparam logic [2:0] SCALE = 3'd4;
-    localparam logic [2:0] FLUSH = 3'd5;
-    localparam logic [2:0] COEF  = 3'd6;
-
-    typedef struct packed {
-        logic       eval;
-        logic       binding;
-        logic       dot;
-        logic       scale;
-        logic       coef;
-        logic       bank;
-        logic       half;
-        logic [7:0] address;
-    } operation_t;
+    localparam logic [2:0] NOP     = 3'd0;
+    localparam logic [2:0] EVAL    = 3'd1;
+    localparam logic [2:0] BIND    = 3'd2;
+    localparam logic [2:0] DOT     = 3'd3;
+    localparam logic [2:0] SCALE   = 3'd4;
+    localparam logic [2:0] FLUSH   = 3'd5;
+    localparam logic [2:0] COEF    = 3'd6;
+    localparam logic [2:0] PRODUCT = 3'd7;
 
     // ------------------------------------------------------------------------
     // Operation decode
     // ------------------------------------------------------------------------
 
-    operation_t incoming;
-    logic       incoming_busy;
-    logic       incoming_emit;
+    logic incoming_busy;
+    logic incoming_start;
+    logic incoming_emit;
+    logic incoming_product_emit;
 
     always_comb begin
-        incoming.eval = op_code == EVAL;
-        incoming.binding = op_code == BIND;
-        incoming.dot = op_code == DOT;
-        incoming.scale = op_code == SCALE;
-        incoming.coef = op_code == COEF;
-        incoming.bank = op_bank;
-        incoming.half = op_half;
-        incoming.address = op_address;
-        incoming_busy = op_valid && op_selected && op_code inside {EVAL, BIND, DOT, SCALE, FLUSH, COEF};
+        incoming_busy = op_valid && op_selected && op_code != NOP;
+        incoming_start = incoming_busy && op_code inside {EVAL, PRODUCT};
         incoming_emit = op_valid && ((op_code inside {EVAL, DOT} && op_last) || op_code inside {SCALE, FLUSH});
+        incoming_product_emit = op_valid && op_code == PRODUCT && op_last;
     end
 
     // ------------------------------------------------------------------------
     // Pipeline control
     // ------------------------------------------------------------------------
 
-    // busy[n] marks an operation of this lane in stage n, and emit[n] an
-    // emitting operation in stage n whatever the lane mask. Both run on the
-    // free clock because the gated clock stops once they clear.
-    logic [7:0] busy;
-    logic [7:0] emit;
-    logic       gate_enable;
-    logic       gated_clk;
+    // busy[n] marks an operation of this lane in stage n. emit[n] marks an
+    // operation in stage n that emits at stage 7, and product_emit[n] a
+    // PRODUCT with bc_last, which emits at stage 11, both whatever the lane
+    // mask. They run on the free clock because the gated clock stops once
+    // busy clears, and a lane outside the mask still emits its zeros.
+    logic [11:0] busy;
+    logic [7:0]  emit;
+    logic [11:0] product_emit;
+    logic        gate_enable;
+    logic        gated_clk;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             busy <= '0;
             emit <= '0;
+            product_emit <= '0;
         end else begin
-            busy <= {busy[6:0], incoming_busy};
+            busy <= {busy[10:0], incoming_busy};
             emit <= {emit[6:0], incoming_emit};
+            product_emit <= {product_emit[10:0], incoming_product_emit};
         end
     end
 
@@ -96,57 +88,42 @@ module lane (
         .gated_clk   (gated_clk)
     );
 
-    operation_t  stage [8];
+    // Kinds and fields by stage, each kept only as far as it is read. A bit
+    // counts only where busy marks the stage.
+    logic [5:0]  eval_stage;
+    logic [8:0]  product_stage;
+    logic [4:0]  dot_stage;
+    logic [7:0]  scale_stage;
+    logic [4:0]  bind_stage;
+    logic        coef_stage;
+    logic [4:0]  bank_stage;
+    logic [3:0]  half_stage;
+    logic [7:0]  address_stage [5];
+    logic [7:0]  address_b_stage [2];
     logic [63:0] data_0;
     logic [63:0] data_1;
     logic [63:0] data_2;
 
     always_ff @(posedge gated_clk) begin
-        stage[0] <= incoming;
-        for (int n = 1; n < 8; n++) begin
-            stage[n] <= stage[n - 1];
-        end
+        eval_stage <= {eval_stage[4:0], op_code == EVAL};
+        product_stage <= {product_stage[7:0], op_code == PRODUCT};
+        dot_stage <= {dot_stage[3:0], op_code == DOT};
+        scale_stage <= {scale_stage[6:0], op_code == SCALE};
+        bind_stage <= {bind_stage[3:0], op_code == BIND};
+        coef_stage <= op_code == COEF;
+        bank_stage <= {bank_stage[3:0], op_bank};
+        half_stage <= {half_stage[2:0], op_half};
+        address_b_stage[0] <= op_address_b;
+        address_b_stage[1] <= address_b_stage[0];
+        address_stage[0] <= op_address;
+        address_stage[1] <= address_stage[0];
+        address_stage[2] <= product_stage[1] ? address_b_stage[1] : address_stage[1];
+        address_stage[3] <= address_stage[2];
+        address_stage[4] <= address_stage[3];
         data_0 <= op_data;
         data_1 <= data_0;
         data_2 <= data_1;
     end
-
-    // ------------------------------------------------------------------------
-    // EVAL start
-    // ------------------------------------------------------------------------
-
-    // An EVAL uses the multiplier 0, 2 and 4 cycles after its start. EVALs
-    // may arrive any distance of 3 or more apart, so one that would start 2
-    // or 4 cycles after the previous start waits a cycle. That keeps starts
-    // 3 or at least 5 apart, and the emission stage fixed.
-    logic       late_0;
-    logic [7:1] late_q;
-    logic [7:0] late;
-    logic [3:0] started;
-    logic       start_early;
-    logic       start_late;
-
-    always_comb begin
-        late_0 = started[1] || started[3];
-        late = {late_q, late_0};
-    end
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            started <= '0;
-        end else begin
-            started <= {started[2:0], start_early || start_late};
-        end
-    end
-
-    always_ff @(posedge gated_clk) begin
-        late_q <= late[6:0];
-    end
-
-    // EVAL steps by cycles after arrival, for an early and a late start
-    function automatic logic eval_at(input int n);
-        return (busy[n] && stage[n].eval && !late[n]) || (busy[n + 1] && stage[n + 1].eval && late[n + 1]);
-    endfunction
 
     // ------------------------------------------------------------------------
     // Lane registers
@@ -156,7 +133,7 @@ module lane (
     logic [63:0] r;
 
     always_ff @(posedge gated_clk) begin
-        if (busy[0] && stage[0].coef) begin
+        if (busy[0] && coef_stage) begin
             coef <= data_0;
         end
         if (challenge_valid) begin
@@ -168,11 +145,12 @@ module lane (
     // Banks
     // ------------------------------------------------------------------------
 
-    // Reads are requested in stage 0 by BIND, 1 by DOT and 2 by SCALE, and
-    // at its start by EVAL. Writes come from the write register alone.
-    logic         read_stage0;
-    logic         read_stage1;
-    logic         read_stage2;
+    // Reads: EVAL, BIND and PRODUCT's first word in stage 0, DOT in stage 1,
+    // SCALE and PRODUCT's second word in stage 2. Writes come from the write
+    // register alone.
+    logic         read_first;
+    logic         read_dot;
+    logic         read_late;
     logic         read_request;
     logic         read_bank;
     logic [7:0]   read_address;
@@ -188,12 +166,14 @@ module lane (
     logic [127:0] word;
 
     always_comb begin
-        read_stage0 = start_early || (busy[0] && stage[0].binding);
-        read_stage1 = start_late || (busy[1] && stage[1].dot);
-        read_stage2 = busy[2] && stage[2].scale;
-        read_request = read_stage0 || read_stage1 || read_stage2;
-        read_bank = (read_stage0 && stage[0].bank) || (read_stage1 && stage[1].bank) || (read_stage2 && stage[2].bank);
-        read_address = ({8{read_stage0}} & stage[0].address) | ({8{read_stage1}} & stage[1].address) | ({8{read_stage2}} & stage[2].address);
+        read_first = busy[0] && (eval_stage[0] || bind_stage[0] || product_stage[0]);
+        read_dot = busy[1] && dot_stage[1];
+        read_late = busy[2] && (scale_stage[2] || product_stage[2]);
+        read_request = read_first || read_dot || read_late;
+        read_bank = (read_first && bank_stage[0]) || (read_dot && bank_stage[1]) || (read_late && bank_stage[2]);
+        read_address = ({8{read_first}} & address_stage[0])
+                     | ({8{read_dot}} & address_stage[1])
+                     | ({8{read_late}} & address_stage[2]);
         read_enable[0] = read_request && !read_bank;
         read_enable[1] = read_request && read_bank;
         write_enable[0] = write_valid && !write_bank;
@@ -239,77 +219,75 @@ module lane (
     // Multiplier
     // ------------------------------------------------------------------------
 
-    // Issue cycles after arrival: BIND at 2, DOT at 3 and SCALE at 4. The
-    // selects are decoded a cycle ahead into flops, and operand b is loaded
-    // a cycle ahead but for a0 * m, whose m comes straight from the product.
-    // This keeps the operand muxes in front of the multiplier's first stage
-    // to two levels.
-    logic        issue_a0_m;
-    logic        issue_a1_m;
+    // Issue cycles after stage 0:
+    //   EVAL     0 coef*data, 2 a0*m, 4 a1*m
+    //   PRODUCT  0 coef*data, 2 a0*m, 3 a1*m, 4 b0*a0m, 5 b1*a1m, 7 (b0+b1)*s
+    //   BIND 2, DOT 3, SCALE 4
+    // where s = (alpha + alpha^2)(a0m + a1m). The selects are decoded a cycle
+    // ahead into flops, and operand b is loaded a cycle ahead but where it
+    // comes straight from the product. This keeps the operand muxes in
+    // front of the multiplier's first stage to two levels.
     logic        select_coef;
     logic        select_low;
     logic        select_high;
     logic        select_sum;
-    logic        next_start_early;
-    logic        next_start_late;
-    logic        next_a0_m;
-    logic        next_a1_m;
+    logic        take_product;
+    logic        next_eval_a0;
+    logic        next_eval_a1;
+    logic        next_product_a0;
+    logic        next_product_a1;
+    logic        next_product_b0;
+    logic        next_product_b1;
+    logic        next_product_sum;
     logic        next_bind;
     logic        next_dot;
     logic        next_scale;
-    logic        next_add12;
-    logic        add12;
     logic [63:0] word_low;
     logic [63:0] word_high;
     logic [63:0] multiplier_a;
     logic [63:0] multiplier_b;
     logic [63:0] operand_b;
-    logic [63:0] product;
     logic [63:0] m;
-    logic [63:0] a0_m;
+    logic [63:0] product;
 
     always_comb begin
-        next_start_early = incoming_busy && incoming.eval && !(started[0] || started[2]);
-        next_start_late = busy[0] && stage[0].eval && late_0;
-        next_a0_m = eval_at(1);
-        next_a1_m = eval_at(3);
-        next_bind = busy[1] && stage[1].binding;
-        next_dot = busy[2] && stage[2].dot;
-        next_scale = busy[3] && stage[3].scale;
-        next_add12 = eval_at(5);
+        next_eval_a0 = busy[1] && eval_stage[1];
+        next_eval_a1 = busy[3] && eval_stage[3];
+        next_product_a0 = busy[1] && product_stage[1];
+        next_product_a1 = busy[2] && product_stage[2];
+        next_product_b0 = busy[3] && product_stage[3];
+        next_product_b1 = busy[4] && product_stage[4];
+        next_product_sum = busy[6] && product_stage[6];
+        next_bind = busy[1] && bind_stage[1];
+        next_dot = busy[2] && dot_stage[2];
+        next_scale = busy[3] && scale_stage[3];
     end
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            start_early <= 1'b0;
-            start_late <= 1'b0;
-            issue_a0_m <= 1'b0;
-            issue_a1_m <= 1'b0;
-            add12 <= 1'b0;
             select_coef <= 1'b0;
             select_low <= 1'b0;
             select_high <= 1'b0;
             select_sum <= 1'b0;
+            take_product <= 1'b0;
         end else begin
-            start_early <= next_start_early;
-            start_late <= next_start_late;
-            issue_a0_m <= next_a0_m;
-            issue_a1_m <= next_a1_m;
-            add12 <= next_add12;
-            select_coef <= next_start_early || next_start_late;
-            select_low <= next_a0_m || (next_dot && !stage[2].half) || (next_scale && !stage[3].half);
-            select_high <= next_a1_m || (next_dot && stage[2].half) || (next_scale && stage[3].half);
-            select_sum <= next_bind;
+            select_coef <= incoming_start;
+            select_low <= next_eval_a0 || next_product_a0 || next_product_b0
+                       || (next_dot && !half_stage[2]) || (next_scale && !half_stage[3]);
+            select_high <= next_eval_a1 || next_product_a1 || next_product_b1
+                        || (next_dot && half_stage[2]) || (next_scale && half_stage[3]);
+            select_sum <= next_bind || next_product_sum;
+            take_product <= next_eval_a0 || next_product_a0 || next_product_b0 || next_product_b1;
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        operand_b <= ({64{next_start_early}} & op_data)
-                   | ({64{next_start_late}} & data_0)
+        operand_b <= ({64{incoming_start}} & op_data)
                    | ({64{next_bind}} & r)
                    | ({64{next_dot}} & data_2)
                    | ({64{next_scale}} & coef)
-                   | ({64{next_a1_m}} & m);
+                   | ({64{next_eval_a1 || next_product_sum}} & m)
+                   | ({64{next_product_a1}} & product);
     end
 
     always_comb begin
@@ -319,7 +297,7 @@ module lane (
                      | ({64{select_low}} & word_low)
                      | ({64{select_high}} & word_high)
                      | ({64{select_sum}} & (word_low ^ word_high));
-        multiplier_b = issue_a0_m ? product : operand_b;
+        multiplier_b = take_product ? product : operand_b;
     end
 
     gf_mult u_mult (
@@ -329,12 +307,53 @@ module lane (
         .product (product)
     );
 
+    // ------------------------------------------------------------------------
     // Products held for later slots
-    always_ff @(posedge gated_clk) begin
-        if (issue_a0_m) begin
-            m <= product;
+    // ------------------------------------------------------------------------
+
+    logic        load_m;
+    logic        load_s;
+    logic        load_a0_m;
+    logic [63:0] a0_m;
+    logic [63:0] a_sum;
+    logic [63:0] alpha_a_sum;
+    logic [63:0] a_sum_scaled;
+    logic [63:0] s;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            load_m <= 1'b0;
+            load_s <= 1'b0;
+            load_a0_m <= 1'b0;
+        end else begin
+            load_m <= next_eval_a0;
+            load_s <= busy[4] && product_stage[4];
+            load_a0_m <= busy[3] && (eval_stage[3] || product_stage[3]);
         end
-        if (issue_a1_m) begin
+    end
+
+    // Register m holds m for an EVAL's last slot, and s for a PRODUCT's,
+    // with s = alpha (a_sum + alpha a_sum) and a_sum = a0m + a1m.
+    assign a_sum = a0_m ^ product;
+    assign a_sum_scaled = a_sum ^ alpha_a_sum;
+
+    gf_mul_x u_alpha_a_sum (
+        .value   (a_sum),
+        .product (alpha_a_sum)
+    );
+
+    gf_mul_x u_alpha_s (
+        .value   (a_sum_scaled),
+        .product (s)
+    );
+
+    always_ff @(posedge gated_clk) begin
+        if (load_m) begin
+            m <= product;
+        end else if (load_s) begin
+            m <= s;
+        end
+        if (load_a0_m) begin
             a0_m <= product;
         end
     end
@@ -350,21 +369,21 @@ module lane (
     logic        bind_write;
 
     assign bound = bind_low_4 ^ product;
-    assign bind_write = busy[4] && stage[4].binding && stage[4].address[0];
+    assign bind_write = busy[4] && bind_stage[4] && address_stage[4][0];
 
+    // The BIND of word 2a + 1 follows that of word 2a in the next cycle, so
+    // bound_even needs to hold the even half for one cycle only.
     always_ff @(posedge gated_clk) begin
         bind_low_3 <= word_low;
         bind_low_4 <= bind_low_3;
-        if (busy[4] && stage[4].binding && !stage[4].address[0]) begin
-            bound_even <= bound;
-        end
+        bound_even <= bound;
         if (load_valid) begin
             write_bank <= 1'b0;
             write_address <= load_address;
             write_data <= load_data;
         end else if (bind_write) begin
-            write_bank <= !stage[4].bank;
-            write_address <= {1'b0, stage[4].address[7:1]};
+            write_bank <= !bank_stage[4];
+            write_address <= {1'b0, address_stage[4][7:1]};
             write_data <= {bound, bound_even};
         end
     end
@@ -378,37 +397,69 @@ module lane (
     end
 
     // ------------------------------------------------------------------------
-    // Accumulators and emission
+    // Accumulators
     // ------------------------------------------------------------------------
 
-    // acc0 takes EVAL terms 5 cycles after the start and DOT terms 6 cycles
-    // after arrival, and is emitted from stage 6. acc1 and acc2 take their
-    // terms 7 cycles after the start, and are emitted from stage 7 with
-    // the term of a late EVAL folded in.
+    // Terms by cycle after stage 0:
+    //   EVAL     acc0 a0m at 4, acc1 a1m and acc2 a0m + alpha (a0m + a1m) at 6
+    //   DOT      acc0 at 5
+    //   PRODUCT  acc0 b0 a0m and acc2 (1 + alpha) b0 a0m at 6,
+    //            acc1 b1 a1m and acc2 alpha b1 a1m at 7, acc2 (b0 + b1) s at 9
+    // The three acc2 terms of a PRODUCT add up to (a0m + alpha (a0m + a1m))
+    // (b0 + alpha (b0 + b1)), so that the word b needs no register of its own.
+    logic        add0;
+    logic        add1;
+    logic        add2_a0_m;
+    logic        add2_product;
+    logic        add2_alpha;
     logic [63:0] acc0;
     logic [63:0] acc1;
     logic [63:0] acc2;
-    logic [63:0] acc1_sum;
-    logic [63:0] acc2_sum;
-    logic [63:0] evaluation_sum;
-    logic [63:0] alpha_term;
-    logic [63:0] emitted0;
-    logic        clear0;
-    logic        clear12;
-    logic        add0;
+    logic [63:0] alpha_in;
+    logic [63:0] alpha_out;
+    logic [63:0] acc2_term;
 
-    gf_mul_x u_mul_x (
-        .value   (a0_m ^ product),
-        .product (alpha_term)
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            add0 <= 1'b0;
+            add1 <= 1'b0;
+            add2_a0_m <= 1'b0;
+            add2_product <= 1'b0;
+            add2_alpha <= 1'b0;
+        end else begin
+            add0 <= (busy[3] && eval_stage[3]) || (busy[4] && dot_stage[4]) || (busy[5] && product_stage[5]);
+            add1 <= (busy[5] && eval_stage[5]) || (busy[6] && product_stage[6]);
+            add2_a0_m <= busy[5] && eval_stage[5];
+            add2_product <= (busy[5] && product_stage[5]) || (busy[8] && product_stage[8]);
+            add2_alpha <= (busy[5] && (eval_stage[5] || product_stage[5])) || (busy[6] && product_stage[6]);
+        end
+    end
+
+    assign alpha_in = ({64{add2_a0_m}} & a0_m) ^ ({64{add2_alpha}} & product);
+
+    gf_mul_x u_alpha_term (
+        .value   (alpha_in),
+        .product (alpha_out)
     );
 
+    assign acc2_term = ({64{add2_a0_m}} & a0_m) ^ ({64{add2_product}} & product) ^ alpha_out;
+
+    // ------------------------------------------------------------------------
+    // Emission
+    // ------------------------------------------------------------------------
+
+    // acc0 is taken into emitted0 a cycle ahead of the emission and cleared,
+    // because the next pass may add to it in that cycle. acc1 and acc2 are
+    // emitted from the registers and cleared behind the emission.
+    logic        own_emission;
+    logic        clear0;
+    logic        clear12;
+    logic [63:0] emitted0;
+
     always_comb begin
-        add0 = issue_a1_m || (busy[5] && stage[5].dot);
-        clear0 = emit[6] && busy[6] && !stage[6].scale;
-        clear12 = emit[7] && busy[7] && !stage[7].scale;
-        evaluation_sum = a0_m ^ alpha_term;
-        acc1_sum = acc1 ^ ({64{add12}} & product);
-        acc2_sum = acc2 ^ ({64{add12}} & evaluation_sum);
+        own_emission = (emit[7] && busy[7]) || (product_emit[11] && busy[11]);
+        clear0 = (emit[6] && busy[6] && !scale_stage[6]) || (product_emit[10] && busy[10]);
+        clear12 = (emit[7] && busy[7] && !scale_stage[7]) || (product_emit[11] && busy[11]);
     end
 
     always_ff @(posedge gated_clk) begin
@@ -418,28 +469,29 @@ module lane (
             acc2 <= '0;
         end else begin
             acc0 <= ({64{!clear0}} & acc0) ^ ({64{add0}} & product);
-            acc1 <= {64{!clear12}} & acc1_sum;
-            acc2 <= {64{!clear12}} & acc2_sum;
+            acc1 <= ({64{!clear12}} & acc1) ^ ({64{add1}} & product);
+            acc2 <= ({64{!clear12}} & acc2) ^ acc2_term;
         end
-        emitted0 <= stage[6].scale ? product : acc0;
+        emitted0 <= (busy[6] && scale_stage[6]) ? product : acc0;
     end
 
-    assign result_valid = emit[7];
-    assign result0 = {64{busy[7] && emit[7]}} & emitted0;
-    assign result1 = {64{clear12}} & acc1_sum;
-    assign result2 = {64{clear12}} & acc2_sum;
+    assign result_valid = emit[7] || product_emit[11];
+    assign result0 = {64{own_emission}} & emitted0;
+    assign result1 = {64{clear12}} & acc1;
+    assign result2 = {64{clear12}} & acc2;
 
     // ------------------------------------------------------------------------
     // Hazard checks
     // ------------------------------------------------------------------------
 
-    // The operation spacing rules keep the multiplier, the word register, the
-    // banks and the write register to one user at a time. These catch a
-    // sequence that breaks them. They are for simulation alone, and judge
-    // nothing until a reset has acted on the lane (a gate-level run starts
-    // from random register values, and the lane's reset is itself a
-    // register) nor in test mode, where scan shifting fills the registers
-    // with test data. A return to functional mode waits for a reset again.
+    // The operation spacing rules keep the multiplier, the word register,
+    // the banks, the write register and the accumulators to one user at a
+    // time. These catch a sequence that breaks them. They are for
+    // simulation alone, and judge nothing until a reset has acted on the
+    // lane (a gate-level run starts from random register values, and the
+    // lane's reset is itself a register) nor in test mode, where scan
+    // shifting fills the registers with test data. A return to functional
+    // mode waits for a reset again.
 `ifndef SYNTHESIS
     bit checks_armed = 1'b0;
     logic checks_off;
@@ -467,19 +519,34 @@ module lane (
     assign checks_off = reset_n !== 1'b1 || test_mode !== 1'b0 || !checks_armed;
 
     multiplier_one_user : assert property (@(posedge clk) disable iff (checks_off)
-        $onehot0({next_start_early, next_start_late, next_a0_m, next_bind, next_dot, next_scale, next_a1_m}));
+        $onehot0({incoming_start, next_eval_a0, next_eval_a1, next_product_a0, next_product_a1, next_product_b0,
+                  next_product_b1, next_product_sum, next_bind, next_dot, next_scale}));
 
     read_one_user : assert property (@(posedge clk) disable iff (checks_off)
-        $onehot0({read_stage0, read_stage1, read_stage2}));
+        $onehot0({read_first, read_dot, busy[2] && scale_stage[2], busy[2] && product_stage[2]}));
 
-    word_held : assert property (@(posedge clk) disable iff (checks_off)
-        issue_a1_m |-> !$past(read_request, 2) && !$past(read_request, 3));
+    // A read lands in the word register two cycles after its request.
+    eval_word_held : assert property (@(posedge clk) disable iff (checks_off)
+        busy[4] && eval_stage[4] |-> !$past(read_request, 2) && !$past(read_request, 3));
+
+    product_first_word_held : assert property (@(posedge clk) disable iff (checks_off)
+        busy[3] && product_stage[3] |-> !$past(read_request, 2));
+
+    product_second_word_held : assert property (@(posedge clk) disable iff (checks_off)
+        busy[7] && product_stage[7] |-> !$past(read_request, 2) && !$past(read_request, 3) && !$past(read_request, 4));
 
     bank_one_access : assert property (@(posedge clk) disable iff (checks_off)
         !(read_request && write_valid && read_bank == write_bank));
 
     write_one_user : assert property (@(posedge clk) disable iff (checks_off)
         !(load_valid && bind_write));
+
+    emission_one_user : assert property (@(posedge clk) disable iff (checks_off)
+        !(emit[7] && product_emit[11]));
+
+    // A term in the cycle that emits acc1 and acc2 would be lost.
+    no_term_at_emission : assert property (@(posedge clk) disable iff (checks_off)
+        clear12 |-> !add1 && !add2_a0_m && !add2_product && !add2_alpha);
 `endif
 
 endmodule

@@ -16,6 +16,7 @@ module partition_io #(
     input  logic [2:0]        bc_op,
     input  logic              bc_last,
     input  logic [7:0]        bc_addr,
+    input  logic [7:0]        bc_addr_b,
     input  logic              bc_bank,
     input  logic              bc_half,
     input  logic [3:0]        bc_mask,
@@ -30,6 +31,7 @@ module partition_io #(
     output logic [2:0]        op_code,
     output logic              op_last,
     output logic [7:0]        op_address,
+    output logic [7:0]        op_address_b,
     output logic              op_bank,
     output logic              op_half,
     output logic [3:0]        op_mask,
@@ -70,6 +72,7 @@ module partition_io #(
         op_code <= bc_op;
         op_last <= bc_last;
         op_address <= bc_addr;
+        op_address_b <= bc_addr_b;
         op_bank <= bc_bank;
         op_half <= bc_half;
         op_mask <= bc_mask;
@@ -87,24 +90,17 @@ module partition_io #(
         end
     end
 
+
     // ------------------------------------------------------------------------
     // Operation spacing checks
     // ------------------------------------------------------------------------
 
-    localparam logic [2:0] EVAL  = 3'd1;
-    localparam logic [2:0] BIND  = 3'd2;
-    localparam logic [2:0] SCALE = 3'd4;
-    localparam logic [2:0] COEF  = 3'd6;
-
-    logic operation;
-    logic evaluation;
-    logic binding;
-    logic reading;
-
-    assign operation = op_valid && op_code inside {[EVAL:COEF]};
-    assign evaluation = operation && op_code == EVAL;
-    assign binding = operation && op_code == BIND;
-    assign reading = operation && op_code inside {[EVAL:SCALE]};
+    localparam logic [2:0] NOP     = 3'd0;
+    localparam logic [2:0] EVAL    = 3'd1;
+    localparam logic [2:0] BIND    = 3'd2;
+    localparam logic [2:0] FLUSH   = 3'd5;
+    localparam logic [2:0] COEF    = 3'd6;
+    localparam logic [2:0] PRODUCT = 3'd7;
 
     // The checks are for simulation alone. They judge nothing until a reset
     // has acted on the lanes (a gate-level run starts from random register
@@ -137,42 +133,88 @@ module partition_io #(
 
     assign checks_off = reset_n !== 1'b1 || test_mode !== 1'b0 || !checks_armed;
 
-    // An operation before a reset of the lanes does not count against one after it.
-    eval_rate : assert property (@(posedge clk) disable iff (checks_off)
-        evaluation |-> !$past(evaluation, 1) && (!$past(evaluation, 2) || !$past(reset_n, 1)));
+    // Operations and loads of the last cycles, index k for k cycles back. A
+    // reset of the lanes empties them, so that an operation before the reset
+    // does not count against one after it.
+    localparam int HISTORY = 11;
+
+    logic             operation;
+    logic             evaluating;
+    logic             binding;
+    logic             reading;
+    logic [HISTORY:1] operation_history;
+    logic [HISTORY:1] load_history;
+    logic [HISTORY:1] bank_history;
+    logic [2:0]       code_history [1:HISTORY];
+    logic [7:0]       address_before;
+    logic [3:0]       mask_before;
+
+    assign operation = op_valid && op_code != NOP;
+    assign evaluating = operation && op_code inside {EVAL, PRODUCT};
+    assign binding = operation && op_code == BIND;
+    assign reading = operation && !(op_code inside {FLUSH, COEF});
+
+    always @(posedge clk) begin
+        if (reset_n !== 1'b1) begin
+            operation_history <= '0;
+            load_history <= '0;
+        end else begin
+            operation_history <= {operation_history[HISTORY-1:1], operation};
+            load_history <= {load_history[HISTORY-1:1], ld_valid_q};
+        end
+        bank_history <= {bank_history[HISTORY-1:1], op_bank};
+        code_history[1] <= op_code;
+        for (int k = 2; k <= HISTORY; k++) begin
+            code_history[k] <= code_history[k - 1];
+        end
+        address_before <= op_address;
+        mask_before <= op_mask;
+    end
+
+    // Kinds by cycles back. The assertions sample these, and not the
+    // history itself, which has already moved on when they are judged.
+    logic [HISTORY:1] eval_before;
+    logic [HISTORY:1] product_before;
+    logic [HISTORY:1] bind_before;
+    logic [HISTORY:1] other_kind_before;
+    logic [HISTORY:1] bank_written_before;
+
+    always_comb begin
+        for (int k = 1; k <= HISTORY; k++) begin
+            eval_before[k] = operation_history[k] && code_history[k] == EVAL;
+            product_before[k] = operation_history[k] && code_history[k] == PRODUCT;
+            bind_before[k] = operation_history[k] && code_history[k] == BIND;
+            other_kind_before[k] = operation_history[k] && code_history[k] != op_code
+                                && !(evaluating && code_history[k] inside {EVAL, PRODUCT});
+            bank_written_before[k] = bind_before[k] && bank_history[k] != op_bank;
+        end
+    end
+
+    evaluation_spacing : assert property (@(posedge clk) disable iff (checks_off)
+        evaluating |-> !eval_before[1] && !eval_before[2] && !eval_before[4] && !(|product_before[5:1]) && !product_before[7]);
 
     kind_spacing : assert property (@(posedge clk) disable iff (checks_off)
-        operation |-> (!$past(operation, 1) || $past(op_code, 1) == op_code)
-                   && (!$past(operation, 2) || $past(op_code, 2) == op_code || !$past(reset_n, 1))
-                   && (!$past(operation, 3) || $past(op_code, 3) == op_code || !$past(reset_n, 1) || !$past(reset_n, 2))
-                   && (!$past(operation, 4) || $past(op_code, 4) == op_code || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
-                   && (!$past(operation, 5) || $past(op_code, 5) == op_code || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
+        operation |-> !(|other_kind_before[5:1]) && (evaluating || !(|product_before)));
 
     read_after_bind : assert property (@(posedge clk) disable iff (checks_off)
-        reading |-> (!$past(binding, 1) || $past(op_bank, 1) == op_bank)
-                 && (!$past(binding, 2) || $past(op_bank, 2) == op_bank || !$past(reset_n, 1))
-                 && (!$past(binding, 3) || $past(op_bank, 3) == op_bank || !$past(reset_n, 1) || !$past(reset_n, 2))
-                 && (!$past(binding, 4) || $past(op_bank, 4) == op_bank || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
-                 && (!$past(binding, 5) || $past(op_bank, 5) == op_bank || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
+        reading |-> !(|bank_written_before[5:1]));
 
     challenge_after_bind : assert property (@(posedge clk) disable iff (checks_off)
-        challenge_valid |-> !$past(binding, 1) && (!$past(binding, 2) || !$past(reset_n, 1)));
+        challenge_valid |-> !bind_before[1] && !bind_before[2]);
 
     load_apart : assert property (@(posedge clk) disable iff (checks_off)
-        ld_valid_q |-> !operation
-                    && (!$past(operation, 1))
-                    && (!$past(operation, 2) || !$past(reset_n, 1))
-                    && (!$past(operation, 3) || !$past(reset_n, 1) || !$past(reset_n, 2))
-                    && (!$past(operation, 4) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
-                    && (!$past(operation, 5) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
+        ld_valid_q |-> !operation && !(|operation_history[5:1]));
 
     operation_apart : assert property (@(posedge clk) disable iff (checks_off)
-        operation |-> (!$past(ld_valid_q, 1))
-                   && (!$past(ld_valid_q, 2) || !$past(reset_n, 1))
-                   && (!$past(ld_valid_q, 3) || !$past(reset_n, 1) || !$past(reset_n, 2))
-                   && (!$past(ld_valid_q, 4) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3))
-                   && (!$past(ld_valid_q, 5) || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3) || !$past(reset_n, 4)));
+        operation |-> !(|load_history[5:1]));
 
+    bind_pair_opened : assert property (@(posedge clk) disable iff (checks_off)
+        bind_before[1] && !address_before[0]
+        |-> binding && op_address == {address_before[7:1], 1'b1} && op_bank == bank_history[1] && op_mask == mask_before);
+
+    bind_pair_closed : assert property (@(posedge clk) disable iff (checks_off)
+        binding && op_address[0]
+        |-> bind_before[1] && address_before == {op_address[7:1], 1'b0} && bank_history[1] == op_bank && mask_before == op_mask);
 `endif
 
 endmodule

@@ -20,10 +20,11 @@ module result_port (
     logic valid_q;
 
     // One beat is open at a time, because the sequencer waits for its
-    // acceptance, so the output register needs no second entry.
+    // acceptance, so the output register needs no second entry. A round
+    // beat has a tag phase below 4, and no challenge follows the others.
     assign result_valid = valid_q && port_enable;
     assign accepted = result_valid && result_ready;
-    assign round_accepted = accepted && result_data[201:200] != 2'd3;
+    assign round_accepted = accepted && !result_data[202];
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

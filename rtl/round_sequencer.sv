@@ -12,7 +12,7 @@ module round_sequencer
     input  logic         enable_set_request,
     input  logic         enable_clear_request,
     input  logic         error_clear_request,
-    input  logic [4:0]   error_clear_mask,
+    input  logic [3:0]   error_clear_mask,
     input  logic [3:0]   shape_copy_bits,
     input  logic [3:0]   shape_gate_bits,
     input  logic [3:0]   shape_output_bits,
@@ -20,8 +20,8 @@ module round_sequencer
     output logic         enabled,
     output logic         busy,
     output logic [7:0]   round_index,
-    output logic [1:0]   round_phase,
-    output logic [4:0]   error,
+    output logic [2:0]   round_phase,
+    output logic [3:0]   error,
     output logic [31:0]  layers,
     output logic [31:0]  rounds,
     output logic [15:0]  round_cycles,
@@ -34,6 +34,7 @@ module round_sequencer
 
     output logic [63:0]  result_tag,
     input  logic         result_accepted,
+    output logic         challenge_open,
     input  logic         challenge_valid,
     input  logic [63:0]  challenge_value,
     output logic         challenge_take,
@@ -48,16 +49,26 @@ module round_sequencer
     output logic [7:0]   wiring_load_address,
     output logic [31:0]  wiring_load_entry,
     output logic         job_start,
-    output logic [3:0]   job_code,
+    output logic [4:0]   job_code,
     input  logic         job_busy,
     input  logic         wiring_error,
-    input  logic         kind_error,
-    output logic         weight_start,
-    output logic [1:0]   weight_mode,
-    input  logic         weight_valid,
-    input  logic [63:0]  weight,
-    output logic         weight_take,
-    output logic [1:0]   sink_mode,
+
+    output logic         stream_start,
+    output logic [2:0]   stream_kind,
+    output logic [3:0]   stream_lane,
+    input  logic         stream_idle,
+    input  logic         stream_valid,
+    input  logic [2:0]   stream_op,
+    input  logic         stream_last,
+    input  logic [7:0]   stream_address,
+    input  logic [7:0]   stream_address_b,
+    input  logic         stream_half,
+    input  logic         stream_single,
+    input  logic [3:0]   stream_select,
+    input  logic [63:0]  stream_data,
+    output logic         stream_take,
+    output logic [2:0]   sink_mode,
+    output logic [3:0]   sink_lane,
     input  logic         sink_done,
 
     output logic [3:0]   ld_valid,
@@ -68,6 +79,7 @@ module round_sequencer
     output logic [2:0]   bc_op,
     output logic         bc_last,
     output logic [7:0]   bc_addr,
+    output logic [7:0]   bc_addr_b,
     output logic         bc_bank,
     output logic         bc_half,
     output logic [15:0]  bc_mask,
@@ -76,26 +88,30 @@ module round_sequencer
     output logic [63:0]  ch_data
 );
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         STATE_IDLE,
+        STATE_RHO,
         STATE_CLAIM,
         STATE_WIRING,
-        STATE_BUILD,
+        STATE_SETUP,
         STATE_COPY_EVAL,
         STATE_RESULT,
         STATE_CHALLENGE,
         STATE_COPY_BIND,
         STATE_GATHER,
+        STATE_LANE_PREP,
         STATE_LANE_EVAL,
         STATE_LANE_BIND,
         STATE_GATE_PREP,
         STATE_GATE_EVAL,
         STATE_GATE_BIND,
+        STATE_CLAIM_BEAT,
+        STATE_SECOND_PREP,
         STATE_FINAL
     } state_t;
 
     state_t      state;
-    logic [3:0]  sub;
+    logic [4:0]  sub;
 
     // ------------------------------------------------------------------------
     // Register file requests
@@ -153,8 +169,8 @@ module round_sequencer
             error <= '0;
         end else begin
             enabled <= enabled_effective;
-            error <= (error & ~(error_clear_event ? error_clear_mask : 5'd0))
-                   | {kind_error, wiring_error, start_chain_error, start_busy_error, start_shape_error};
+            error <= (error & ~(error_clear_event ? error_clear_mask : 4'd0))
+                   | {wiring_error, start_chain_error, start_busy_error, start_shape_error};
         end
     end
 
@@ -162,146 +178,241 @@ module round_sequencer
     // Layer shape
     // ------------------------------------------------------------------------
 
-    logic [4:0]  point_length;
+    logic [5:0]  point_length;
     logic [8:0]  output_count;
     logic [8:0]  gate_count;
     logic [3:0]  inner_bits;
-    logic [4:0]  round_count;
+    logic [4:0]  first_end;
+    logic [5:0]  round_count;
     logic [8:0]  copy_words;
     logic [11:0] value_beats;
     logic [3:0]  request_claim_beats;
     logic [5:0]  request_wiring_beats;
     logic [11:0] request_value_beats;
 
-    assign point_length = {1'b0, copy_bits} + {1'b0, output_bits};
+    assign point_length = {2'd0, copy_bits} + {1'b0, output_bits, 1'b0} + 6'd1;
     assign output_count = 9'd1 << output_bits;
     assign gate_count = 9'd1 << gate_bits;
     assign inner_bits = copy_bits - 4'd4;
-    assign round_count = {1'b0, copy_bits} + {1'b0, gate_bits};
-    assign copy_words = gate_count << (inner_bits - 4'd1 - round_index[3:0]);
-    assign value_beats = 12'd1 << (round_count - 5'd2);
+    assign first_end = {1'b0, copy_bits} + {1'b0, gate_bits};
+    assign round_count = {1'b0, first_end} + {2'd0, gate_bits};
+    assign value_beats = 12'd1 << (first_end - 5'd2);
 
-    assign request_claim_beats = chain_request ? 4'd0 : 4'(({1'b0, shape_copy_bits} + {1'b0, shape_output_bits} + 5'd3) >> 2);
+    // Bounds of the loops, registered from the shape and the round
+    logic [5:0]  claim_last;
+    logic [7:0]  wiring_last;
+    logic [10:0] value_last;
+    logic [7:0]  first_last_round;
+    logic [7:0]  second_last_round;
+    logic [7:0]  lane_last_round;
+
+    always_ff @(posedge clk) begin
+        copy_words <= gate_count << (inner_bits - 4'd1 - round_index[3:0]);
+        claim_last <= point_length - 6'd1;
+        wiring_last <= 8'(output_count - 9'd1);
+        value_last <= 11'(value_beats - 12'd1);
+        first_last_round <= {3'd0, first_end} - 8'd1;
+        second_last_round <= {2'd0, round_count} - 8'd1;
+        lane_last_round <= {4'd0, copy_bits} - 8'd1;
+    end
+
+    assign request_claim_beats = 4'(({2'd0, shape_copy_bits} + {1'b0, shape_output_bits, 1'b0} + 6'd4) >> 2);
     assign request_wiring_beats = shape_output_bits >= 4'd3 ? 6'(6'd1 << (shape_output_bits - 4'd3)) : 6'd1;
     assign request_value_beats = 12'd1 << ({1'b0, shape_copy_bits} + {1'b0, shape_gate_bits} - 5'd2);
 
+    // The load lengths follow the shape register two cycles late, which a
+    // START written after SHAPE never sees. CHAIN comes with START, so
+    // both totals are ready.
+    logic [3:0]  claim_beats;
+    logic [5:0]  wiring_beats;
+    logic [11:0] value_part_beats;
+    logic [11:0] chained_beats;
+    logic [11:0] claimed_beats;
+
+    always_ff @(posedge clk) begin
+        claim_beats <= request_claim_beats;
+        wiring_beats <= request_wiring_beats;
+        value_part_beats <= request_value_beats;
+        chained_beats <= {6'd0, wiring_beats} + value_part_beats;
+        claimed_beats <= {8'd0, claim_beats} + {6'd0, wiring_beats} + value_part_beats;
+    end
+
+    // A chained layer opens its load once rho has been taken.
     always_ff @(posedge clk) begin
         load_start <= 1'b0;
         if (start_accept) begin
             copy_bits <= shape_copy_bits;
             gate_bits <= shape_gate_bits;
             output_bits <= shape_output_bits;
+            load_start <= !chain_request;
+            load_beats <= chain_request ? chained_beats : claimed_beats;
+        end
+        if (state == STATE_RHO && challenge_valid) begin
             load_start <= 1'b1;
-            load_beats <= {8'd0, request_claim_beats} + {6'd0, request_wiring_beats} + request_value_beats;
         end
     end
 
     always_comb begin
-        if (state == STATE_FINAL) begin
+        if (state == STATE_CLAIM_BEAT) begin
+            round_phase = PHASE_CLAIM;
+        end else if (state == STATE_FINAL) begin
             round_phase = PHASE_FINAL;
         end else if (round_index < {4'd0, inner_bits}) begin
             round_phase = PHASE_COPY;
         end else if (round_index < {4'd0, copy_bits}) begin
             round_phase = PHASE_LANE;
+        end else if (round_index < {3'd0, first_end}) begin
+            round_phase = PHASE_FIRST;
         end else begin
-            round_phase = PHASE_GATE;
+            round_phase = PHASE_SECOND;
         end
     end
 
     logic [15:0] layer_number;
 
     assign layer_number = layers[15:0] + 16'd1;
-    assign result_tag = {16'd0, layer_number, 21'd0, layer_error, round_phase, round_index};
+    assign result_tag = {16'd0, layer_number, 20'd0, layer_error, round_phase, round_index};
 
     // ------------------------------------------------------------------------
-    // Lane passes
+    // Lane operations
     // ------------------------------------------------------------------------
 
-    localparam logic [2:0] OP_SETTLE = 3'd5;
-
+    // Operations come from the predicate unit's stream or from the passes
+    // below, which need no table. One source runs at a time.
     logic        pass_begin;
     logic [2:0]  pass_begin_op;
     logic [8:0]  pass_begin_total;
+    logic        pass_begin_paced;
     logic        pass_active;
     logic [2:0]  pass_op;
     logic [8:0]  pass_index;
     logic [8:0]  pass_total;
     logic        pass_bank;
-    logic [1:0]  eval_spacing;
+    logic        pass_paced;
+    logic        stream_enable;
+
+    logic        candidate_valid;
+    logic [2:0]  candidate_op;
+    logic        candidate_last;
+    logic [7:0]  candidate_address;
+    logic [7:0]  candidate_address_b;
+    logic        candidate_half;
+    logic        candidate_single;
+    logic [3:0]  candidate_select;
+    logic [63:0] candidate_data;
+    logic        candidate_bank;
+
     logic [2:0]  last_op;
-    logic [2:0]  op_idle;
+    logic [3:0]  gap;
     logic [2:0]  load_idle;
-    logic        pass_issue;
-    logic        pass_needs_weight;
-    logic        pass_one_lane;
+    logic        spacing_ok;
+    logic        issue;
     logic        value_take;
 
-    assign pass_needs_weight = pass_op == OP_EVAL || pass_op == OP_DOT || pass_op == OP_COEF;
-    assign pass_one_lane = pass_op == OP_FLUSH || pass_op == OP_COEF;
-    // Lane operations of different kinds, and operations and bank loads,
-    // stay six cycles apart on bc and ld. That also puts the next round's
-    // first bank read after the last BIND write.
-    assign pass_issue = pass_active
-                     && (!pass_needs_weight || weight_valid)
-                     && (pass_op == last_op || op_idle >= OP_SETTLE)
-                     && load_idle >= OP_SETTLE
-                     && (pass_op != OP_EVAL || eval_spacing == 2'd0);
-    assign weight_take = pass_issue && pass_needs_weight;
+    assign stream_enable = state != STATE_COPY_BIND;
+
+    always_comb begin
+        if (pass_active) begin
+            candidate_valid = 1'b1;
+            candidate_op = pass_op;
+            candidate_last = 1'b0;
+            candidate_address = pass_op == OP_BIND ? pass_index[7:0] : pass_index[8:1];
+            candidate_address_b = '0;
+            candidate_half = pass_index[0];
+            candidate_single = pass_op == OP_FLUSH;
+            candidate_select = pass_index[3:0];
+            candidate_data = {63'd0, pass_op == OP_COEF};
+            candidate_bank = pass_bank;
+        end else begin
+            candidate_valid = stream_valid && stream_enable;
+            candidate_op = stream_op;
+            candidate_last = stream_last;
+            candidate_address = stream_address;
+            candidate_address_b = stream_address_b;
+            candidate_half = stream_half;
+            candidate_single = stream_single;
+            candidate_select = stream_select;
+            candidate_data = stream_data;
+            candidate_bank = state == STATE_COPY_EVAL ? round_index[0] : inner_bits[0];
+        end
+    end
+
+    // Spacing of the partition contract. After an EVAL the next evaluating
+    // operation comes 3 or at least 5 cycles later, after a PRODUCT 6 or at
+    // least 8, and any other kind at least 12 after a PRODUCT. Other changes
+    // of kind wait 6 cycles, and the FLUSH operations that build K* are held
+    // 3 apart for the table's read-modify-write.
+    function automatic logic spacing_met(input logic [2:0] op, input logic paced);
+        if (last_op == OP_PRODUCT) begin
+            if (op == OP_EVAL || op == OP_PRODUCT) begin
+                return gap == 4'd6 || gap >= 4'd8;
+            end
+            return gap >= 4'd12;
+        end
+        if (last_op == OP_EVAL && (op == OP_EVAL || op == OP_PRODUCT)) begin
+            return gap == 4'd3 || gap >= 4'd5;
+        end
+        if (op == last_op) begin
+            return !paced || gap >= 4'd3;
+        end
+        return gap >= 4'd6;
+    endfunction
+
+    // Each source is judged on its own, which keeps the source select out
+    // of the issue decision.
+    assign spacing_ok = pass_active ? spacing_met(pass_op, pass_paced) : spacing_met(stream_op, 1'b0);
+    assign issue = candidate_valid && spacing_ok && load_idle == 3'd6;
+    assign stream_take = issue && !pass_active;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             pass_active <= 1'b0;
-            eval_spacing <= '0;
             last_op <= OP_NOP;
-            op_idle <= OP_SETTLE;
-            load_idle <= OP_SETTLE;
+            gap <= 4'd15;
+            load_idle <= 3'd6;
             bc_valid <= 1'b0;
         end else begin
             if (pass_begin) begin
                 pass_active <= 1'b1;
                 pass_op <= pass_begin_op;
                 pass_total <= pass_begin_total;
+                pass_paced <= pass_begin_paced;
                 pass_index <= '0;
-                pass_bank <= pass_begin_op == OP_EVAL || pass_begin_op == OP_BIND ? round_index[0] : inner_bits[0];
-            end else if (pass_issue) begin
+                pass_bank <= pass_begin_op == OP_BIND ? round_index[0] : inner_bits[0];
+            end else if (issue && pass_active) begin
                 pass_index <= pass_index + 9'd1;
                 if (pass_index == pass_total - 9'd1) begin
                     pass_active <= 1'b0;
                 end
             end
 
-            if (pass_issue && pass_op == OP_EVAL) begin
-                eval_spacing <= 2'd2;
-            end else if (eval_spacing != 2'd0) begin
-                eval_spacing <= eval_spacing - 2'd1;
-            end
-
-            if (pass_issue) begin
-                last_op <= pass_op;
-                op_idle <= '0;
-            end else if (op_idle != OP_SETTLE) begin
-                op_idle <= op_idle + 3'd1;
+            if (issue) begin
+                last_op <= candidate_op;
+                gap <= 4'd1;
+            end else if (gap != 4'd15) begin
+                gap <= gap + 4'd1;
             end
 
             if (value_take) begin
                 load_idle <= '0;
-            end else if (load_idle != OP_SETTLE) begin
+            end else if (load_idle != 3'd6) begin
                 load_idle <= load_idle + 3'd1;
             end
 
-            bc_valid <= pass_issue;
+            bc_valid <= issue;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pass_issue) begin
-            bc_op <= pass_op;
-            bc_last <= pass_op == OP_EVAL && pass_index == pass_total - 9'd1;
-            bc_addr <= pass_op == OP_DOT || pass_op == OP_SCALE ? pass_index[8:1] : pass_index[7:0];
-            bc_half <= pass_index[0];
-            bc_bank <= pass_bank;
-            bc_mask <= pass_one_lane ? 16'd1 << pass_index[3:0] : 16'hFFFF;
-            bc_data <= weight;
+        if (issue) begin
+            bc_op <= candidate_op;
+            bc_last <= candidate_last;
+            bc_addr <= candidate_address;
+            bc_addr_b <= candidate_address_b;
+            bc_half <= candidate_half;
+            bc_bank <= candidate_bank;
+            bc_mask <= candidate_single ? 16'd1 << candidate_select : 16'hFFFF;
+            bc_data <= candidate_data;
         end
     end
 
@@ -312,20 +423,45 @@ module round_sequencer
     logic        full_banks;
     logic        counting;
     logic [15:0] cycle_count;
+    logic        read_first;
+    logic        read_first_set;
     logic        first_read;
+    logic        first_read_seen;
+    logic        first_round_read;
 
-    assign full_banks = round_count == 5'd13;
-    assign first_read = pass_issue && pass_index == 9'd0 && (pass_op == OP_EVAL || pass_op == OP_DOT);
+    assign full_banks = first_end == 5'd13;
+    assign first_read = issue && !pass_active && read_first;
+
+    // The count starts and stops a cycle after the reads, which leaves the
+    // length as it is.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            first_read_seen <= 1'b0;
+        end else begin
+            first_read_seen <= first_read;
+        end
+        first_round_read <= state == STATE_COPY_EVAL && round_index == 8'd0 && full_banks;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            read_first <= 1'b0;
+        end else if (read_first_set) begin
+            read_first <= 1'b1;
+        end else if (first_read) begin
+            read_first <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             counting <= 1'b0;
             round_cycles <= '0;
-        end else if (first_read && pass_op == OP_EVAL && round_index == 8'd0 && full_banks) begin
+        end else if (first_read_seen && first_round_read) begin
             counting <= 1'b1;
             cycle_count <= '0;
         end else if (counting) begin
-            if (first_read) begin
+            if (first_read_seen) begin
                 counting <= 1'b0;
                 round_cycles <= cycle_count + 16'd1;
             end else begin
@@ -356,7 +492,7 @@ module round_sequencer
                 value_index <= '0;
             end else if (value_take) begin
                 value_index <= value_index + 11'd1;
-                if ({1'b0, value_index} == value_beats - 12'd1) begin
+                if (value_index == value_last) begin
                     value_active <= 1'b0;
                 end
             end
@@ -373,160 +509,217 @@ module round_sequencer
     end
 
     // ------------------------------------------------------------------------
-    // Layer sequence
+    // Claim and wiring load
     // ------------------------------------------------------------------------
 
     logic [7:0]  load_index;
     logic        load_last;
-    logic        challenge_ready_to_take;
+    logic [5:0]  claim_index;
 
-    assign challenge_ready_to_take = state == STATE_CHALLENGE && challenge_valid && !job_busy;
-    assign challenge_take = challenge_ready_to_take;
+    assign claim_index = load_index[5:0];
+
+    // The claim's slot runs through z_p, z0, z1 and rho, with the group
+    // ends registered ahead
+    logic [4:0]  claim_next;
+    logic [4:0]  copy_end_slot;
+    logic [4:0]  first_end_slot;
+    logic [4:0]  second_end_slot;
+
+    always_ff @(posedge clk) begin
+        copy_end_slot <= 5'({1'b0, copy_bits} - 5'd1);
+        first_end_slot <= 5'(FIRST_SLOT_BASE + {1'b0, output_bits} - 5'd1);
+        second_end_slot <= 5'(SECOND_SLOT_BASE + {1'b0, output_bits} - 5'd1);
+        if (state == STATE_IDLE) begin
+            claim_next <= '0;
+        end else if (state == STATE_CLAIM && beat_valid) begin
+            if (claim_next == copy_end_slot) begin
+                claim_next <= FIRST_SLOT_BASE;
+            end else if (claim_next == first_end_slot) begin
+                claim_next <= SECOND_SLOT_BASE;
+            end else if (claim_next == second_end_slot) begin
+                claim_next <= RHO_SLOT;
+            end else begin
+                claim_next <= claim_next + 5'd1;
+            end
+        end
+    end
 
     always_comb begin
         claim_load = 1'b0;
-        claim_slot = load_index[4:0] < {1'b0, copy_bits} ? load_index[4:0] : GATE_SLOT_BASE + load_index[4:0] - {1'b0, copy_bits};
+        claim_slot = claim_next;
         claim_value = beat_data[64 * load_index[1:0] +: 64];
         wiring_load = 1'b0;
         wiring_load_address = load_index;
         wiring_load_entry = beat_data[32 * load_index[2:0] +: 32];
         layer_beat_take = 1'b0;
         load_last = 1'b0;
+        if (state == STATE_RHO) begin
+            claim_load = challenge_valid;
+            claim_slot = RHO_SLOT;
+            claim_value = challenge_value;
+        end
         if (state == STATE_CLAIM && beat_valid) begin
             claim_load = 1'b1;
-            load_last = load_index[4:0] == point_length - 5'd1;
+            load_last = claim_index == claim_last;
             layer_beat_take = load_index[1:0] == 2'd3 || load_last;
         end
         if (state == STATE_WIRING && beat_valid) begin
             wiring_load = 1'b1;
-            load_last = {1'b0, load_index} == output_count - 9'd1;
+            load_last = load_index == wiring_last;
             layer_beat_take = load_index[2:0] == 3'd7 || load_last;
         end
     end
 
-    // Steps that start a job, a weight stream or a pass
+    // ------------------------------------------------------------------------
+    // Layer sequence
+    // ------------------------------------------------------------------------
+
+    logic        round_take;
+    logic [3:0]  product_lane;
+    logic        stream_complete;
+
+    assign round_take = state == STATE_CHALLENGE && challenge_valid && !job_busy;
+    assign challenge_take = round_take || (state == STATE_RHO && challenge_valid);
+    assign stream_complete = stream_idle && !stream_valid;
+    assign sink_lane = product_lane;
+
+    // Steps that start a job, a stream or a pass
     always_comb begin
         job_start = 1'b0;
         job_code = JOB_LAYER;
-        weight_start = 1'b0;
-        weight_mode = WEIGHT_EVAL;
+        stream_start = 1'b0;
+        stream_kind = STREAM_EVALUATE;
+        stream_lane = product_lane;
         pass_begin = 1'b0;
-        pass_begin_op = OP_EVAL;
+        pass_begin_op = OP_BIND;
         pass_begin_total = copy_words;
+        pass_begin_paced = 1'b0;
         value_open = 1'b0;
+        read_first_set = 1'b0;
         case (state)
-            STATE_IDLE: begin
-                job_start = start_accept;
-            end
             STATE_WIRING: begin
                 value_open = beat_valid && load_last;
             end
-            STATE_BUILD: begin
+            STATE_SETUP: begin
                 case (sub)
-                    4'd0: begin
+                    5'd0: begin
                         job_start = 1'b1;
-                        job_code = JOB_EQ_GATE;
+                        job_code = JOB_LAYER;
                     end
-                    4'd2: begin
+                    5'd2: begin
+                        job_start = 1'b1;
+                        job_code = JOB_EQ_FIRST;
+                    end
+                    5'd4: begin
+                        job_start = 1'b1;
+                        job_code = JOB_EQ_SECOND;
+                    end
+                    5'd6: begin
+                        job_start = 1'b1;
+                        job_code = JOB_WEIGHTS;
+                    end
+                    5'd8: begin
                         job_start = 1'b1;
                         job_code = JOB_FTABLE;
                     end
-                    4'd4: begin
+                    5'd10: begin
                         job_start = inner_bits != 4'd0;
-                        job_code = JOB_SUFFIX;
+                        job_code = JOB_LINEAR_LIST;
                     end
-                    4'd6: begin
+                    5'd12: begin
                         job_start = 1'b1;
                         job_code = JOB_LANE_TABLE;
                     end
-                    4'd8: begin
-                        weight_start = 1'b1;
-                        weight_mode = WEIGHT_LANE;
-                        pass_begin = 1'b1;
-                        pass_begin_op = OP_COEF;
-                        pass_begin_total = 9'd16;
+                    5'd14: begin
+                        stream_start = 1'b1;
+                        stream_kind = STREAM_COEFS;
                     end
-                    4'd10: begin
-                        weight_start = 1'b1;
-                        weight_mode = inner_bits != 4'd0 ? WEIGHT_EVAL : WEIGHT_DOT;
+                    5'd16: begin
                         job_start = inner_bits != 4'd0;
-                        job_code = JOB_COEFFS;
+                        job_code = JOB_SUFFIX;
+                    end
+                    5'd18: begin
+                        stream_start = inner_bits != 4'd0;
+                        stream_kind = STREAM_EVALUATE;
+                        read_first_set = 1'b1;
                     end
                     default: begin
                     end
                 endcase
             end
-            STATE_COPY_EVAL: begin
-                pass_begin = sub == 4'd0;
-                pass_begin_op = OP_EVAL;
-            end
             STATE_CHALLENGE: begin
-                job_start = challenge_ready_to_take;
+                job_start = round_take;
                 job_code = JOB_CHALLENGE;
-                pass_begin = challenge_ready_to_take && round_phase == PHASE_COPY;
+                pass_begin = round_take && round_phase == PHASE_COPY;
                 pass_begin_op = OP_BIND;
             end
             STATE_COPY_BIND: begin
-                if (sub == 4'd1) begin
-                    weight_start = 1'b1;
-                    weight_mode = round_index < {4'd0, inner_bits} ? WEIGHT_EVAL : WEIGHT_DOT;
-                    job_start = round_index < {4'd0, inner_bits};
-                    job_code = JOB_COEFFS;
+                if (sub == 5'd0 && round_index < {4'd0, inner_bits}) begin
+                    stream_start = 1'b1;
+                    stream_kind = STREAM_EVALUATE;
+                    read_first_set = 1'b1;
                 end
             end
             STATE_GATHER: begin
                 case (sub)
-                    4'd0: begin
+                    5'd0: begin
                         pass_begin = 1'b1;
-                        pass_begin_op = OP_DOT;
-                        pass_begin_total = gate_count;
+                        pass_begin_op = OP_COEF;
+                        pass_begin_total = 9'd1;
                     end
-                    4'd2: begin
+                    5'd2: begin
+                        stream_start = 1'b1;
+                        stream_kind = STREAM_DOT_F;
+                        read_first_set = 1'b1;
+                    end
+                    5'd4, 5'd10: begin
                         pass_begin = 1'b1;
                         pass_begin_op = OP_FLUSH;
                         pass_begin_total = 9'd16;
+                        pass_begin_paced = sub == 5'd10;
                     end
-                    4'd4: begin
-                        job_start = 1'b1;
-                        job_code = JOB_COEFFS;
+                    5'd6: begin
+                        stream_start = 1'b1;
+                        stream_kind = STREAM_SCALE_B;
+                    end
+                    5'd8: begin
+                        stream_start = 1'b1;
+                        stream_kind = STREAM_DOT_A;
                     end
                     default: begin
                     end
                 endcase
+            end
+            STATE_LANE_PREP: begin
+                job_start = sub == 5'd0;
+                job_code = JOB_LANE_SUFFIX;
             end
             STATE_LANE_EVAL: begin
                 job_start = 1'b1;
                 job_code = JOB_LANE_EVAL;
             end
             STATE_LANE_BIND: begin
-                job_start = sub == 4'd1;
+                job_start = sub == 5'd1;
                 job_code = JOB_LANE_BIND;
             end
             STATE_GATE_PREP: begin
                 case (sub)
-                    4'd0: begin
+                    5'd0: begin
                         job_start = 1'b1;
-                        job_code = JOB_FOLD;
+                        job_code = JOB_LANE_TABLE;
                     end
-                    4'd2: begin
-                        job_start = 1'b1;
-                        job_code = JOB_MU;
+                    5'd2: begin
+                        stream_start = 1'b1;
+                        stream_kind = STREAM_COEFS;
                     end
-                    4'd4: begin
-                        weight_start = 1'b1;
-                        weight_mode = WEIGHT_MU;
-                        pass_begin = 1'b1;
-                        pass_begin_op = OP_COEF;
-                        pass_begin_total = 9'd16;
-                    end
-                    4'd6: begin
+                    5'd4: begin
                         pass_begin = 1'b1;
                         pass_begin_op = OP_SCALE;
                         pass_begin_total = gate_count;
                     end
-                    4'd8: begin
+                    5'd6: begin
                         job_start = 1'b1;
-                        job_code = JOB_COEFFS;
+                        job_code = JOB_FIRST_MUL;
                     end
                     default: begin
                     end
@@ -537,16 +730,48 @@ module round_sequencer
                 job_code = JOB_GATE_EVAL;
             end
             STATE_GATE_BIND: begin
-                job_start = sub == 4'd1;
+                job_start = sub == 5'd1;
                 job_code = JOB_GATE_BIND;
             end
+            STATE_CLAIM_BEAT: begin
+                job_start = sub == 5'd0;
+                job_code = JOB_CLAIM;
+            end
+            STATE_SECOND_PREP: begin
+                case (sub)
+                    5'd0: begin
+                        job_start = 1'b1;
+                        job_code = JOB_EQ_POINT;
+                    end
+                    5'd2: begin
+                        job_start = 1'b1;
+                        job_code = JOB_SECOND_MUL;
+                    end
+                    5'd4: begin
+                        pass_begin = 1'b1;
+                        pass_begin_op = OP_SCALE;
+                        pass_begin_total = gate_count;
+                    end
+                    default: begin
+                    end
+                endcase
+            end
             STATE_FINAL: begin
-                job_start = sub == 4'd0;
+                job_start = sub == 5'd0;
                 job_code = JOB_FINAL;
             end
             default: begin
             end
         endcase
+    end
+
+    // The port opens for rho a cycle after the chained start.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            challenge_open <= 1'b0;
+        end else begin
+            challenge_open <= state == STATE_IDLE && start_accept && chain_request;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -562,11 +787,11 @@ module round_sequencer
             layer_error <= 1'b0;
             ch_valid <= 1'b0;
         end else begin
-            ch_valid <= challenge_ready_to_take && round_phase == PHASE_COPY;
-            if (wiring_error || kind_error) begin
+            ch_valid <= round_take && round_phase == PHASE_COPY;
+            if (wiring_error) begin
                 layer_error <= 1'b1;
             end
-            if (challenge_ready_to_take) begin
+            if (challenge_take) begin
                 rounds <= rounds + 32'd1;
             end
 
@@ -578,7 +803,13 @@ module round_sequencer
                         layer_error <= 1'b0;
                         load_index <= '0;
                         sub <= '0;
-                        state <= chain_request ? STATE_WIRING : STATE_CLAIM;
+                        state <= chain_request ? STATE_RHO : STATE_CLAIM;
+                    end
+                end
+
+                STATE_RHO: begin
+                    if (challenge_valid) begin
+                        state <= STATE_WIRING;
                     end
                 end
 
@@ -595,46 +826,42 @@ module round_sequencer
                     if (beat_valid) begin
                         load_index <= load_index + 8'd1;
                         if (load_last) begin
-                            state <= STATE_BUILD;
+                            state <= STATE_SETUP;
                         end
                     end
                 end
 
-                STATE_BUILD: begin
+                STATE_SETUP: begin
                     case (sub)
-                        4'd1, 4'd3, 4'd5: begin
-                            if (!job_busy) begin
-                                sub <= sub + 4'd1;
-                            end
-                        end
-                        4'd7: begin
+                        5'd13: begin
                             if (!job_busy && !value_active) begin
-                                sub <= 4'd8;
+                                sub <= 5'd14;
                             end
                         end
-                        4'd9: begin
-                            if (!pass_active) begin
-                                sub <= 4'd10;
+                        5'd15: begin
+                            if (stream_complete) begin
+                                sub <= 5'd16;
                             end
                         end
-                        4'd11: begin
-                            if (!job_busy) begin
-                                sub <= '0;
-                                state <= inner_bits != 4'd0 ? STATE_COPY_EVAL : STATE_GATHER;
+                        5'd18: begin
+                            sub <= '0;
+                            if (inner_bits != 4'd0) begin
+                                sink_mode <= SINK_RESULT;
+                                state <= STATE_COPY_EVAL;
+                            end else begin
+                                state <= STATE_GATHER;
                             end
                         end
                         default: begin
-                            sub <= sub + 4'd1;
+                            if (sub[0] == 1'b0 || !job_busy) begin
+                                sub <= sub + 5'd1;
+                            end
                         end
                     endcase
                 end
 
                 STATE_COPY_EVAL: begin
-                    sink_mode <= SINK_RESULT;
-                    if (sub == 4'd0) begin
-                        sub <= 4'd1;
-                    end else if (!pass_active) begin
-                        sub <= '0;
+                    if (bc_valid && bc_last) begin
                         state <= STATE_RESULT;
                     end
                 end
@@ -646,10 +873,13 @@ module round_sequencer
                 end
 
                 STATE_CHALLENGE: begin
-                    if (challenge_ready_to_take) begin
+                    if (round_take) begin
                         sub <= '0;
                         case (round_phase)
-                            PHASE_COPY: state <= STATE_COPY_BIND;
+                            PHASE_COPY: begin
+                                round_index <= round_index + 8'd1;
+                                state <= STATE_COPY_BIND;
+                            end
                             PHASE_LANE: state <= STATE_LANE_BIND;
                             default:    state <= STATE_GATE_BIND;
                         endcase
@@ -657,50 +887,81 @@ module round_sequencer
                 end
 
                 STATE_COPY_BIND: begin
-                    case (sub)
-                        4'd0: begin
-                            if (!job_busy) begin
-                                round_index <= round_index + 8'd1;
-                                sub <= 4'd1;
-                            end
+                    if (sub == 5'd0) begin
+                        sub <= 5'd1;
+                    end else if (!pass_active && !job_busy) begin
+                        sub <= '0;
+                        if (round_index < {4'd0, inner_bits}) begin
+                            state <= STATE_COPY_EVAL;
+                        end else begin
+                            sink_mode <= SINK_NONE;
+                            state <= STATE_GATHER;
                         end
-                        4'd1: sub <= 4'd2;
-                        default: begin
-                            if (!job_busy && !pass_active) begin
-                                sub <= '0;
-                                state <= round_index < {4'd0, inner_bits} ? STATE_COPY_EVAL : STATE_GATHER;
-                            end
-                        end
-                    endcase
+                    end
                 end
 
                 STATE_GATHER: begin
                     case (sub)
-                        4'd0: begin
-                            sink_mode <= SINK_NONE;
-                            sub <= 4'd1;
-                        end
-                        4'd1: begin
+                        5'd1: begin
                             if (!pass_active) begin
-                                sink_mode <= SINK_LANE_SUMS;
-                                sub <= 4'd2;
+                                sub <= 5'd2;
                             end
                         end
-                        4'd2: sub <= 4'd3;
-                        4'd3: begin
+                        5'd3: begin
+                            if (stream_complete) begin
+                                sink_mode <= SINK_LANE_SUMS;
+                                sub <= 5'd4;
+                            end
+                        end
+                        5'd5: begin
                             if (!pass_active && sink_done) begin
                                 sink_mode <= SINK_NONE;
-                                sub <= 4'd4;
+                                product_lane <= '0;
+                                sub <= 5'd12;
                             end
                         end
-                        4'd4: sub <= 4'd5;
-                        default: begin
-                            if (!job_busy) begin
-                                sub <= '0;
-                                state <= STATE_LANE_EVAL;
+                        5'd7: begin
+                            if (stream_complete && sink_done) begin
+                                sink_mode <= SINK_NONE;
+                                sub <= 5'd8;
                             end
+                        end
+                        5'd9: begin
+                            if (stream_complete) begin
+                                sink_mode <= SINK_PAIR_TABLE;
+                                sub <= 5'd10;
+                            end
+                        end
+                        5'd11: begin
+                            if (!pass_active && sink_done) begin
+                                if (product_lane == 4'd15) begin
+                                    sink_mode <= SINK_NONE;
+                                    sub <= '0;
+                                    state <= STATE_LANE_PREP;
+                                end else begin
+                                    sink_mode <= SINK_NONE;
+                                    product_lane <= product_lane + 4'd1;
+                                    sub <= 5'd12;
+                                end
+                            end
+                        end
+                        5'd12: begin
+                            sink_mode <= SINK_MUL_VALUES;
+                            sub <= 5'd6;
+                        end
+                        default: begin
+                            sub <= sub + 5'd1;
                         end
                     endcase
+                end
+
+                STATE_LANE_PREP: begin
+                    if (sub == 5'd0) begin
+                        sub <= 5'd1;
+                    end else if (!job_busy) begin
+                        sub <= '0;
+                        state <= STATE_LANE_EVAL;
+                    end
                 end
 
                 STATE_LANE_EVAL, STATE_GATE_EVAL: begin
@@ -709,59 +970,81 @@ module round_sequencer
 
                 STATE_LANE_BIND, STATE_GATE_BIND: begin
                     case (sub)
-                        4'd0: begin
+                        5'd0: begin
                             if (!job_busy) begin
-                                sub <= 4'd1;
+                                sub <= 5'd1;
                             end
                         end
-                        4'd1: sub <= 4'd2;
+                        5'd1: sub <= 5'd2;
                         default: begin
                             if (!job_busy) begin
                                 sub <= '0;
                                 round_index <= round_index + 8'd1;
                                 if (state == STATE_LANE_BIND) begin
-                                    state <= round_index + 8'd1 < {4'd0, copy_bits} ? STATE_LANE_EVAL : STATE_GATE_PREP;
+                                    state <= round_index == lane_last_round ? STATE_GATE_PREP : STATE_LANE_EVAL;
+                                end else if (round_index == first_last_round) begin
+                                    state <= STATE_CLAIM_BEAT;
+                                end else if (round_index == second_last_round) begin
+                                    state <= STATE_FINAL;
                                 end else begin
-                                    state <= round_index + 8'd1 < {3'd0, round_count} ? STATE_GATE_EVAL : STATE_FINAL;
-                                end
-                            end
-                        end
-                    endcase
-                end
-
-                STATE_GATE_PREP: begin
-                    case (sub)
-                        4'd1, 4'd3, 4'd9: begin
-                            if (!job_busy) begin
-                                sub <= sub == 4'd9 ? 4'd0 : sub + 4'd1;
-                                if (sub == 4'd9) begin
                                     state <= STATE_GATE_EVAL;
                                 end
                             end
                         end
-                        4'd5: begin
-                            if (!pass_active) begin
-                                sink_mode <= SINK_GATE_VALUES;
-                                sub <= 4'd6;
+                    endcase
+                end
+
+                STATE_GATE_PREP, STATE_SECOND_PREP: begin
+                    case (sub)
+                        5'd1: begin
+                            if (!job_busy) begin
+                                sub <= 5'd2;
                             end
                         end
-                        4'd7: begin
+                        5'd3: begin
+                            if ((state == STATE_GATE_PREP && stream_complete) || (state == STATE_SECOND_PREP && !job_busy)) begin
+                                sink_mode <= SINK_GATE_VALUES;
+                                sub <= 5'd4;
+                            end
+                        end
+                        5'd5: begin
                             if (!pass_active && sink_done) begin
                                 sink_mode <= SINK_NONE;
-                                sub <= 4'd8;
+                                if (state == STATE_SECOND_PREP) begin
+                                    sub <= '0;
+                                    state <= STATE_GATE_EVAL;
+                                end else begin
+                                    sub <= 5'd6;
+                                end
+                            end
+                        end
+                        5'd7: begin
+                            if (!job_busy) begin
+                                sub <= '0;
+                                state <= STATE_GATE_EVAL;
                             end
                         end
                         default: begin
-                            sub <= sub + 4'd1;
+                            sub <= sub + 5'd1;
                         end
                     endcase
                 end
 
+                STATE_CLAIM_BEAT: begin
+                    if (sub == 5'd0) begin
+                        sub <= 5'd1;
+                    end else if (result_accepted) begin
+                        sub <= '0;
+                        state <= STATE_SECOND_PREP;
+                    end
+                end
+
                 STATE_FINAL: begin
-                    if (sub == 4'd0) begin
-                        sub <= 4'd1;
+                    if (sub == 5'd0) begin
+                        sub <= 5'd1;
                     end else if (result_accepted) begin
                         busy <= 1'b0;
+                        round_index <= '0;
                         layers <= layers + 32'd1;
                         previous_valid <= 1'b1;
                         previous_copy_bits <= copy_bits;
@@ -779,7 +1062,7 @@ module round_sequencer
     end
 
     always_ff @(posedge clk) begin
-        if (challenge_ready_to_take) begin
+        if (round_take) begin
             ch_data <= challenge_value;
         end
     end

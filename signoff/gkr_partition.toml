@@ -78,10 +78,9 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 # Partition bench
 # ----------------------------------------------------------------------------
 
-# The tile's sequencer spaces EVALs by exactly 3 cycles, issues even EVAL
-# counts and BIND pairs back to back, so the lanes' late start, odd counts
-# and split pairs, which the partition contract allows, are driven only by
-# this bench at the partition's own ports.
+# The tile's sequencer gives a few fixed spacings only, so the other legal
+# spacings of EVAL and PRODUCT, and resets at every point of a BIND pair's
+# write, are driven by this bench at the partition's own ports.
 [[extra_bench]]
 top       = "partition_tb"
 files     = ["tests/unit/partition_tb.sv"]

@@ -229,7 +229,7 @@ module reset_x_tb;
         axi_read(ADDRESS_ID, identity);
         axi_write(ADDRESS_CTRL, 32'h1);
         repeat (ACTIVE_CYCLES) @(posedge clk);
-        if (identity !== 32'h474B5201) begin
+        if (identity !== 32'h474B5202) begin
             fail($sformatf("ID read 0x%h", identity));
         end
 

@@ -39,6 +39,7 @@ module scan_shift_partition_tb;
         .ld_sel    (1'bx),
         .ld_valid  (1'bx),
         .bc_addr   ('x),
+        .bc_addr_b ('x),
         .bc_data   ('x),
         .bc_mask   ('x),
         .bc_op     ('x),

@@ -81,8 +81,9 @@ foreach {pattern x y orientation} $partitions {
 # ----------------------------------------------------------------------------
 
 # Two columns back to back at mid height, with their pin edges facing the
-# spine's logic on either side. The eq and F tables and the wiring list
-# stand in the west column, the suffix and gathered values in the east one.
+# spine's logic on either side. The weights, the F and Q table and the
+# wiring list stand in the west column, the two gathered tables in the east
+# one.
 # An SRAM's clock pin is at the top corner of its pin edge, so stacked
 # SRAMs stand four rows apart: abutted, the wire into that pin broke M4
 # spacing to the obstruction of the SRAM above.
@@ -96,11 +97,11 @@ set east_x      [expr {$west_x + $sram_width}]
 set column_low  [expr {0.27 * round(($die_height / 2 - $sram_pitch) / 0.27)}]
 
 set columns [list \
-    *u_ftable*  $west_x $column_low                                R0 \
-    *u_eq_gate* $west_x [expr {$column_low + $sram_pitch}]         R0 \
-    *u_wiring*  $west_x [expr {$column_low + 2 * $sram_pitch}]     R0 \
-    *u_gather*  $east_x $column_low                                MY \
-    *u_suffix*  $east_x [expr {$column_low + $sram_pitch}]         MY]
+    *u_eq_aux*      $west_x $column_low                            R0 \
+    *u_weight*      $west_x [expr {$column_low + $sram_pitch}]     R0 \
+    *u_wiring*      $west_x [expr {$column_low + 2 * $sram_pitch}] R0 \
+    *u_gate_gather* $east_x $column_low                            MY \
+    *u_lane_gather* $east_x [expr {$column_low + $sram_pitch}]     MY]
 
 foreach {pattern x y orientation} $columns {
     set matches {}

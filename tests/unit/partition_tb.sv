@@ -6,20 +6,30 @@ module partition_tb;
 
     localparam int LANES = 4;
 
-    localparam logic [2:0] NOP   = 3'd0;
-    localparam logic [2:0] EVAL  = 3'd1;
-    localparam logic [2:0] BIND  = 3'd2;
-    localparam logic [2:0] DOT   = 3'd3;
-    localparam logic [2:0] SCALE = 3'd4;
-    localparam logic [2:0] FLUSH = 3'd5;
-    localparam logic [2:0] COEF  = 3'd6;
+    localparam logic [2:0] NOP     = 3'd0;
+    localparam logic [2:0] EVAL    = 3'd1;
+    localparam logic [2:0] BIND    = 3'd2;
+    localparam logic [2:0] DOT     = 3'd3;
+    localparam logic [2:0] SCALE   = 3'd4;
+    localparam logic [2:0] FLUSH   = 3'd5;
+    localparam logic [2:0] COEF    = 3'd6;
+    localparam logic [2:0] PRODUCT = 3'd7;
 
     // Operation spacing that the lanes require
-    localparam int KIND_GAP      = 6;
-    localparam int EVAL_GAP      = 3;
-    localparam int CHALLENGE_GAP = 3;
-    localparam int LOAD_GAP      = 6;
-    localparam int READ_TO_SUM   = 7;
+    localparam int KIND_GAP         = 6;
+    localparam int PRODUCT_KIND_GAP = 12;
+    localparam int CHALLENGE_GAP    = 3;
+    localparam int LOAD_GAP         = 6;
+
+    // Latencies from the edge that samples an operation at the pins
+    localparam int SUM_LATENCY         = 9;
+    localparam int PRODUCT_SUM_LATENCY = 13;
+    localparam int EVAL_READ_TO_SUM    = 7;
+    localparam int PRODUCT_READ_TO_SUM = 9;
+
+    // A BIND pair's word is written if rst_n stays high at the edge that
+    // samples the pair's second BIND and at the five edges after it.
+    localparam int BIND_WRITE_EDGES = 6;
 
     // ------------------------------------------------------------------------
     // Device under test
@@ -39,6 +49,7 @@ module partition_tb;
     logic [2:0]   bc_op;
     logic         bc_last;
     logic [7:0]   bc_addr;
+    logic [7:0]   bc_addr_b;
     logic         bc_bank;
     logic         bc_half;
     logic [3:0]   bc_mask;
@@ -65,6 +76,7 @@ module partition_tb;
         .bc_op     (bc_op),
         .bc_last   (bc_last),
         .bc_addr   (bc_addr),
+        .bc_addr_b (bc_addr_b),
         .bc_bank   (bc_bank),
         .bc_half   (bc_half),
         .bc_mask   (bc_mask),
@@ -107,15 +119,32 @@ module partition_tb;
         return {$urandom(), $urandom()};
     endfunction
 
+    // Value at alpha of the line through (0, low) and (1, high)
+    function automatic logic [63:0] at_alpha(input logic [63:0] low, input logic [63:0] high);
+        return low ^ multiply(64'h2, low ^ high);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Contract model
     // ------------------------------------------------------------------------
 
+    // An emission reaches the sum register latency edges after the edge that
+    // samples its operation, which is the edge after issue_edge.
     typedef struct {
         logic [63:0] value [3];
         int          issue_edge;
-        logic        eval_last;
+        int          latency;
+        logic [2:0]  kind;
     } emission_t;
+
+    // A BIND write that a reset may still stop
+    typedef struct {
+        int           issue_edge;
+        int           lane;
+        logic         bank;
+        logic [7:0]   address;
+        logic [127:0] old_word;
+    } bind_write_t;
 
     logic [127:0] bank_model [LANES][2][256];
     logic [63:0]  coef_model [LANES];
@@ -123,13 +152,14 @@ module partition_tb;
     logic [63:0]  even_model [LANES];
     logic [63:0]  r_model;
     emission_t    expected [$];
+    bind_write_t  bind_writes [$];
     int           errors = 0;
 
     function automatic logic [63:0] half_of(input logic [127:0] word, input logic half);
         return half ? word[127:64] : word[63:0];
     endfunction
 
-    function automatic void emit_accumulators(input logic [3:0] mask, input logic eval_last);
+    function automatic void emit_accumulators(input logic [3:0] mask, input logic [2:0] kind);
         emission_t emission;
         for (int k = 0; k < 3; k++) begin
             emission.value[k] = '0;
@@ -143,30 +173,41 @@ module partition_tb;
             end
         end
         emission.issue_edge = edges;
-        emission.eval_last = eval_last && mask != '0;
+        emission.latency = kind == PRODUCT ? PRODUCT_SUM_LATENCY : SUM_LATENCY;
+        emission.kind = mask != '0 ? kind : NOP;
         expected.push_back(emission);
     endfunction
 
+    // The model's multiply takes an unknown bit as 0, so a read of a word
+    // that was never written would pass unnoticed.
+    function automatic void check_written(input logic [7:0] address, input logic bank, input logic [3:0] mask);
+        for (int i = 0; i < LANES; i++) begin
+            if (mask[i] && $isunknown(bank_model[i][bank][address])) begin
+                errors++;
+                $display("ERROR testbench reads unwritten word %0d of bank %0d in lane %0d", address, bank, i);
+            end
+        end
+    endfunction
+
     function automatic void model_operation(input logic [2:0] code, input logic last, input logic [7:0] address,
-                                            input logic bank, input logic half, input logic [3:0] mask,
-                                            input logic [63:0] data);
+                                            input logic [7:0] address_b, input logic bank, input logic half,
+                                            input logic [3:0] mask, input logic [63:0] data);
         logic [63:0] a0;
         logic [63:0] a1;
+        logic [63:0] b0;
+        logic [63:0] b1;
         logic [63:0] m;
         logic [63:0] a0_m;
         logic [63:0] a1_m;
         logic [63:0] bound;
         emission_t   emission;
+        bind_write_t pending;
 
-        // The model's multiply takes an unknown bit as 0, so a read of a word
-        // that was never written would pass unnoticed.
-        if (code inside {EVAL, BIND, DOT, SCALE}) begin
-            for (int i = 0; i < LANES; i++) begin
-                if (mask[i] && $isunknown(bank_model[i][bank][address])) begin
-                    errors++;
-                    $display("ERROR testbench reads unwritten word %0d of bank %0d in lane %0d", address, bank, i);
-                end
-            end
+        if (code inside {EVAL, BIND, DOT, SCALE, PRODUCT}) begin
+            check_written(address, bank, mask);
+        end
+        if (code == PRODUCT) begin
+            check_written(address_b, bank, mask);
         end
 
         case (code)
@@ -180,11 +221,31 @@ module partition_tb;
                         a1_m = multiply(a1, m);
                         acc_model[i][0] ^= a0_m;
                         acc_model[i][1] ^= a1_m;
-                        acc_model[i][2] ^= a0_m ^ multiply(64'h2, a0_m ^ a1_m);
+                        acc_model[i][2] ^= at_alpha(a0_m, a1_m);
                     end
                 end
                 if (last) begin
-                    emit_accumulators(mask, 1'b1);
+                    emit_accumulators(mask, EVAL);
+                end
+            end
+
+            PRODUCT: begin
+                for (int i = 0; i < LANES; i++) begin
+                    if (mask[i]) begin
+                        a0 = bank_model[i][bank][address][63:0];
+                        a1 = bank_model[i][bank][address][127:64];
+                        b0 = bank_model[i][bank][address_b][63:0];
+                        b1 = bank_model[i][bank][address_b][127:64];
+                        m = multiply(coef_model[i], data);
+                        a0_m = multiply(a0, m);
+                        a1_m = multiply(a1, m);
+                        acc_model[i][0] ^= multiply(a0_m, b0);
+                        acc_model[i][1] ^= multiply(a1_m, b1);
+                        acc_model[i][2] ^= multiply(at_alpha(a0_m, a1_m), at_alpha(b0, b1));
+                    end
+                end
+                if (last) begin
+                    emit_accumulators(mask, PRODUCT);
                 end
             end
 
@@ -195,6 +256,12 @@ module partition_tb;
                         a1 = bank_model[i][bank][address][127:64];
                         bound = a0 ^ multiply(r_model, a0 ^ a1);
                         if (address[0]) begin
+                            pending.issue_edge = edges;
+                            pending.lane = i;
+                            pending.bank = !bank;
+                            pending.address = address >> 1;
+                            pending.old_word = bank_model[i][!bank][address >> 1];
+                            bind_writes.push_back(pending);
                             bank_model[i][!bank][address >> 1] = {bound, even_model[i]};
                         end else begin
                             even_model[i] = bound;
@@ -210,7 +277,7 @@ module partition_tb;
                     end
                 end
                 if (last) begin
-                    emit_accumulators(mask, 1'b0);
+                    emit_accumulators(mask, DOT);
                 end
             end
 
@@ -224,12 +291,13 @@ module partition_tb;
                     end
                 end
                 emission.issue_edge = edges;
-                emission.eval_last = 1'b0;
+                emission.latency = SUM_LATENCY;
+                emission.kind = SCALE;
                 expected.push_back(emission);
             end
 
             FLUSH: begin
-                emit_accumulators(mask, 1'b0);
+                emit_accumulators(mask, FLUSH);
             end
 
             COEF: begin
@@ -249,17 +317,30 @@ module partition_tb;
     // Driver
     // ------------------------------------------------------------------------
 
-    int         slot = 0;
-    int         last_operation_slot = -100;
-    int         last_eval_slot = -100;
-    int         last_bind_slot = -100;
-    int         last_load_slot = -100;
-    logic [2:0] last_kind = NOP;
-    int         extra_gap = 0;
-    logic       last_bind_target = 1'b0;
-    logic       reset_release = 1'b0;
-    logic       challenge_pending = 1'b0;
+    int          slot = 0;
+    int          last_operation_slot = -100;
+    int          last_slot [8];
+    int          last_evaluation_slot = -100;
+    logic [2:0]  last_evaluation = NOP;
+    int          last_bind_slot = -100;
+    int          last_load_slot = -100;
+    int          extra_gap = 0;
+    logic        last_bind_target = 1'b0;
+    logic        reset_release = 1'b0;
+    logic        challenge_pending = 1'b0;
     logic [63:0] challenge_value;
+    int          evaluation_gaps [16];
+
+    function automatic void forget_operations();
+        last_operation_slot = -100;
+        foreach (last_slot[k]) begin
+            last_slot[k] = -100;
+        end
+        last_evaluation_slot = -100;
+        last_evaluation = NOP;
+        last_bind_slot = -100;
+        last_load_slot = -100;
+    endfunction
 
     // Each call ends the previous cycle and drives idle ports with noise.
     task automatic next_cycle();
@@ -277,6 +358,7 @@ module partition_tb;
         bc_op = 3'($urandom());
         bc_last = 1'($urandom());
         bc_addr = 8'($urandom());
+        bc_addr_b = 8'($urandom());
         bc_bank = 1'($urandom());
         bc_half = 1'($urandom());
         bc_mask = 4'($urandom());
@@ -298,29 +380,65 @@ module partition_tb;
         next_cycle();
     endtask
 
+    function automatic bit evaluating(input logic [2:0] code);
+        return code inside {EVAL, PRODUCT};
+    endfunction
+
+    // The partition contract's spacing rules for an operation in slot at
+    function automatic bit legal(input logic [2:0] code, input logic bank, input int at);
+        int gap;
+        if (at <= last_operation_slot || at - last_load_slot < LOAD_GAP) begin
+            return 1'b0;
+        end
+        for (int kind = 1; kind < 8; kind++) begin
+            if (kind != code && !(evaluating(code) && evaluating(3'(kind)))
+                && at - last_slot[kind] < (kind == PRODUCT ? PRODUCT_KIND_GAP : KIND_GAP)) begin
+                return 1'b0;
+            end
+        end
+        if (evaluating(code)) begin
+            gap = at - last_evaluation_slot;
+            if (last_evaluation == EVAL && !(gap == 3 || gap >= 5)) begin
+                return 1'b0;
+            end
+            if (last_evaluation == PRODUCT && !(gap == 6 || gap >= 8)) begin
+                return 1'b0;
+            end
+        end
+        if (!(code inside {FLUSH, COEF}) && bank == last_bind_target && at - last_bind_slot < KIND_GAP) begin
+            return 1'b0;
+        end
+        if (challenge_pending && at - last_bind_slot < CHALLENGE_GAP) begin
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // An operation in the first legal slot after a random gap, or in slot at
+    // when given, which must then be legal.
     task automatic send(input logic [2:0] code, input logic last, input logic [7:0] address, input logic bank,
-                        input logic half, input logic [3:0] mask, input logic [63:0] data);
-        int earliest;
-        earliest = last_operation_slot + 1 + (extra_gap > 0 ? int'($urandom_range(0, extra_gap)) : 0);
-        if (last_kind != NOP && code != last_kind) begin
-            earliest = (earliest > last_operation_slot + KIND_GAP) ? earliest : last_operation_slot + KIND_GAP;
+                        input logic half, input logic [3:0] mask, input logic [63:0] data,
+                        input logic [7:0] address_b = 8'd0, input int at = -1);
+        int chosen;
+        if (at < 0) begin
+            chosen = last_operation_slot + 1 + (extra_gap > 0 ? int'($urandom_range(0, extra_gap)) : 0);
+            while (!legal(code, bank, chosen)) begin
+                chosen++;
+            end
+        end else begin
+            chosen = at;
+            if (!legal(code, bank, chosen) || chosen <= slot) begin
+                errors++;
+                $display("ERROR testbench places operation %0d in slot %0d against the contract", code, chosen);
+            end
         end
-        if (code == EVAL) begin
-            earliest = (earliest > last_eval_slot + EVAL_GAP) ? earliest : last_eval_slot + EVAL_GAP;
-        end
-        earliest = (earliest > last_load_slot + LOAD_GAP) ? earliest : last_load_slot + LOAD_GAP;
-        if (code inside {EVAL, BIND, DOT, SCALE} && bank == last_bind_target) begin
-            earliest = (earliest > last_bind_slot + KIND_GAP) ? earliest : last_bind_slot + KIND_GAP;
-        end
-        if (challenge_pending) begin
-            earliest = (earliest > last_bind_slot + CHALLENGE_GAP) ? earliest : last_bind_slot + CHALLENGE_GAP;
-        end
-        wait_until(earliest);
+        wait_until(chosen);
 
         bc_valid = 1'b1;
         bc_op = code;
         bc_last = last;
         bc_addr = address;
+        bc_addr_b = address_b;
         bc_bank = bank;
         bc_half = half;
         bc_mask = mask;
@@ -331,24 +449,28 @@ module partition_tb;
             r_model = challenge_value;
             challenge_pending = 1'b0;
         end
-        model_operation(code, last, address, bank, half, mask, data);
+        model_operation(code, last, address, address_b, bank, half, mask, data);
 
-        last_operation_slot = slot;
-        last_kind = code;
-        if (code == EVAL) begin
-            last_eval_slot = slot;
+        if (evaluating(code)) begin
+            if (last_evaluation != NOP && slot - last_evaluation_slot < 16) begin
+                evaluation_gaps[slot - last_evaluation_slot]++;
+            end
+            last_evaluation_slot = slot;
+            last_evaluation = code;
         end
+        last_operation_slot = slot;
+        last_slot[code] = slot;
         if (code == BIND) begin
             last_bind_slot = slot;
             last_bind_target = !bank;
         end
     endtask
 
-    // A NOP code with valid set shares a cycle with nothing and has no effect.
+    // A NOP with valid set shares a cycle with nothing and has no effect.
     task automatic send_nop();
         next_cycle();
         bc_valid = 1'b1;
-        bc_op = ($urandom() % 2) ? NOP : 3'd7;
+        bc_op = NOP;
     endtask
 
     task automatic send_challenge(input logic [63:0] value);
@@ -387,6 +509,19 @@ module partition_tb;
         idle(12);
     endtask
 
+    // A word of bank that every lane holds, below limit
+    function automatic logic [7:0] written_word(input logic bank, input int limit);
+        logic [7:0] address;
+        for (int tries = 0; tries < 64; tries++) begin
+            address = 8'($urandom_range(0, limit - 1));
+            if (!$isunknown(bank_model[0][bank][address]) && !$isunknown(bank_model[1][bank][address])
+                && !$isunknown(bank_model[2][bank][address]) && !$isunknown(bank_model[3][bank][address])) begin
+                return address;
+            end
+        end
+        return 8'd0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Passes
     // ------------------------------------------------------------------------
@@ -403,7 +538,48 @@ module partition_tb;
         end
     endtask
 
+    task automatic product_pass(input int count, input logic bank, input logic [3:0] mask, input int limit,
+                                input logic last = 1'b1);
+        for (int n = 0; n < count; n++) begin
+            send(PRODUCT, last && n == count - 1, written_word(bank, limit), bank, 1'($urandom()), mask,
+                 random_element(), written_word(bank, limit));
+        end
+    endtask
+
+    // EVAL and PRODUCT in any order, each at a legal gap after the one
+    // before: 3 or 5 and more after an EVAL, 6 or 8 and more after a PRODUCT.
+    task automatic mixed_pass(input int count, input logic bank, input logic [3:0] mask, input int limit,
+                              input logic last = 1'b1);
+        logic [2:0] code;
+        int         gap;
+        int         at;
+        for (int n = 0; n < count; n++) begin
+            code = ($urandom() % 2) ? PRODUCT : EVAL;
+            if (last_evaluation == EVAL) begin
+                case ($urandom_range(0, 4))
+                    0, 1: gap = 3;
+                    2: gap = 5;
+                    3: gap = 6;
+                    default: gap = $urandom_range(7, 12);
+                endcase
+            end else begin
+                case ($urandom_range(0, 3))
+                    0, 1: gap = 6;
+                    2: gap = 8;
+                    default: gap = $urandom_range(9, 14);
+                endcase
+            end
+            at = last_evaluation_slot + gap > slot ? last_evaluation_slot + gap : slot + 1;
+            while (!legal(code, bank, at)) begin
+                at++;
+            end
+            send(code, last && n == count - 1, written_word(bank, limit), bank, 1'($urandom()), mask,
+                 random_element(), written_word(bank, limit), at);
+        end
+    endtask
+
     // The challenge goes alone ahead of the pass or with its first BIND.
+    // Each pair of words 2a and 2a + 1 goes in consecutive cycles.
     task automatic bind_pass(input int words, input logic bank, input logic [3:0] mask);
         if ($urandom() % 2) begin
             send_challenge(random_element());
@@ -411,8 +587,10 @@ module partition_tb;
             challenge_pending = 1'b1;
             challenge_value = random_element();
         end
-        for (int word = 0; word < words; word++) begin
+        for (int word = 0; word < words; word += 2) begin
             send(BIND, 1'($urandom()), 8'(word), bank, 1'($urandom()), mask, random_element());
+            send(BIND, 1'($urandom()), 8'(word + 1), bank, 1'($urandom()), mask, random_element(),
+                 8'($urandom()), slot + 1);
         end
     endtask
 
@@ -435,16 +613,28 @@ module partition_tb;
         end
     endtask
 
+    // Both halves of a word in each lane, read back one lane at a time
+    task automatic read_word(input logic [7:0] address, input logic bank);
+        for (int i = 0; i < LANES; i++) begin
+            send(COEF, 1'b0, 8'd0, 1'b0, 1'b0, 4'(1 << i), 64'd1);
+        end
+        for (int i = 0; i < LANES; i++) begin
+            for (int half = 0; half < 2; half++) begin
+                send(SCALE, 1'b0, address, bank, 1'(half), 4'(1 << i), random_element());
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Reset
     // ------------------------------------------------------------------------
 
-    int   fixed_latency = -1;
-    int   reset_edge = -1000;
-    int   first_reset_edge = -1;
+    int reset_edge = -1000;
+    int first_reset_edge = -1;
 
     // Emissions that would reach the sum register after the reset takes
     // effect are dropped from the model, and the accumulators are cleared.
+    // BIND writes that the reset stops leave their words as they were.
     task automatic pulse_reset(input int cycles);
         next_cycle();
         rst_n = 1'b0;
@@ -453,10 +643,16 @@ module partition_tb;
             first_reset_edge = edges;
         end
         for (int n = expected.size() - 1; n >= 0; n--) begin
-            if (fixed_latency < 0 || expected[n].issue_edge + fixed_latency > reset_edge + 1) begin
+            if (expected[n].issue_edge + expected[n].latency + 1 > reset_edge + 1) begin
                 expected.delete(n);
             end
         end
+        for (int n = bind_writes.size() - 1; n >= 0; n--) begin
+            if (reset_edge < bind_writes[n].issue_edge + BIND_WRITE_EDGES) begin
+                bank_model[bind_writes[n].lane][bind_writes[n].bank][bind_writes[n].address] = bind_writes[n].old_word;
+            end
+        end
+        bind_writes.delete();
         for (int i = 0; i < LANES; i++) begin
             for (int k = 0; k < 3; k++) begin
                 acc_model[i][k] = '0;
@@ -464,11 +660,21 @@ module partition_tb;
         end
         idle(cycles - 1);
         reset_release = 1'b1;
-        last_operation_slot = -100;
-        last_eval_slot = -100;
-        last_bind_slot = -100;
-        last_load_slot = -100;
-        last_kind = NOP;
+        forget_operations();
+    endtask
+
+    // A reset that arrives delay cycles after the second BIND of a pair.
+    // The pair's word is then checked in every lane.
+    task automatic reset_behind_bind(input int delay);
+        logic [7:0] word;
+        word = 8'(2 * $urandom_range(0, 31));
+        send_challenge(random_element());
+        send(BIND, 1'b0, word, 1'b0, 1'b0, 4'b1111, random_element());
+        send(BIND, 1'b0, word + 8'd1, 1'b0, 1'b0, 4'b1111, random_element(), 8'd0, slot + 1);
+        idle(delay - 1);
+        pulse_reset(2);
+        read_word(word >> 1, 1'b1);
+        drain();
     endtask
 
     // ------------------------------------------------------------------------
@@ -476,9 +682,12 @@ module partition_tb;
     // ------------------------------------------------------------------------
 
     int emissions = 0;
+    int product_emissions = 0;
     int eval_emissions = 0;
+    int latency_seen [8];
     int last_read_edge = -1000;
-    int worst_read_to_sum = 0;
+    int worst_eval_read = 0;
+    int worst_product_read = 0;
 
     // Reads are seen at the bank macros of every lane. PORTS_ONLY leaves
     // this probe out where the partition is simulated flat, as in the
@@ -513,12 +722,12 @@ module partition_tb;
                 end else begin
                     want = expected.pop_front();
                     emissions++;
-                    latency = edges - want.issue_edge;
-                    if (fixed_latency < 0) begin
-                        fixed_latency = latency;
-                    end else if (latency != fixed_latency) begin
+                    latency = edges - want.issue_edge - 1;
+                    latency_seen[want.kind] = latency;
+                    if (latency != want.latency) begin
                         errors++;
-                        $display("ERROR edge %0d: emission latency %0d, earlier ones %0d", edges, latency, fixed_latency);
+                        $display("ERROR edge %0d: emission of operation %0d after %0d cycles, not %0d",
+                                 edges, want.kind, latency, want.latency);
                     end
                     if (sum_data0 !== want.value[0] || sum_data1 !== want.value[1] || sum_data2 !== want.value[2]) begin
                         errors++;
@@ -527,11 +736,19 @@ module partition_tb;
                                      sum_data0, sum_data1, sum_data2, want.value[0], want.value[1], want.value[2]);
                         end
                     end
-                    if (want.eval_last) begin
+                    if (want.kind == EVAL) begin
                         eval_emissions++;
 `ifndef PORTS_ONLY
-                        if (edges - last_read_edge > worst_read_to_sum) begin
-                            worst_read_to_sum = edges - last_read_edge;
+                        if (edges - last_read_edge > worst_eval_read) begin
+                            worst_eval_read = edges - last_read_edge;
+                        end
+`endif
+                    end
+                    if (want.kind == PRODUCT) begin
+                        product_emissions++;
+`ifndef PORTS_ONLY
+                        if (edges - last_read_edge > worst_product_read) begin
+                            worst_product_read = edges - last_read_edge;
                         end
 `endif
                     end
@@ -541,23 +758,128 @@ module partition_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Sequences against the contract
+    // ------------------------------------------------------------------------
+
+    // Drives one operation in the next cycle with no check and no model.
+    task automatic drive(input logic [2:0] code, input logic last, input logic [7:0] address,
+                         input logic [7:0] address_b, input logic bank);
+        next_cycle();
+        bc_valid = 1'b1;
+        bc_op = code;
+        bc_last = last;
+        bc_addr = address;
+        bc_addr_b = address_b;
+        bc_bank = bank;
+        bc_half = 1'b0;
+        bc_mask = 4'b1111;
+        bc_data = random_element();
+    endtask
+
+    // Each sequence breaks one rule of the contract, and the run must then
+    // stop on the assertions named with it.
+    task automatic break_contract(input string name);
+        idle(12);
+        case (name)
+            // evaluation_spacing, multiplier_one_user
+            "eval_gap_4": begin
+                drive(EVAL, 1'b0, 8'd1, 8'd0, 1'b0);
+                idle(3);
+                drive(EVAL, 1'b1, 8'd2, 8'd0, 1'b0);
+            end
+            // evaluation_spacing, multiplier_one_user
+            "eval_after_product_7": begin
+                drive(PRODUCT, 1'b0, 8'd1, 8'd2, 1'b0);
+                idle(6);
+                drive(EVAL, 1'b1, 8'd3, 8'd0, 1'b0);
+            end
+            // evaluation_spacing, product_second_word_held
+            "eval_after_product_5": begin
+                drive(PRODUCT, 1'b0, 8'd1, 8'd2, 1'b0);
+                idle(4);
+                drive(EVAL, 1'b1, 8'd3, 8'd0, 1'b0);
+            end
+            // evaluation_spacing, product_first_word_held
+            "product_gap_1": begin
+                drive(PRODUCT, 1'b0, 8'd1, 8'd2, 1'b0);
+                drive(PRODUCT, 1'b1, 8'd3, 8'd4, 1'b0);
+            end
+            // evaluation_spacing, read_one_user
+            "eval_after_product_2": begin
+                drive(PRODUCT, 1'b0, 8'd1, 8'd2, 1'b0);
+                idle(1);
+                drive(EVAL, 1'b1, 8'd3, 8'd0, 1'b0);
+            end
+            // kind_spacing, emission_one_user
+            "flush_after_product_4": begin
+                drive(PRODUCT, 1'b1, 8'd1, 8'd2, 1'b0);
+                idle(3);
+                drive(FLUSH, 1'b0, 8'd0, 8'd0, 1'b0);
+            end
+            // kind_spacing, no_term_at_emission
+            "flush_after_product_2": begin
+                drive(PRODUCT, 1'b0, 8'd1, 8'd2, 1'b0);
+                idle(1);
+                drive(FLUSH, 1'b0, 8'd0, 8'd0, 1'b0);
+            end
+            // kind_spacing alone
+            "dot_after_product_11": begin
+                drive(PRODUCT, 1'b0, 8'd1, 8'd2, 1'b0);
+                idle(10);
+                drive(DOT, 1'b1, 8'd3, 8'd0, 1'b0);
+            end
+            // bind_pair_opened, bind_pair_closed
+            "bind_pair_split": begin
+                drive(BIND, 1'b0, 8'd4, 8'd0, 1'b0);
+                idle(1);
+                drive(BIND, 1'b0, 8'd5, 8'd0, 1'b0);
+            end
+            // bind_pair_closed
+            "bind_odd_alone": begin
+                drive(BIND, 1'b0, 8'd7, 8'd0, 1'b0);
+            end
+            // read_after_bind, kind_spacing
+            "product_after_bind": begin
+                drive(BIND, 1'b0, 8'd4, 8'd0, 1'b0);
+                drive(BIND, 1'b0, 8'd5, 8'd0, 1'b0);
+                idle(2);
+                drive(PRODUCT, 1'b1, 8'd2, 8'd2, 1'b1);
+            end
+            default: begin
+                $error("unknown sequence %s", name);
+            end
+        endcase
+        idle(20);
+        $display("CONTRACT BROKEN by %s", name);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
     initial begin
-        int seed;
-        int words;
-        logic bank;
+        int    seed;
+        int    words;
+        logic  bank;
+        string broken;
 
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
         void'($urandom(seed));
+        forget_operations();
 
         test_mode = 1'b0;
         scan_en = 1'b0;
         scan_in = '0;
         pulse_reset(8);
+
+        if ($value$plusargs("break=%s", broken)) begin
+            load_all();
+            coef_pass();
+            break_contract(broken);
+            $finish;
+        end
 
         // Full copy round on full banks
         load_all();
@@ -568,11 +890,18 @@ module partition_tb;
         eval_pass(128, 1'b1, 4'b1111);
         drain();
 
+        // Copy round with product gates: a linear pass, then a product pass
+        // that carries bc_last
+        eval_pass(64, 1'b1, 4'b1111, 1'b0);
+        product_pass(64, 1'b1, 4'b1111, 128);
+        drain();
+
         // Rounds with gaps between operations
         extra_gap = 3;
         bind_pass(128, 1'b1, 4'b1111);
         eval_pass(64, 1'b0, 4'b1111);
         bind_pass(64, 1'b0, 4'b1111);
+        product_pass(9, 1'b1, 4'b0111, 32);
         extra_gap = 0;
 
         // A new challenge right behind a BIND pass of the same bank
@@ -595,18 +924,32 @@ module partition_tb;
         flush_each();
         drain();
 
+        // Mixed passes at every legal gap, odd EVAL counts, single PRODUCTs
+        // with bc_last, and a product pass left open for a FLUSH
+        mixed_pass(40, 1'b0, 4'b1111, 32);
+        mixed_pass(25, 1'b1, 4'b1011, 32);
+        eval_pass(7, 1'b0, 4'b1111);
+        eval_pass(1, 1'b1, 4'b0101);
+        product_pass(1, 1'b0, 4'b1111, 32);
+        product_pass(1, 1'b1, 4'b0010, 32);
+        product_pass(5, 1'b0, 4'b1100, 32, 1'b0);
+        flush_each();
+        drain();
+
         // Random passes, masks and idle cycles
-        for (int pass = 0; pass < 40; pass++) begin
+        for (int pass = 0; pass < 50; pass++) begin
             extra_gap = $urandom_range(0, 2);
             words = 2 * $urandom_range(1, 12);
             bank = 1'($urandom());
-            case ($urandom_range(0, 6))
+            case ($urandom_range(0, 8))
                 0: eval_pass(words - int'($urandom_range(0, 1)), bank, 4'($urandom()));
                 1: bind_pass(words, bank, 4'($urandom()));
                 2: dot_pass(words, bank, 4'($urandom()), 1'($urandom()));
                 3: scale_pass(words, bank);
                 4: flush_each();
                 5: coef_pass();
+                6: product_pass(words, bank, 4'($urandom()), 24, 1'($urandom()));
+                7: mixed_pass(words, bank, 4'($urandom()), 24, 1'($urandom()));
                 default: begin
                     repeat ($urandom_range(1, 4)) begin
                         send_nop();
@@ -636,23 +979,40 @@ module partition_tb;
         pulse_reset(2);
         load_all();
         coef_pass();
+        product_pass(12, 1'b0, 4'b1111, 256);
+        pulse_reset(4);
+        coef_pass();
         eval_pass(16, 1'b0, 4'b1111);
         drain();
 
+        // Reset while a BIND pair's write is on its way, at each distance
+        for (int delay = 1; delay <= BIND_WRITE_EDGES + 2; delay++) begin
+            reset_behind_bind(delay);
+        end
+
 `ifdef PORTS_ONLY
-        $display("emissions %0d, latency %0d cycles, %0d EVAL emissions (bank reads not probed)",
-                 emissions, fixed_latency, eval_emissions);
+        $display("emissions %0d (%0d EVAL, %0d PRODUCT), latency %0d cycles, PRODUCT %0d (bank reads not probed)",
+                 emissions, eval_emissions, product_emissions, latency_seen[EVAL], latency_seen[PRODUCT]);
 `else
-        $display("emissions %0d, latency %0d cycles, last EVAL read to sum register %0d cycles (%0d seen)",
-                 emissions, fixed_latency, worst_read_to_sum, eval_emissions);
+        $display("emissions %0d (%0d EVAL, %0d PRODUCT), latency %0d cycles, PRODUCT %0d, last read to sum register %0d cycles, PRODUCT %0d",
+                 emissions, eval_emissions, product_emissions, latency_seen[EVAL], latency_seen[PRODUCT],
+                 worst_eval_read, worst_product_read);
+        if (worst_eval_read > EVAL_READ_TO_SUM || worst_product_read > PRODUCT_READ_TO_SUM) begin
+            errors++;
+            $display("ERROR last read to sum register over %0d cycles for EVAL or %0d for PRODUCT",
+                     EVAL_READ_TO_SUM, PRODUCT_READ_TO_SUM);
+        end
 `endif
+        $display("EVAL and PRODUCT gaps: 3 x%0d, 5 x%0d, 6 x%0d, 8 x%0d",
+                 evaluation_gaps[3], evaluation_gaps[5], evaluation_gaps[6], evaluation_gaps[8]);
         if (expected.size() != 0) begin
             errors++;
             $display("ERROR %0d emissions never arrived", expected.size());
         end
-        if (worst_read_to_sum > READ_TO_SUM || eval_emissions == 0) begin
+        if (eval_emissions == 0 || product_emissions == 0
+            || evaluation_gaps[3] == 0 || evaluation_gaps[5] == 0 || evaluation_gaps[6] == 0 || evaluation_gaps[8] == 0) begin
             errors++;
-            $display("ERROR last EVAL read to sum register over %0d cycles or unseen", READ_TO_SUM);
+            $display("ERROR an emission kind or an EVAL and PRODUCT gap was never seen");
         end
         if (errors == 0 && emissions > 100) begin
             $display("BENCH PASS");

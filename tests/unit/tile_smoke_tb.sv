@@ -19,6 +19,18 @@ module tile_smoke_tb;
     localparam logic [11:0] ADDRESS_ROUNDS       = 12'h018;
     localparam logic [11:0] ADDRESS_ROUND_CYCLES = 12'h020;
 
+    // Gate kinds and wiring mixes
+    localparam int NONE = 0;
+    localparam int PASS = 1;
+    localparam int ADD  = 2;
+    localparam int MUL  = 3;
+
+    localparam int MIX_LINEAR   = 0;
+    localparam int MIX_ALL      = 1;
+    localparam int MIX_PRODUCT  = 2;
+    localparam int MIX_NONE     = 3;
+    localparam int MIX_WORKLOAD = 4;
+
     // ------------------------------------------------------------------------
     // Device under test
     // ------------------------------------------------------------------------
@@ -109,20 +121,38 @@ module tile_smoke_tb;
         inverse = result;
     endfunction
 
-    // Degree-2 polynomial through (0, g0), (1, g1), (alpha, g2) at r
-    function automatic logic [63:0] interpolate(input logic [63:0] g0, input logic [63:0] g1,
-                                                input logic [63:0] g2, input logic [63:0] r);
+    logic [63:0] basis_scale [3];
+
+    initial begin
+        basis_scale[0] = inverse(ALPHA);
+        basis_scale[1] = inverse(64'h1 ^ ALPHA);
+        basis_scale[2] = inverse(multiply(ALPHA, ALPHA ^ 64'h1));
+    end
+
+    // Degree-2 polynomial through (0, h0), (1, h1), (alpha, h2) at r
+    function automatic logic [63:0] interpolate(input logic [63:0] h0, input logic [63:0] h1,
+                                                input logic [63:0] h2, input logic [63:0] r);
         logic [63:0] basis0;
         logic [63:0] basis1;
         logic [63:0] basis2;
-        basis0 = multiply(multiply(r ^ 64'h1, r ^ ALPHA), inverse(ALPHA));
-        basis1 = multiply(multiply(r, r ^ ALPHA), inverse(64'h1 ^ ALPHA));
-        basis2 = multiply(multiply(r, r ^ 64'h1), inverse(multiply(ALPHA, ALPHA ^ 64'h1)));
-        interpolate = multiply(g0, basis0) ^ multiply(g1, basis1) ^ multiply(g2, basis2);
+        basis0 = multiply(multiply(r ^ 64'h1, r ^ ALPHA), basis_scale[0]);
+        basis1 = multiply(multiply(r, r ^ ALPHA), basis_scale[1]);
+        basis2 = multiply(multiply(r, r ^ 64'h1), basis_scale[2]);
+        interpolate = multiply(h0, basis0) ^ multiply(h1, basis1) ^ multiply(h2, basis2);
     endfunction
 
     function automatic logic [63:0] random_element();
         random_element = {$urandom(), $urandom()};
+    endfunction
+
+    // eq(z, b) for the low bits of b, element i against bit i
+    function automatic logic [63:0] eq_bits(input logic [63:0] z [], input int first, input int bits, input int b);
+        logic [63:0] weight;
+        weight = 64'h1;
+        for (int i = 0; i < bits; i++) begin
+            weight = multiply(weight, z[first + i] ^ 64'(((b >> i) & 1) ^ 1));
+        end
+        eq_bits = weight;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -132,121 +162,178 @@ module tile_smoke_tb;
     int          copy_bits;
     int          gate_bits;
     int          output_bits;
-    logic [63:0] claim [20];
-    logic [63:0] challenge [21];
+    logic [63:0] claim_copy [];
+    logic [63:0] claim_first [];
+    logic [63:0] claim_second [];
+    logic [63:0] rho;
+    logic [63:0] challenge [];
     logic [31:0] wiring [256];
+    bit          gate_used [256];
+    logic [63:0] gate_weight [256];
     logic [63:0] values [8192];
-    logic [63:0] predicate [256];
+    logic [63:0] linear_table [256];
     logic [63:0] layer_sum;
+    bit          expect_wiring_error;
     int          layers_started = 0;
+    int          rounds_expected = 0;
+    bit          bad_challenge = 1'b0;
     int          errors = 0;
     int          checks = 0;
 
-    task automatic build_layer(input bit chained);
+    task automatic build_layer(input bit chained, input int mix, input bit bad_index);
         int copies;
         int gates;
+        int outputs;
         int kind;
-        logic [63:0] weight;
+        int order [$];
+        logic [63:0] copy_weight [4096];
+        logic [63:0] layer_value;
+        logic [63:0] va;
+        logic [63:0] vb;
         copies = 1 << copy_bits;
         gates = 1 << gate_bits;
+        outputs = 1 << output_bits;
 
         if (chained) begin
+            // z_p = r_p, z0 = r_x, z1 = r_y of the layer before
+            claim_copy = new[copy_bits];
+            claim_first = new[output_bits];
+            claim_second = new[output_bits];
             for (int i = 0; i < copy_bits; i++) begin
-                claim[i] = challenge[i];
+                claim_copy[i] = challenge[i];
             end
             for (int i = 0; i < output_bits; i++) begin
-                claim[copy_bits + i] = challenge[copy_bits + i];
+                claim_first[i] = challenge[copy_bits + i];
+                claim_second[i] = challenge[copy_bits + output_bits + i];
             end
         end else begin
-            for (int i = 0; i < copy_bits + output_bits; i++) begin
-                claim[i] = random_element();
+            claim_copy = new[copy_bits];
+            claim_first = new[output_bits];
+            claim_second = new[output_bits];
+            for (int i = 0; i < copy_bits; i++) begin
+                claim_copy[i] = random_element();
+            end
+            for (int i = 0; i < output_bits; i++) begin
+                claim_first[i] = random_element();
+                claim_second[i] = random_element();
             end
         end
+        rho = random_element();
 
-        for (int g = 0; g < (1 << output_bits); g++) begin
-            // Gate 0 passes a value, so no layer sums to zero by its wiring
-            kind = g == 0 ? 1 : $urandom_range(2, 0);
-            wiring[g] = {14'd0, 2'(kind), 8'($urandom_range(gates - 1, 0)), 8'($urandom_range(gates - 1, 0))};
+        // Workload: a shuffled input list, two inputs a gate, alternately
+        // MUL and ADD
+        for (int x = 0; x < gates; x++) begin
+            order.push_back(x);
+        end
+        order.shuffle();
+        for (int g = 0; g < outputs; g++) begin
+            case (mix)
+                MIX_LINEAR:   kind = g == 0 ? PASS : $urandom_range(2, 0);
+                MIX_PRODUCT:  kind = MUL;
+                MIX_NONE:     kind = NONE;
+                MIX_WORKLOAD: kind = g % 2 == 0 ? MUL : ADD;
+                default:      kind = g == 0 ? MUL : $urandom_range(3, 0);
+            endcase
+            if (mix == MIX_WORKLOAD) begin
+                wiring[g] = {14'd0, 2'(kind), 8'(order[(2 * g + 1) % gates]), 8'(order[(2 * g) % gates])};
+            end else begin
+                wiring[g] = {14'd0, 2'(kind), 8'($urandom_range(gates - 1, 0)), 8'($urandom_range(gates - 1, 0))};
+            end
+        end
+        // An input index past the inputs leaves its gate out, for the kinds
+        // that read it
+        expect_wiring_error = 1'b0;
+        if (bad_index && gates < 256) begin
+            wiring[0][7:0] = 8'(gates);
+            wiring[outputs - 1][15:8] = 8'(gates + 1);
+            expect_wiring_error = 1'b1;
         end
         for (int i = 0; i < copies * gates; i++) begin
             values[i] = random_element();
         end
 
-        for (int x = 0; x < gates; x++) begin
-            predicate[x] = '0;
-        end
-        for (int g = 0; g < (1 << output_bits); g++) begin
-            weight = 64'h1;
-            for (int i = 0; i < output_bits; i++) begin
-                weight = multiply(weight, claim[copy_bits + i] ^ 64'(((g >> i) & 1) ^ 1));
-            end
+        for (int g = 0; g < outputs; g++) begin
             kind = wiring[g][17:16];
-            if (kind == 1 || kind == 2) begin
-                predicate[wiring[g][7:0]] ^= weight;
+            gate_used[g] = kind == PASS ? int'(wiring[g][7:0]) < gates
+                         : kind != NONE && int'(wiring[g][7:0]) < gates && int'(wiring[g][15:8]) < gates;
+            gate_weight[g] = eq_bits(claim_first, 0, output_bits, g) ^ multiply(rho, eq_bits(claim_second, 0, output_bits, g));
+        end
+
+        // Linear part of the wiring, the verifier's F
+        for (int x = 0; x < gates; x++) begin
+            linear_table[x] = '0;
+        end
+        for (int g = 0; g < outputs; g++) begin
+            kind = wiring[g][17:16];
+            if (gate_used[g] && (kind == PASS || kind == ADD)) begin
+                linear_table[wiring[g][7:0]] ^= gate_weight[g];
             end
-            if (kind == 2) begin
-                predicate[wiring[g][15:8]] ^= weight;
+            if (gate_used[g] && kind == ADD) begin
+                linear_table[wiring[g][15:8]] ^= gate_weight[g];
             end
         end
 
-        // S straight from the definition
+        // y straight from the definition
+        for (int p = 0; p < copies; p++) begin
+            copy_weight[p] = eq_bits(claim_copy, 0, copy_bits, p);
+        end
         layer_sum = '0;
         for (int p = 0; p < copies; p++) begin
-            weight = 64'h1;
-            for (int i = 0; i < copy_bits; i++) begin
-                weight = multiply(weight, claim[i] ^ 64'(((p >> i) & 1) ^ 1));
+            layer_value = '0;
+            for (int g = 0; g < outputs; g++) begin
+                if (gate_used[g]) begin
+                    va = values[p * gates + wiring[g][7:0]];
+                    vb = values[p * gates + wiring[g][15:8]];
+                    case (int'(wiring[g][17:16]))
+                        PASS:    layer_value ^= multiply(gate_weight[g], va);
+                        ADD:     layer_value ^= multiply(gate_weight[g], va ^ vb);
+                        MUL:     layer_value ^= multiply(gate_weight[g], multiply(va, vb));
+                        default: ;
+                    endcase
+                end
             end
-            for (int x = 0; x < gates; x++) begin
-                layer_sum ^= multiply(multiply(weight, predicate[x]), values[p * gates + x]);
+            layer_sum ^= multiply(copy_weight[p], layer_value);
+        end
+    endtask
+
+    // A(x) = V~(r_p, x), the values folded over the copy challenges
+    logic [63:0] gathered [256];
+
+    task automatic gather_values();
+        logic [63:0] weight;
+        for (int x = 0; x < (1 << gate_bits); x++) begin
+            gathered[x] = '0;
+        end
+        for (int p = 0; p < (1 << copy_bits); p++) begin
+            weight = eq_bits(challenge, 0, copy_bits, p);
+            for (int x = 0; x < (1 << gate_bits); x++) begin
+                gathered[x] ^= multiply(weight, values[p * (1 << gate_bits) + x]);
             end
         end
     endtask
 
-    // Multilinear extension at the challenges, variable 0 first
-    function automatic logic [63:0] extension(input logic [63:0] table_in [8192], input int variables,
-                                              input int first);
-        logic [63:0] folded [8192];
-        int size;
-        folded = table_in;
-        size = 1 << variables;
-        for (int v = 0; v < variables; v++) begin
-            size = size / 2;
-            for (int j = 0; j < size; j++) begin
-                folded[j] = folded[2 * j] ^ multiply(challenge[first + v], folded[2 * j] ^ folded[2 * j + 1]);
-            end
-        end
-        extension = folded[0];
-    endfunction
-
-    function automatic logic [63:0] value_extension();
-        logic [63:0] flat [8192];
-        int copies;
-        int gates;
-        copies = 1 << copy_bits;
-        gates = 1 << gate_bits;
-        for (int p = 0; p < copies; p++) begin
-            for (int x = 0; x < gates; x++) begin
-                flat[x * copies + p] = values[p * gates + x];
-            end
-        end
-        value_extension = extension(flat, copy_bits + gate_bits, 0);
-    endfunction
-
-    function automatic logic [63:0] predicate_extension();
-        logic [63:0] flat [8192];
+    // Extension over the gate bits at the challenges from index first
+    function automatic logic [63:0] gate_extension(input logic [63:0] table_in [256], input int first);
+        logic [63:0] total;
+        total = '0;
         for (int x = 0; x < (1 << gate_bits); x++) begin
-            flat[x] = predicate[x];
+            total ^= multiply(eq_bits(challenge, first, gate_bits, x), table_in[x]);
         end
-        predicate_extension = extension(flat, gate_bits, copy_bits);
+        gate_extension = total;
     endfunction
 
-    function automatic logic [63:0] claim_weight();
-        logic [63:0] weight;
-        weight = 64'h1;
-        for (int i = 0; i < copy_bits; i++) begin
-            weight = multiply(weight, claim[i] ^ challenge[i] ^ 64'h1);
+    // Wm(r_x, r_y) of the MUL gates
+    function automatic logic [63:0] product_wiring();
+        logic [63:0] total;
+        total = '0;
+        for (int g = 0; g < (1 << output_bits); g++) begin
+            if (gate_used[g] && wiring[g][17:16] == 2'(MUL)) begin
+                total ^= multiply(gate_weight[g],
+                                  multiply(eq_bits(challenge, copy_bits, gate_bits, wiring[g][7:0]),
+                                           eq_bits(challenge, copy_bits + gate_bits, gate_bits, wiring[g][15:8])));
+            end
         end
-        claim_weight = weight;
+        product_wiring = total;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -317,6 +404,7 @@ module tile_smoke_tb;
 
     task automatic queue_beats(input bit chained);
         logic [255:0] beat;
+        logic [63:0]  element [];
         int inner;
         int words;
         int index;
@@ -324,11 +412,20 @@ module tile_smoke_tb;
         beats.delete();
 
         if (!chained) begin
-            for (int b = 0; b < (copy_bits + output_bits + 3) / 4; b++) begin
+            element = new[copy_bits + 2 * output_bits + 1];
+            for (int i = 0; i < copy_bits; i++) begin
+                element[i] = claim_copy[i];
+            end
+            for (int i = 0; i < output_bits; i++) begin
+                element[copy_bits + i] = claim_first[i];
+                element[copy_bits + output_bits + i] = claim_second[i];
+            end
+            element[copy_bits + 2 * output_bits] = rho;
+            for (int b = 0; b < (element.size() + 3) / 4; b++) begin
                 beat = '0;
                 for (int w = 0; w < 4; w++) begin
-                    if (4 * b + w < copy_bits + output_bits) begin
-                        beat[64 * w +: 64] = claim[4 * b + w];
+                    if (4 * b + w < element.size()) begin
+                        beat[64 * w +: 64] = element[4 * b + w];
                     end
                 end
                 beats.push_back(beat);
@@ -379,76 +476,120 @@ module tile_smoke_tb;
         end
     end
 
-    // Round beats, challenges one cycle after each accepted beat
-    logic [63:0] expected_claim;
-    int          beats_seen;
-    bit          layer_done;
-    longint      result_cycle;
-    longint      cycle = 0;
-
-    always @(posedge clk) cycle <= cycle + 1;
+    // Challenges wait in a queue and are offered one at a time: each round's
+    // one cycle after its beat is accepted, and rho at a chained start.
+    logic [63:0] offers [$];
 
     always @(posedge clk) begin
-        logic [63:0] g0;
-        logic [63:0] g1;
-        logic [63:0] g2;
-        logic [63:0] tag;
-        int          rounds;
-        int          phase;
-        int          expected_phase;
-        bit          taken;
-        bit          offer;
-        logic [63:0] offered;
+        bit taken;
         taken = challenge_valid && challenge_ready;
-        offer = 1'b0;
-        if (result_valid && result_ready) begin
-            g0 = result_data[63:0];
-            g1 = result_data[127:64];
-            g2 = result_data[191:128];
-            tag = result_data[255:192];
-            rounds = copy_bits + gate_bits;
-            phase = tag[9:8];
-            check(tag[47:32] == 16'(layers_started), $sformatf("tag layer %0d", tag[47:32]));
-            check(tag[10] == 1'b0, "tag error bit");
-            if (beats_seen < rounds) begin
-                expected_phase = beats_seen < copy_bits - 4 ? 0 : (beats_seen < copy_bits ? 1 : 2);
-                check(tag[7:0] == 8'(beats_seen) && phase == expected_phase,
-                      $sformatf("tag of round %0d reads round %0d phase %0d", beats_seen, tag[7:0], phase));
-                check((g0 ^ g1) == expected_claim,
-                      $sformatf("round %0d: g(0) + g(1) = %h, claim %h", beats_seen, g0 ^ g1, expected_claim));
-                challenge[beats_seen] = random_element();
-                expected_claim = interpolate(g0, g1, g2, challenge[beats_seen]);
-                offer = 1'b1;
-                offered = challenge[beats_seen];
-            end else begin
-                check(tag[7:0] == 8'(rounds) && phase == 3, "final tag");
-                check(expected_claim == multiply(multiply(g2, g1), g0), "final check g(r) = eq * F * V");
-                check(g0 == value_extension(), "final V~(r_p, r_x)");
-                check(g1 == predicate_extension(), "final F~(r_x)");
-                check(g2 == claim_weight(), "final eq(z_p, r_p)");
-                layer_done = 1'b1;
-            end
-            beats_seen = beats_seen + 1;
-        end
         #1;
         if (taken) begin
             challenge_valid = 1'b0;
+            void'(offers.pop_front());
         end
-        if (offer) begin
-            challenge_data = offered;
+        if (!challenge_valid && offers.size() != 0) begin
+            challenge_data = offers[0];
             challenge_valid = 1'b1;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Copy round length, seen at the lanes' bank reads
+    // Verifier
     // ------------------------------------------------------------------------
 
-    longint first_read [$];
+    logic [63:0] expected_claim;
+    logic [63:0] claim_value;
+    int          beats_seen;
+    bit          layer_done;
+    longint      cycle = 0;
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    function automatic int expected_phase(input int k);
+        if (k < copy_bits - 4) return 0;
+        if (k < copy_bits) return 1;
+        if (k < copy_bits + gate_bits) return 2;
+        return 3;
+    endfunction
 
     always @(posedge clk) begin
-        if (dut.bc_valid && dut.bc_op == 3'd1 && dut.bc_addr == 8'd0) begin
-            first_read.push_back(cycle);
+        logic [63:0] h0;
+        logic [63:0] h1;
+        logic [63:0] h2;
+        logic [63:0] tag;
+        logic [63:0] total;
+        int          rounds;
+        int          phase;
+        int          k;
+        if (result_valid && result_ready) begin
+            h0 = result_data[63:0];
+            h1 = result_data[127:64];
+            h2 = result_data[191:128];
+            tag = result_data[255:192];
+            rounds = copy_bits + 2 * gate_bits;
+            phase = tag[10:8];
+            check(tag[47:32] == 16'(layers_started), $sformatf("tag layer %0d", tag[47:32]));
+            check(tag[11] == expect_wiring_error, $sformatf("tag error bit %0d", tag[11]));
+            check(tag[31:12] == '0 && tag[63:48] == '0, "tag reserved bits");
+            // Round beats come first, with the claim beat after phase 1
+            k = beats_seen <= copy_bits + gate_bits ? beats_seen : beats_seen - 1;
+            if (beats_seen == copy_bits + gate_bits) begin
+                gather_values();
+                claim_value = gate_extension(gathered, copy_bits);
+                check(tag[7:0] == 8'(copy_bits + gate_bits) && phase == 4,
+                      $sformatf("claim tag reads round %0d phase %0d", tag[7:0], phase));
+                check(h0 == claim_value, "claim beat A(r_x)");
+                check(h1 == '0 && h2 == '0, "claim beat words 1 and 2");
+                // Phase 2 starts from the claim less A(r_x) F~(r_x)
+                expected_claim ^= multiply(claim_value, gate_extension(linear_table, copy_bits));
+            end else if (k < rounds) begin
+                check(tag[7:0] == 8'(k) && phase == expected_phase(k),
+                      $sformatf("tag of round %0d reads round %0d phase %0d", k, tag[7:0], phase));
+                if (k < copy_bits) begin
+                    total = multiply(claim_copy[k] ^ 64'h1, h0) ^ multiply(claim_copy[k], h1);
+                end else begin
+                    total = h0 ^ h1;
+                end
+                check(total == expected_claim, $sformatf("round %0d: sum %h, claim %h", k, total, expected_claim));
+                challenge[k] = random_element();
+                expected_claim = interpolate(h0, h1, h2, challenge[k]);
+                // A challenge that differs from the verifier's must fail the
+                // next round's check
+                offers.push_back(bad_challenge && k == 1 ? challenge[k] ^ 64'h1 : challenge[k]);
+            end else begin
+                check(tag[7:0] == 8'(rounds) && phase == 5, "final tag");
+                check(h1 == claim_value, "final V~(r_p, r_x)");
+                check(h0 == gate_extension(gathered, copy_bits + gate_bits), "final V~(r_p, r_y)");
+                check(h2 == '0, "final word 2");
+                check(expected_claim == multiply(multiply(h0, h1), product_wiring()),
+                      "final check h(r) = A(r_y) A(r_x) Wm(r_x, r_y)");
+                layer_done = 1'b1;
+            end
+            beats_seen = beats_seen + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Copy round length, seen on bc
+    // ------------------------------------------------------------------------
+
+    // From round 0's first evaluating operation to the first bank read
+    // after round 0's binding
+    longint round_start = -1;
+    longint round_end = -1;
+    bit     bind_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (dut.bc_valid && (dut.bc_op == 3'd1 || dut.bc_op == 3'd7 || dut.bc_op == 3'd3)) begin
+            if (round_start < 0 && dut.bc_op != 3'd3) begin
+                round_start = cycle;
+            end else if (bind_seen && round_end < 0) begin
+                round_end = cycle;
+            end
+        end
+        if (dut.bc_valid && dut.bc_op == 3'd2 && round_start >= 0) begin
+            bind_seen = 1'b1;
         end
     end
 
@@ -456,24 +597,31 @@ module tile_smoke_tb;
     // Result and challenge latencies
     // ------------------------------------------------------------------------
 
-    // Counted in clk edges: the last bank read comes three edges after the
-    // last EVAL is loaded on bc, and a challenge is in a lane's r register
-    // one edge before the testbench samples it there.
-    longint last_evaluation = -1;
+    // Counted in clk edges: the last bank read comes three edges after a
+    // last EVAL is loaded on bc and six after a last PRODUCT, and a
+    // challenge is in a lane's r register one edge before the testbench
+    // samples it there.
+    longint last_read = -1;
     longint challenge_cycle = -1;
     logic [63:0] challenge_sent;
     int     result_latency = 0;
+    int     product_latency = 0;
     int     challenge_latency = 0;
+    bit     product_last = 1'b0;
 
     always @(posedge clk) begin
-        if (dut.bc_valid && dut.bc_op == 3'd1 && dut.bc_last) begin
-            last_evaluation = cycle;
+        if (dut.bc_valid && dut.bc_last && (dut.bc_op == 3'd1 || dut.bc_op == 3'd7)) begin
+            last_read = dut.bc_op == 3'd7 ? cycle + 6 : cycle + 3;
+            product_last = dut.bc_op == 3'd7;
         end
-        if (result_valid && last_evaluation >= 0) begin
-            if (int'(cycle - last_evaluation - 3) > result_latency) begin
-                result_latency = int'(cycle - last_evaluation - 3);
+        if (result_valid && last_read >= 0) begin
+            if (int'(cycle - last_read) > result_latency) begin
+                result_latency = int'(cycle - last_read);
             end
-            last_evaluation = -1;
+            if (product_last && int'(cycle - last_read) > product_latency) begin
+                product_latency = int'(cycle - last_read);
+            end
+            last_read = -1;
         end
         if (challenge_valid && challenge_ready && beats_seen <= copy_bits - 4) begin
             challenge_cycle = cycle;
@@ -491,21 +639,31 @@ module tile_smoke_tb;
     // Layers
     // ------------------------------------------------------------------------
 
-    task automatic run_layer(input int c, input int s, input int t, input bit chained);
+    int workload_round_length = 0;
+
+    task automatic run_layer(input int c, input int s, input int t, input bit chained, input int mix,
+                             input bit bad_index);
         logic [31:0] data;
         logic [1:0]  response;
         copy_bits = c;
         gate_bits = s;
         output_bits = t;
-        build_layer(chained);
+        build_layer(chained, mix, bad_index);
         queue_beats(chained);
+        challenge = new[c + 2 * s];
         expected_claim = layer_sum;
         beats_seen = 0;
         layer_done = 1'b0;
-        first_read.delete();
+        round_start = -1;
+        round_end = -1;
+        bind_seen = 1'b0;
         layers_started++;
+        rounds_expected += c + 2 * s + (chained ? 1 : 0);
 
         axi_write(ADDRESS_SHAPE, {12'd0, 4'(t), 4'd0, 4'(s), 4'd0, 4'(c)});
+        if (chained) begin
+            offers.push_back(rho);
+        end
         axi_write(ADDRESS_CTRL, {29'd0, chained, 2'b11});
 
         fork
@@ -513,17 +671,32 @@ module tile_smoke_tb;
                 wait (layer_done);
             end
             begin
-                repeat (400000) @(posedge clk);
+                repeat (1000000) @(posedge clk);
                 check(1'b0, "layer time-out");
             end
         join_any
         disable fork;
 
         axi_read(ADDRESS_STATUS, data, response);
-        check(data[0] == 1'b0 && data[2] == 1'b1, $sformatf("STATUS after the layer %h", data));
+        check(data == 32'h4, $sformatf("STATUS after the layer %h (round and phase read 0)", data));
         axi_read(ADDRESS_ERROR, data, response);
-        check(data == 32'd0, $sformatf("ERROR after the layer %h", data));
-        $display("layer c=%0d s=%0d t=%0d chained=%0d: %0d beats, S %h", c, s, t, chained, beats_seen, layer_sum);
+        check(data == {28'd0, expect_wiring_error, 3'd0}, $sformatf("ERROR after the layer %h", data));
+        if (expect_wiring_error) begin
+            axi_write(ADDRESS_ERROR, 32'h1F);
+        end
+        // ROUND_CYCLES follows every layer with full banks, and the limit
+        // holds for the workload's mix
+        if (c + s == 13) begin
+            axi_read(ADDRESS_ROUND_CYCLES, data, response);
+            check(round_start >= 0 && round_end > round_start && data == 32'(round_end - round_start),
+                  $sformatf("ROUND_CYCLES %0d against bc %0d", data, round_end - round_start));
+            if (mix == MIX_WORKLOAD) begin
+                workload_round_length = int'(data);
+                check(data > 0 && data <= ROUND_LIMIT, $sformatf("copy round %0d cycles", data));
+            end
+        end
+        $display("layer c=%0d s=%0d t=%0d chained=%0d mix=%0d: %0d beats, y %h, %0d cycles from round 0",
+                 c, s, t, chained, mix, beats_seen, layer_sum, round_end - round_start);
     endtask
 
     // Sequencer trace for bring-up
@@ -539,12 +712,16 @@ module tile_smoke_tb;
     initial begin
         logic [31:0] data;
         logic [1:0]  response;
-        int          round_length;
         int          layer_limit;
+        int          seed;
 
         trace = $test$plusargs("trace");
+        bad_challenge = $test$plusargs("bad_challenge");
         if (!$value$plusargs("layers=%d", layer_limit)) begin
-            layer_limit = 5;
+            layer_limit = 9;
+        end
+        if ($value$plusargs("seed=%d", seed)) begin
+            void'($urandom(seed));
         end
 
         repeat (4) @(posedge test_clk);
@@ -554,10 +731,8 @@ module tile_smoke_tb;
         axi_rst_n = 1'b1;
         repeat (8) @(posedge clk);
 
-        if (trace) $display("%0t reset released", $time);
         axi_read(ADDRESS_ID, data, response);
-        if (trace) $display("%0t ID %h", $time, data);
-        check(data == 32'h474B5201, "ID");
+        check(data == 32'h474B5202, $sformatf("ID %h", data));
         axi_read(12'h040, data, response);
         check(response == 2'b10 && data == 32'd0, "unmapped read answers SLVERR");
 
@@ -570,43 +745,47 @@ module tile_smoke_tb;
         axi_write(ADDRESS_CTRL, 32'h7);
         axi_read(ADDRESS_ERROR, data, response);
         check(data == 32'h5, $sformatf("ERROR.CHAIN %h", data));
-        axi_write(ADDRESS_ERROR, 32'h5);
+        axi_write(ADDRESS_ERROR, 32'h1F);
         axi_read(ADDRESS_ERROR, data, response);
         check(data == 32'h0, $sformatf("ERROR cleared %h", data));
         axi_read(ADDRESS_STATUS, data, response);
-        check(data[0] == 1'b0, "no layer started");
+        check(data == 32'h4, $sformatf("STATUS idle %h", data));
 
-        run_layer(4, 1, 1, 1'b0);
-        if (layer_limit < 5) begin
-            $display("%0d checks, %0d errors, partial run", checks, errors);
-            $finish;
-        end
+        run_layer(4, 1, 1, 1'b0, MIX_LINEAR, 1'b0);
         // A lost reduced sum must trip the result budget assertion
         if ($test$plusargs("lose_result")) begin
             force dut.u_cross_reduce.sum_valid = 1'b0;
         end
-        run_layer(6, 3, 2, 1'b0);
-        load_gaps = 1'b1;
-        run_layer(6, 2, 3, 1'b1);
-        load_gaps = 1'b0;
-        run_layer(5, 8, 8, 1'b0);
-        run_layer(12, 1, 2, 1'b0);
+        if (layer_limit > 1) run_layer(6, 3, 2, 1'b0, MIX_ALL, 1'b0);
+        if (layer_limit > 2) begin
+            load_gaps = 1'b1;
+            run_layer(6, 2, 3, 1'b1, MIX_PRODUCT, 1'b0);
+            load_gaps = 1'b0;
+        end
+        if (layer_limit > 3) run_layer(6, 7, 6, 1'b0, MIX_WORKLOAD, 1'b0);
+        if (layer_limit > 4) run_layer(5, 8, 8, 1'b0, MIX_ALL, 1'b0);
+        if (layer_limit > 5) run_layer(12, 1, 2, 1'b0, MIX_ALL, 1'b0);
+        if (layer_limit > 6) run_layer(5, 2, 3, 1'b0, MIX_NONE, 1'b0);
+        if (layer_limit > 7) run_layer(5, 3, 4, 1'b0, MIX_ALL, 1'b1);
+        if (layer_limit > 8) run_layer(5, 4, 3, 1'b1, MIX_LINEAR, 1'b0);
 
-        round_length = first_read.size() >= 2 ? int'(first_read[1] - first_read[0]) : 0;
-        axi_read(ADDRESS_ROUND_CYCLES, data, response);
-        check(data == 32'(round_length), $sformatf("ROUND_CYCLES %0d against bc %0d", data, round_length));
-        check(round_length > 0 && round_length <= ROUND_LIMIT, $sformatf("copy round %0d cycles", round_length));
-        $display("FIGURE copy_round_cycles %0d", data);
+        if (layer_limit > 3) begin
+            $display("FIGURE copy_round_cycles %0d", workload_round_length);
+        end
 
-        $display("last bank read to result_valid: %0d cycles at most", result_latency);
+        $display("last bank read to result_valid: %0d cycles at most (%0d with a PRODUCT last)",
+                 result_latency, product_latency);
         $display("challenge transfer to lane r: %0d cycles at most", challenge_latency);
         check(result_latency > 0 && result_latency <= 14, "result within 14 cycles of the last bank read");
+        if (layer_limit > 1) begin
+            check(product_latency > 0, "a round with a PRODUCT last was seen");
+        end
         check(challenge_latency > 0 && challenge_latency <= 5, "challenge in every lane within 5 cycles");
 
         axi_read(ADDRESS_LAYERS, data, response);
-        check(data == 32'd5, $sformatf("LAYERS %0d", data));
+        check(data == 32'(layers_started), $sformatf("LAYERS %0d", data));
         axi_read(ADDRESS_ROUNDS, data, response);
-        check(data == 32'(5 + 9 + 8 + 13 + 13), $sformatf("ROUNDS %0d", data));
+        check(data == 32'(rounds_expected), $sformatf("ROUNDS %0d, %0d expected", data, rounds_expected));
 
         $display("%0d checks, %0d errors", checks, errors);
         if (errors == 0) begin
