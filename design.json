@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=shapes +seed=2",
-      "+test=shapes +seed=12",
+      "+test=kinds +seed=12",
       "+test=chain +seed=3",
       "+test=backpressure +seed=4 +second_seed=14",
       "+test=axi +seed=5",

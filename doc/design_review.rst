@@ -10,8 +10,10 @@ GKR Sumcheck Tile: Design Review
 ==========
 
 The plan was reviewed before design work by reviewers who had no part in
-it and who worked concrete cases through it. A second set of cases was
-later found by reading the plan and the requirements. Each finding is given
+it and who worked concrete cases through it. A second set of cases (C1 to
+C5) was later found by reading the plan and the requirements. The second
+revision, which adds product gates, was reviewed in the same way, and its
+findings are R11 to R16. Each finding is given
 in the following table with its severity, the fix or the reason for none,
 and the test or run that covers it. Run names are those of the tile
 testbench (``+test=NAME``) and of the flow's make targets.
@@ -46,9 +48,11 @@ C1    Lane and gate rounds dropped the eq factor    serious   Each round's polyn
       of the bound copy bits, so a correct layer              multilinear extensions, and the top carries   against the previous one at its
       was rejected                                            the product P of bound eq factors into the    challenge, and the first against S
                                                               lane and gate rounds                          computed directly
-C2    The layer sum is linear in V, so no           serious   None in this design: product gates are        listed as open in the Specification,
-      product gate can be proved                              reported with ERROR.KIND and need an          section 10, and the README
-                                                              architecture change and its own review
+C2    The layer sum is linear in V, so no           serious   Fixed by the second revision (R11): the       as R11
+      product gate can be proved: an output gate              first revision reported MUL with an error
+      V(p,0) V(p,1) with inputs (1,0) and (0,1)               bit and listed the case as open
+      forces F(0) = F(1) = 0, and inputs (1,1)
+      then give 0 where 1 is due
 C3    After a core reset an old challenge or load   serious   After a core reset the core is disabled,      bench runs reset_core and reset_all
       beat was taken into the new layer                       and load_ready and challenge_ready stay 0
                                                               until software enables it
@@ -59,6 +63,30 @@ C4    Asynchronous reset assertion could reach      serious   Reset ports are la
 C5    The slot phase after test_rst_n release was   serious   test_rst_n is launched from test_clk, and     bench run reset_test, and the scan shift
       not known to the tester                                 slot 0 pulses a fixed two edges after its     simulation (first full pass)
                                                               release is sampled
+R11   Layer sum without products (case C2)          serious   Second revision: gates NONE, PASS, ADD and    every bench run checks each round against
+                                                              MUL, copy rounds that send h_k with the       the previous one at its challenge, round 0
+                                                              current bit's eq factor left out, lane        against y from the output values, the last
+                                                              rounds on the 16 x 16 table K*, two gate      with the bench's own wiring value; runs
+                                                              phases, chained layers with two claims        kinds (every mix), shapes and chain (five
+                                                              combined by rho                               chained layers)
+R12   With s = 2, g0 = ADD(0,1) and g1 =            serious   The verifier computes F~(r_x) and the final   bench verifier computes both from the
+      MUL(2,3), F is overwritten before                       wiring value from the wiring list and w;      wiring list; run errors corrupts beats and
+      F~(r_x) is sent, and sending it would be                the tile sends neither                        must see them rejected
+      unsound
+R13   A pass over gates reads 512 words on a        serious   Linear gates through the per-input pass       bench run workload: copy_round_cycles
+      layer with c = 6, s = t = 7 and inputs                  with weight e_k(q') F(x), once a word, MUL    (limit 1,060) on a layer
+      feeding two gates, about 1,820 cycles a                 gates through a per-gate pass: 3 (n_F + 2     with every input feeding one gate, and
+      round, and all-ADD layers of that shape                 n_M) 2^(m-1) cycles of evaluation             copy_round_cycles_wide on a constant-width
+      regress from 768 cycles of evaluation                                                                 half-MUL layer (reported, no limit)
+R14   The figure's workload allowed c = 5, whose    minor     c >= 6                                        bench run workload (c = 6)
+      next round is a lane round that reads no
+      bank
+R15   The cell count re-baseline was silent:        minor     Planned sizes follow the measured ones with   synthesized cell table of every unit at
+      about 173,000 cells against 125,000                     LANES = 4; README and Specification state     both levels (Specification, section 3)
+                                                              the difference and its cause
+R16   Symbols were reused (h for the copy-round     minor     The gate-phase tables are M1 and M2           Specification and Interface, section 1.2
+      polynomial and a phase-1 table, k for a
+      round and a table)
 ====  ============================================  ========  ============================================  ==========================================
 
 2 Runs that cover the findings

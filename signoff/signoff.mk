@@ -32,7 +32,8 @@ signoff: partition-final partition-abstract tile-final tile-bumps
 	exit $$status
 
 # Scan shift and SLVT share on the final netlists, flat timing, the
-# four-state reset check, the partition bench with its bank probe, the
+# four-state reset check, the slot clocks, the partition bench with its
+# bank probe, the
 # reset release proof and the worst shift slot's bound at both levels
 own-checks:
 	status=0; \
@@ -42,6 +43,7 @@ own-checks:
 	$(MAKE) check-slvt-tile SLVT_PART_LAYOUT=$(PART_DIR)/6_final.v SLVT_TILE_LAYOUT=$(TILE_FINAL).v || status=1; \
 	$(MAKE) tile-flat-timing || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) slot-clocks || status=1; \
 	$(MAKE) partition-bench || status=1; \
 	$(MAKE) reset-release-proof || status=1; \
 	$(MAKE) shift-slot-ir-partition || status=1; \
@@ -71,10 +73,10 @@ ci-coverage:
 
 # The partition through placement with its checks, proof and early
 # sign-off, the tile's early sign-off, the four-state reset check, the
-# reset release proof, the shift-slot bound's self-test, the partition
+# slot clocks in test mode, the reset release proof, the shift-slot bound's self-test, the partition
 # bench and coverage
 .PHONY: ci-layout
-ci-layout: ci-partition tile-early reset-x reset-release-proof shift-slot-ir-selftest partition-bench ci-coverage
+ci-layout: ci-partition tile-early reset-x slot-clocks reset-release-proof shift-slot-ir-selftest partition-bench ci-coverage
 
 .PHONY: ci
 ci: ci-function ci-layout

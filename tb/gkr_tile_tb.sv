@@ -22,9 +22,9 @@ module gkr_tile_tb;
   localparam bit [11:0] ADDR_SCRATCH      = 12'h01C;
   localparam bit [11:0] ADDR_ROUND_CYCLES = 12'h020;
 
-  localparam bit [31:0] TILE_ID     = 32'h474B_5201;
+  localparam bit [31:0] TILE_ID     = 32'h474B_5202;
   localparam bit [31:0] SHAPE_MASK  = 32'h000F_0F0F;
-  localparam bit [31:0] STATUS_MASK = 32'h0003_FF07;
+  localparam bit [31:0] STATUS_MASK = 32'h0007_FF07;
 
   localparam bit [31:0] CTRL_ENABLE = 32'h1;
   localparam bit [31:0] CTRL_START  = 32'h2;
@@ -34,7 +34,6 @@ module gkr_tile_tb;
   localparam int ERROR_BUSY   = 1;
   localparam int ERROR_CHAIN  = 2;
   localparam int ERROR_WIRING = 3;
-  localparam int ERROR_KIND   = 4;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -45,10 +44,15 @@ module gkr_tile_tb;
 
   localparam int MAX_FAILURES = 20;
 
-  // Round 0 of a layer with full banks reads 256 words at least three cycles apart to evaluate,
-  // and 256 more to bind
-  localparam int FULL_ROUND_MIN = 3 * 255 + 1 + 256;
+  // Copy round over full banks, when every input feeds exactly one gate
   localparam int FULL_ROUND_MAX = 1060;
+
+  // Phases that the reset runs aim at
+  localparam int AIM_PRODUCT_TABLE = 0;
+  localparam int AIM_LANE_ROUNDS   = 1;
+  localparam int AIM_FIRST_INPUT   = 2;
+  localparam int AIM_SECOND_INPUT  = 3;
+  localparam int AIM_BIND_WRITE    = 4;
 
   // Scan chains of each slot clock
   localparam bit [38:0] SLOT_CHAINS [4] = '{39'h7F_0000_00FF, 39'h00_0000_FF00, 39'h00_00FF_0000,
@@ -172,10 +176,9 @@ module gkr_tile_tb;
 
   class expected_beat;
     beat_t    data;
-    int       round;
+    int       index;
     gkr_layer layer;
     bit       loose_error;
-    bit       consistent;
   endclass
 
   class challenge_offer;
@@ -200,12 +203,11 @@ module gkr_tile_tb;
   int        layers_started    = 0;
   int        layers_completed  = 0;
   int        rounds_completed  = 0;
-  bit [4:0]  expected_error    = '0;
+  bit [3:0]  expected_error    = '0;
   bit        shadow_enabled    = 1'b0;
   bit        shadow_chain      = 1'b0;
   bit [31:0] shadow_shape      = '0;
   bit [31:0] shadow_scratch    = '0;
-  gkr_layer  last_completed    = null;
 
   // Port traffic
   beat_t          load_queue [$];
@@ -220,18 +222,30 @@ module gkr_tile_tb;
   int        load_transfers    = 0;
   int        load_expected     = 0;
   int        layer_rounds      = 0;
-  longint    start_cycle       = 0;
   longint    load_done_cycle   = 0;
   longint    round_one_cycle   = 0;
   longint    final_cycle       = 0;
+  longint    challenge_cycle   = 0;
   int        round_beats_seen  = 0;
   int        challenges_taken  = 0;
-  gf_t       claim             = '0;
-  gf_t       last_final_value  = '0;
-  bit        accept_any_beat   = 1'b0;
-  int        loose_beats       = 0;
+  int        challenge_credit  = 0;
+  bit        chain_start       = 1'b0;
+  bit        rho_open          = 1'b0;
   bit [31:0] round_cycles_kept = '0;
   int        round_cycles_max  = 0;
+
+  // Verifier, fed with the beats as received
+  gkr_verifier verifier        = new();
+  gf_t       final_at_x        = '0;
+  gf_t       final_at_y        = '0;
+
+  // A beat corrupted in the bench's copy, which the checks must reject
+  int        corrupt_index     = -1;
+  int        corrupt_word      = 0;
+  bit        corrupt_seen      = 1'b0;
+  int        rejections        = 0;
+  bit        model_rejection   = 1'b0;
+  string     verifier_verdict  = "";
 
   // Traffic policy
   int        load_gap_percent     = 0;
@@ -266,57 +280,71 @@ module gkr_tile_tb;
   // Core ports: transfers and rules
   // ==========================================================================
 
+  function automatic string beat_name(gkr_layer layer, int index);
+    if (index == layer.claim_index())
+      return "CLAIM beat";
+    if (index == layer.beat_count() - 1)
+      return "FINAL beat";
+    return $sformatf("beat of round %0d", layer.round_of_beat(index));
+  endfunction
+
   function automatic void check_result(beat_t beat);
     expected_beat expected;
+    gkr_layer     layer;
     beat_t        mask;
-    gf_t          at_zero;
-    gf_t          at_one;
-    gf_t          at_alpha;
+    string        message;
+    bit           corrupted;
 
-    if (accept_any_beat) begin
-      loose_beats++;
-      if (beat[192 + 10] !== 1'b1)
-        fail($sformatf("beat of a layer that ends with an error has no error bit: tag %h", beat[255:192]));
-      if (beat[201:200] != PHASE_FINAL)
-        round_beats_seen++;
-      return;
-    end
     if (expected_beats.size() == 0) begin
       fail($sformatf("result beat with no beat expected: %h", beat));
       return;
     end
-
     expected = expected_beats.pop_front();
+    layer = expected.layer;
+
+    corrupted = expected.index == corrupt_index;
+    if (corrupted) begin
+      beat[64 * corrupt_word +: 64] ^= random_nonzero();
+      corrupt_seen = 1'b1;
+    end
+
     mask = '1;
     if (expected.loose_error)
-      mask[192 + 10] = 1'b0;
-    if ((beat & mask) !== (expected.data & mask))
-      fail($sformatf("result beat of round %0d: tag %h g0 %h g1 %h ga %h, expected tag %h g0 %h g1 %h ga %h",
-                     expected.round, beat[255:192], beat[63:0], beat[127:64], beat[191:128],
-                     expected.data[255:192], expected.data[63:0], expected.data[127:64],
-                     expected.data[191:128]));
-
-    // Verifier rules on the tile's own values
-    at_zero  = beat[63:0];
-    at_one   = beat[127:64];
-    at_alpha = beat[191:128];
-    if (expected.round < expected.layer.rounds()) begin
-      if (expected.round == 0) begin
-        claim = expected.layer.layer_sum;
-        if (expected.consistent && (at_zero ^ at_one) != last_final_value)
-          fail("verifier: g_0(0) + g_0(1) differs from the last layer's V(r_p, r_x)");
+      mask[192 + 11] = 1'b0;
+    if ((beat & mask) !== (expected.data & mask)) begin
+      message = $sformatf("%s: tag %h words %h %h %h, expected tag %h words %h %h %h",
+                          beat_name(layer, expected.index), beat[255:192], beat[63:0], beat[127:64],
+                          beat[191:128], expected.data[255:192], expected.data[63:0],
+                          expected.data[127:64], expected.data[191:128]);
+      if (corrupted) begin
+        model_rejection = 1'b1;
+        rejections++;
+      end else begin
+        fail(message);
       end
-      if ((at_zero ^ at_one) != claim)
-        fail($sformatf("verifier: round %0d g(0) + g(1) = %h, claim %h", expected.round,
-                       at_zero ^ at_one, claim));
-      claim = interpolate(at_zero, at_one, at_alpha, expected.layer.challenge[expected.round]);
+    end
+
+    // Verifier's checks on the beat as received
+    message = verifier.take_beat(beat);
+    if (message != "") begin
+      if (corrupt_seen) begin
+        if (verifier_verdict == "")
+          verifier_verdict = message;
+        rejections++;
+      end else begin
+        fail({"verifier: ", message});
+      end
+    end
+
+    if (layer.is_round_beat(expected.index)) begin
       round_beats_seen++;
-      if (expected.round == 1)
+      challenge_credit++;
+      if (layer.round_of_beat(expected.index) == 1)
         round_one_cycle = cycle;
-    end else begin
-      if (claim != gf_mul(at_alpha, gf_mul(at_one, at_zero)))
-        fail("verifier: final check g(r) = eq * F * V fails");
-      last_final_value = at_zero;
+    end
+    if (expected.index == layer.beat_count() - 1) begin
+      final_at_y  = beat[63:0];
+      final_at_x  = beat[127:64];
       final_cycle = cycle;
     end
   endfunction
@@ -332,16 +360,18 @@ module gkr_tile_tb;
     challenge_fire = challenge_valid === 1'b1 && challenge_ready === 1'b1;
 
     if (core_checks) begin
-      if (load_ready === 1'b1 && load_expected <= 0 && !accept_any_beat)
+      if (load_ready === 1'b1 && load_expected <= 0)
         fail("load_ready high with no load open");
-      if (challenge_ready === 1'b1 && challenges_taken >= round_beats_seen)
-        fail("challenge_ready high with no result beat waiting for its challenge");
+      if (challenge_ready === 1'b1 && challenge_credit <= 0)
+        fail("challenge_ready high with no round beat or chained START waiting for its challenge");
       if (rst_n !== 1'b1 && (load_ready !== 1'b0 || result_valid !== 1'b0 || challenge_ready !== 1'b0))
         fail("core handshake output not 0 while rst_n is asserted");
       if (core_quiet && (load_ready === 1'b1 || challenge_ready === 1'b1 || result_valid === 1'b1))
         fail("core handshake output raised after rst_n before ENABLE was written");
       if (core_stalled && cycle >= stall_from && (load_ready === 1'b1 || challenge_ready === 1'b1))
         fail("load_ready or challenge_ready high while the core is disabled");
+      if (load_fire && rho_open)
+        fail("load beat of a chained layer taken before its rho");
     end
 
     if (load_fire) begin
@@ -353,9 +383,12 @@ module gkr_tile_tb;
     end
     if (challenge_fire) begin
       challenge_fired = 1'b1;
-      if (challenges_taken >= round_beats_seen)
+      if (challenge_credit <= 0)
         fail("challenge taken before its round's result beat was accepted");
       challenges_taken++;
+      challenge_credit--;
+      challenge_cycle = cycle;
+      rho_open = 1'b0;
     end
     if (result_fire && core_checks)
       check_result(result_data);
@@ -564,9 +597,14 @@ module gkr_tile_tb;
         core_stalled = 1'b1;
         stall_from   = cycle + 6;
       end
+      if (data[1] && chain_start) begin
+        chain_start = 1'b0;
+        rho_open    = 1'b1;
+        challenge_credit++;
+      end
     end
     if (address == ADDR_ERROR && strobe[0])
-      expected_error &= ~data[4:0];
+      expected_error &= ~data[3:0];
   endfunction
 
   // order: 0 address and data together, 1 address first, 2 data first, 3 any
@@ -742,12 +780,13 @@ module gkr_tile_tb;
     layers_completed  = 0;
     rounds_completed  = 0;
     expected_error    = '0;
-    last_completed    = null;
-    accept_any_beat   = 1'b0;
     round_cycles_kept = '0;
     expected_beats.delete();
     round_beats_seen  = 0;
     challenges_taken  = 0;
+    challenge_credit  = 0;
+    chain_start       = 1'b0;
+    rho_open          = 1'b0;
     load_expected     = 0;
     layer_rounds      = 0;
   endfunction
@@ -856,8 +895,54 @@ module gkr_tile_tb;
     return {12'h0, 4'(t), 4'h0, 4'(s), 4'h0, 4'(c)};
   endfunction
 
+  function automatic int product_gates(gkr_layer layer);
+    int count;
+    count = 0;
+    for (int g = 0; g < layer.outputs(); g++)
+      if (layer.gate_counts(g) && layer.kind[g] == KIND_MUL)
+        count++;
+    return count;
+  endfunction
+
+  // Inputs whose linear weight F(x) is not 0
+  function automatic int linear_inputs(gkr_layer layer);
+    gf_t linear [MAX_GATES];
+    int  count;
+    for (int x = 0; x < layer.gates(); x++)
+      linear[x] = '0;
+    for (int g = 0; g < layer.outputs(); g++) begin
+      if (!layer.gate_counts(g))
+        continue;
+      if (layer.kind[g] == KIND_PASS || layer.kind[g] == KIND_ADD)
+        linear[layer.in0[g]] ^= layer.gate_weight(g);
+      if (layer.kind[g] == KIND_ADD)
+        linear[layer.in1[g]] ^= layer.gate_weight(g);
+    end
+    count = 0;
+    for (int x = 0; x < layer.gates(); x++)
+      if (linear[x] != 0)
+        count++;
+    return count;
+  endfunction
+
+  // Evaluation cycles of copy round 0 inside a lane: three for each EVAL, six for each PRODUCT
+  function automatic int evaluation_cycles(gkr_layer layer);
+    return 3 * (linear_inputs(layer) + 2 * product_gates(layer)) * (1 << (layer.c - 5));
+  endfunction
+
   function automatic int layer_timeout(gkr_layer layer);
-    return 20000 + 20 * layer.load_beats() + layer.rounds() * (3000 + 2 * late_max);
+    return 20000 + 20 * layer.load_beats() + 40 * (2 * product_gates(layer) + 60)
+           + layer.rounds() * (3000 + 2 * late_max) + (layer.c > 4 ? 3 * evaluation_cycles(layer) : 0);
+  endfunction
+
+  function automatic void random_mix(gkr_layer layer);
+    int mul_percent;
+    int add_percent;
+    int pass_percent;
+    mul_percent  = $urandom_range(0, 70);
+    add_percent  = $urandom_range(0, 100 - mul_percent);
+    pass_percent = $urandom_range(0, 100 - mul_percent - add_percent);
+    layer.randomize_all(mul_percent, add_percent, pass_percent);
   endfunction
 
   function automatic gkr_layer random_layer(int max_values, int min_c = 4);
@@ -869,8 +954,8 @@ module gkr_tile_tb;
       bits = 13;
     bits = $urandom_range(min_c + 1, bits);
     c = $urandom_range(bits - 8 > min_c ? bits - 8 : min_c, bits - 1);
-    layer = new(c, bits - c, $urandom_range(1, 8));
-    layer.randomize_all(35, 35);
+    layer = new(c, bits - c, $urandom_range(1, bits - c + 2 > 8 ? 8 : bits - c + 2));
+    random_mix(layer);
     return layer;
   endfunction
 
@@ -891,21 +976,26 @@ module gkr_tile_tb;
     finish_run();
   endtask
 
+  // consistent: the layer's values are the outputs of the layer below it, so a chained layer's
+  // claim from the last final beat must equal its outputs' extension
   task automatic start_layer(gkr_layer layer, bit consistent = 1'b0, bit write_shape = 1'b1,
                              bit loose_error = 1'b0);
     beat_t          beats [$];
     expected_beat   entry;
     challenge_offer offer;
-    string          message;
+    gf_t            layer_claim;
     int             roll;
     int             taken_before;
 
     layer.evaluate();
-    message = layer.check_rules();
-    if (message != "")
-      fail({"model: ", message});
-    if (consistent && last_completed != null && layer.layer_sum != last_completed.final_value)
-      fail("model: S of a chained layer differs from the last V(r_p, r_x)");
+    layer_claim = layer.layer_sum;
+    if (layer.chain && consistent) begin
+      layer_claim = final_at_x ^ gf_mul(layer.rho, final_at_y);
+      if (layer_claim != layer.layer_sum)
+        fail("model: the claim from the last final beat differs from the chained layer's outputs");
+    end
+    verifier.begin_layer(layer, layer_claim);
+    corrupt_seen = 1'b0;
 
     if (write_shape)
       reg_write(ADDR_SHAPE, shape_word(layer.c, layer.s, layer.t));
@@ -914,19 +1004,19 @@ module gkr_tile_tb;
     round_beats_seen = 0;
     challenges_taken = 0;
     layers_started++;
-    for (int k = 0; k <= layer.rounds(); k++) begin
+    for (int i = 0; i < layer.beat_count(); i++) begin
       entry = new();
-      entry.data = k < layer.rounds() ? layer.round_beat(k, layers_started, layer.wiring_error)
-                                      : layer.final_beat(layers_started, layer.wiring_error);
-      entry.round       = k;
+      entry.data        = layer.beat_of(i, layers_started, layer.wiring_error);
+      entry.index       = i;
       entry.layer       = layer;
       entry.loose_error = loose_error;
-      entry.consistent  = consistent;
       expected_beats.push_back(entry);
     end
-    for (int k = 0; k < layer.rounds(); k++) begin
+
+    // rho of a chained layer first, offered with no beat to wait for
+    for (int k = layer.chain ? -1 : 0; k < layer.rounds(); k++) begin
       offer = new();
-      offer.value = layer.challenge[k];
+      offer.value = k < 0 ? layer.rho : layer.challenge[k];
       offer.round = k;
       roll = $urandom_range(0, 99);
       offer.mode  = roll < early_percent ? CHALLENGE_EARLY
@@ -947,9 +1037,9 @@ module gkr_tile_tb;
     end
 
     load_expected = beats.size();
-    layer_rounds  = layer.rounds();
+    layer_rounds  = layer.rounds() + layer.chain;
+    chain_start   = layer.chain;
     reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_START | (layer.chain ? CTRL_CHAIN : 32'h0));
-    start_cycle = write_cycle;
     if (!preload)
       foreach (beats[i])
         load_queue.push_back(beats[i]);
@@ -977,20 +1067,21 @@ module gkr_tile_tb;
     if (load_queue.size() != 0)
       fail($sformatf("%0d load beats not taken at the end of the layer", load_queue.size()));
     layers_completed++;
-    rounds_completed += layer.rounds();
+    rounds_completed += layer.rounds() + layer.chain;
     layer_rounds = 0;
-    last_completed = layer;
     wait_idle();
+    check_reg(ADDR_STATUS, {29'h0, shadow_enabled, 2'b00}, STATUS_MASK);
     check_reg(ADDR_LAYERS, layers_completed);
     check_reg(ADDR_ROUNDS, rounds_completed);
-    check_reg(ADDR_ERROR, {27'h0, expected_error});
+    check_reg(ADDR_ERROR, {28'h0, expected_error});
     check_round_cycles(layer);
   endtask
 
-  // A layer with full banks sets ROUND_CYCLES, and any other leaves it as it was. Round 0 begins
-  // after the last load beat, and round 1 reads its bank before its beat is sent.
+  // A layer with full banks sets ROUND_CYCLES, and any other leaves it as it was. The count
+  // holds round 0's evaluation and its 256 binding reads, and ends before round 1's beat.
   task automatic check_round_cycles(gkr_layer layer);
     bit [31:0] count;
+    int        least;
     reg_read(ADDR_ROUND_CYCLES, count);
     if (!layer.full_banks()) begin
       if (count != round_cycles_kept)
@@ -998,9 +1089,10 @@ module gkr_tile_tb;
                        count, round_cycles_kept));
       return;
     end
-    if (count < FULL_ROUND_MIN || longint'(count) > round_one_cycle - load_done_cycle)
+    least = evaluation_cycles(layer) - 6 + 256;
+    if (count < least || longint'(count) > round_one_cycle - load_done_cycle)
       fail($sformatf("ROUND_CYCLES reads %0d, outside %0d to the %0d cycles from the last load beat to round 1",
-                     count, FULL_ROUND_MIN, round_one_cycle - load_done_cycle));
+                     count, least, round_one_cycle - load_done_cycle));
     if (round_cycles_max > 0 && count > round_cycles_max)
       fail($sformatf("ROUND_CYCLES reads %0d, more than %0d", count, round_cycles_max));
     round_cycles_kept = count;
@@ -1020,8 +1112,8 @@ module gkr_tile_tb;
     wait_cycles(16);
     if (error_bit >= 0)
       expected_error[error_bit] = 1'b1;
-    check_reg(ADDR_STATUS, {29'h0, shadow_enabled, 2'b00}, 32'h7);
-    check_reg(ADDR_ERROR, {27'h0, expected_error});
+    check_reg(ADDR_STATUS, {29'h0, shadow_enabled, 2'b00}, STATUS_MASK);
+    check_reg(ADDR_ERROR, {28'h0, expected_error});
     check_reg(ADDR_LAYERS, layers_completed);
     if (load_transfers != taken_before)
       fail($sformatf("load beat taken after a START that was refused (CTRL %h)", control));
@@ -1029,6 +1121,7 @@ module gkr_tile_tb;
     wait_cycles(2);
   endtask
 
+  // Bit 4 is reserved and reads 0
   task automatic clear_errors();
     reg_write(ADDR_ERROR, 32'h1F);
     check_reg(ADDR_ERROR, 32'h0);
@@ -1042,7 +1135,7 @@ module gkr_tile_tb;
   endtask
 
   task automatic check_core_cleared();
-    check_reg(ADDR_STATUS, 32'h0, 32'h7);
+    check_reg(ADDR_STATUS, 32'h0, STATUS_MASK);
     check_reg(ADDR_ERROR, 32'h0);
     check_reg(ADDR_LAYERS, 32'h0);
     check_reg(ADDR_ROUNDS, 32'h0);
@@ -1065,9 +1158,8 @@ module gkr_tile_tb;
     if (expected_beats.size() > 0) begin
       front = expected_beats[0];
       reg_read(ADDR_STATUS, status);
-      if (status[2:0] != 3'b101 || status[15:8] != 8'(front.round)
-          || status[17:16] != phase_of(front.layer.c, front.layer.s, front.round))
-        fail($sformatf("STATUS %h while the beat of round %0d waits", status, front.round));
+      if (status[2:0] != 3'b101 || status[15:8] != front.data[199:192] || status[18:16] != front.data[202:200])
+        fail($sformatf("STATUS %h while the %s waits", status, beat_name(front.layer, front.index)));
     end
     result_block = 1'b0;
   endtask
@@ -1113,6 +1205,8 @@ module gkr_tile_tb;
           axi_read(ADDR_STATUS, 1'b0, data, response, done);
           if (done && (response != RESP_OKAY || (data & ~STATUS_MASK) != 0))
             fail($sformatf("STATUS reads %h", data));
+          if (done && !data[0] && data[18:8] != 0)
+            fail($sformatf("STATUS reads %h: round or phase not 0 while BUSY is 0", data));
         end
         2: begin
           reset_mark = core_resets;
@@ -1171,6 +1265,47 @@ module gkr_tile_tb;
     wait_cycles(3);
   endtask
 
+  // Waits in a running layer for the middle of the K* formation by the design's cycle estimate,
+  // for just after a challenge of the lane rounds or of either gate phase, or for offset cycles
+  // after the last binding read of round 0
+  task automatic wait_for_phase(gkr_layer layer, int aim, int offset = 0);
+    int first;
+    int words;
+    first = layer.chain;
+    case (aim)
+      AIM_PRODUCT_TABLE: begin
+        while (challenges_taken < first + layer.c - 4)
+          wait_cycles(1);
+        wait_cycles(2 * layer.gates() + 200 + 8 * (2 * product_gates(layer) + 50));
+        if (round_beats_seen != layer.c - 4)
+          fail($sformatf("bench: %0d beats before the aim at K* formation, %0d expected", round_beats_seen,
+                         layer.c - 4));
+      end
+      AIM_LANE_ROUNDS: begin
+        while (challenges_taken < first + layer.c - 2)
+          wait_cycles(1);
+        wait_cycles(3);
+      end
+      AIM_FIRST_INPUT: begin
+        while (challenges_taken < first + layer.c + 1)
+          wait_cycles(1);
+        wait_cycles(3);
+      end
+      AIM_SECOND_INPUT: begin
+        while (challenges_taken < first + layer.c + layer.s + 1)
+          wait_cycles(1);
+        wait_cycles(3);
+      end
+      default: begin
+        while (challenges_taken < first + 1)
+          wait_cycles(1);
+        words = layer.copies() * layer.gates() / 32;
+        while (cycle < challenge_cycle + words + offset)
+          wait_cycles(1);
+      end
+    endcase
+  endtask
+
   task automatic default_policy();
     load_gap_percent     = 0;
     result_stall_percent = 0;
@@ -1182,6 +1317,7 @@ module gkr_tile_tb;
     preload              = 1'b0;
     write_order          = 0;
     response_delay_max   = 0;
+    round_cycles_max     = 0;
   endtask
 
   task automatic busy_policy();
@@ -1198,21 +1334,24 @@ module gkr_tile_tb;
   // Runs
   // ==========================================================================
 
-  // Two chained layers with full banks, the transcript engine answering at once
+  // Two chained layers with full banks, the transcript engine answering at once: a narrowing
+  // layer in which every input feeds one gate, then a constant-width one in which every input
+  // feeds an ADD and a MUL gate
   task automatic test_workload();
-    gkr_layer  upper;
-    gkr_layer  lower;
-    bit [31:0] first_count;
-    real       peak_from_ns;
-    real       peak_to_ns;
+    gkr_layer upper;
+    gkr_layer lower;
+    real      peak_from_ns;
+    real      peak_to_ns;
 
     default_policy();
     round_cycles_max = FULL_ROUND_MAX;
     check_reg(ADDR_ROUND_CYCLES, 32'h0);
-    upper = new(9, 4, 4);
-    upper.randomize_all(50, 40);
-    lower = new(9, 4, 4);
-    lower.randomize_all(50, 40);
+    upper = new(6, 7, 6);
+    upper.randomize_all(50, 50, 0);
+    upper.wire_each_input_once($urandom_range(32, 40));
+    lower = new(6, 7, 7);
+    lower.randomize_all(50, 50, 0);
+    lower.wire_linear_and_product();
     upper.take_outputs_of(lower);
 
     // Power window over the binding of round 0 and the evaluation of round 1, with all lanes busy
@@ -1230,41 +1369,100 @@ module gkr_tile_tb;
     finish_layer(upper);
     $display("FIGURE peak_from_ns %0.3f", peak_from_ns);
     $display("FIGURE peak_to_ns %0.3f", peak_to_ns);
-    first_count = round_cycles_kept;
+    $display("FIGURE copy_round_cycles %0d", round_cycles_kept);
 
-    lower.chain_from(upper);
+    round_cycles_max = 0;
+    lower.chain_from(upper, random_nonzero());
     run_layer(lower, 1'b1);
-    $display("FIGURE copy_round_cycles %0d", first_count > round_cycles_kept ? first_count : round_cycles_kept);
+    $display("FIGURE copy_round_cycles_wide %0d", round_cycles_kept);
   endtask
 
   task automatic test_shapes();
     gkr_layer layer;
+    int       shapes [5][3] = '{'{4, 1, 0}, '{4, 8, 8}, '{5, 8, 8}, '{12, 1, 2}, '{11, 2, 2}};
 
     default_policy();
     prompt_delay = -1;
 
-    // Every input of 256 ADD gates
-    layer = new($urandom_range(4, 5), 8, 8);
-    layer.randomize_all(100, 0);
-    run_layer(layer);
-
-    for (int i = 0; i < 10; i++) begin
-      layer = random_layer(i < 4 ? 512 : 1024, i < 5 ? 6 : 4);
-      $display("shapes: layer %0d c %0d s %0d t %0d", i, layer.c, layer.s, layer.t);
+    // Shape limits: fewest copy and gate bits, 256 gates, and C * G = 8192 both ways
+    foreach (shapes[i]) begin
+      layer = new(shapes[i][0], shapes[i][1], shapes[i][2] > 0 ? shapes[i][2] : $urandom_range(1, 8));
+      random_mix(layer);
+      $display("shapes: c %0d s %0d t %0d", layer.c, layer.s, layer.t);
       run_layer(layer);
     end
 
-    // Shape extremes: one gate bit, most copy bits
-    layer = new(12, 1, $urandom_range(1, 8));
-    layer.randomize_all(40, 40);
-    run_layer(layer);
+    for (int i = 0; i < 6; i++) begin
+      layer = random_layer(i < 3 ? 512 : 1024, i < 3 ? 6 : 4);
+      $display("shapes: layer %0d c %0d s %0d t %0d", i, layer.c, layer.s, layer.t);
+      run_layer(layer);
+    end
+  endtask
+
+  // Gates that share inputs: squares, ADD of an input with itself, and one input read by a
+  // PASS, an ADD and a MUL gate, over a few inputs only
+  function automatic void wire_shared_inputs(gkr_layer layer);
+    int pool;
+    int x;
+    pool = layer.gates() < 4 ? layer.gates() : 4;
+    for (int g = 0; g < layer.outputs(); g++) begin
+      layer.kind[g] = g % 4 == 0 ? KIND_MUL : 2'($urandom_range(1, 3));
+      layer.in0[g]  = 8'($urandom_range(0, pool - 1));
+      layer.in1[g]  = 8'($urandom_range(0, pool - 1));
+      if (g % 8 == 1)
+        layer.in1[g] = layer.in0[g];
+      if (layer.kind[g] == KIND_PASS)
+        layer.in1[g] = 8'($urandom_range(layer.gates(), 255));
+    end
+    x = $urandom_range(0, pool - 1);
+    layer.kind[0] = KIND_MUL;
+    layer.in0[0]  = 8'(x);
+    layer.in1[0]  = 8'(x);
+    layer.kind[1] = KIND_PASS;
+    layer.in0[1]  = 8'(x);
+    layer.kind[2] = KIND_ADD;
+    layer.in0[2]  = 8'(x);
+    layer.in1[2]  = 8'(x);
+    layer.kind[3] = KIND_MUL;
+    layer.in0[3]  = 8'((x + 1) % pool);
+    layer.in1[3]  = 8'(x);
+  endfunction
+
+  // Layers of each kind and mix, with one claim or two
+  task automatic test_kinds();
+    gkr_layer layer;
+    int       mixes [6][3] = '{'{100, 0, 0}, '{0, 100, 0}, '{0, 0, 50}, '{0, 0, 0}, '{40, 30, 20},
+                               '{0, 60, 40}};
+    string    names [6]    = '{"all MUL", "all ADD", "PASS and NONE", "all NONE", "mixed",
+                               "ADD and PASS"};
+
+    default_policy();
+    prompt_delay = -1;
+
+    foreach (mixes[i]) begin
+      layer = new($urandom_range(5, 6), $urandom_range(2, 4), $urandom_range(2, 4));
+      layer.randomize_all(mixes[i][0], mixes[i][1], mixes[i][2]);
+      layer.rho = i % 2 == 0 ? random_nonzero() : 64'h0;
+      $display("kinds: %s, c %0d s %0d t %0d, %0s", names[i], layer.c, layer.s, layer.t,
+               layer.rho == 0 ? "one claim" : "two claims");
+      run_layer(layer);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      layer = new(5, 3, 4 + i);
+      layer.randomize_all(0, 0, 0);
+      wire_shared_inputs(layer);
+      layer.rho = random_nonzero();
+      $display("kinds: shared inputs, c %0d s %0d t %0d", layer.c, layer.s, layer.t);
+      run_layer(layer);
+    end
   endtask
 
   task automatic test_chain();
-    gkr_layer layers [4];
+    gkr_layer layers [5];
     gkr_layer fresh;
     gkr_layer follower;
-    int       gate_bits [4] = '{3, 2, 4, 2};
+    int       gate_bits [5] = '{3, 2, 4, 2, 3};
     int       output_bits;
 
     default_policy();
@@ -1275,14 +1473,14 @@ module gkr_tile_tb;
     refused_start(CTRL_ENABLE | CTRL_START | CTRL_CHAIN, ERROR_CHAIN);
     clear_errors();
 
-    // A circuit of four layers, each fed by the next
+    // A circuit of five layers, each fed by the next
     output_bits = 2;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       layers[i] = new(6, gate_bits[i], output_bits);
-      layers[i].randomize_all(40, 40);
+      random_mix(layers[i]);
       output_bits = gate_bits[i];
     end
-    for (int i = 2; i >= 0; i--)
+    for (int i = 3; i >= 0; i--)
       layers[i].take_outputs_of(layers[i + 1]);
 
     run_layer(layers[0]);
@@ -1294,27 +1492,34 @@ module gkr_tile_tb;
     refused_start(CTRL_ENABLE | CTRL_START | CTRL_CHAIN, ERROR_CHAIN);
     clear_errors();
 
-    for (int i = 1; i < 4; i++) begin
-      layers[i].chain_from(layers[i - 1]);
+    // Two claims each, rho offered early, late or at once
+    for (int i = 1; i < 5; i++) begin
+      layers[i].chain_from(layers[i - 1], random_nonzero());
+      early_percent = i == 2 ? 100 : 0;
+      late_percent  = i == 3 ? 100 : 0;
+      $display("chain: layer %0d c %0d s %0d t %0d", i, layers[i].c, layers[i].s, layers[i].t);
       run_layer(layers[i], 1'b1);
     end
+    early_percent = 0;
+    late_percent  = 0;
 
     // A loaded layer becomes the next chain's source
     fresh = new(5, 3, 2);
-    fresh.randomize_all(40, 40);
+    random_mix(fresh);
     follower = new(5, 2, 3);
-    follower.randomize_all(40, 40);
+    random_mix(follower);
     fresh.take_outputs_of(follower);
     run_layer(fresh);
     reg_write(ADDR_SHAPE, shape_word(5, 2, 2));
     refused_start(CTRL_ENABLE | CTRL_START | CTRL_CHAIN, ERROR_CHAIN);
-    follower.chain_from(fresh);
+    follower.chain_from(fresh, random_nonzero());
     run_layer(follower, 1'b1);
     clear_errors();
   endtask
 
   task automatic test_backpressure();
     gkr_layer layer;
+    gkr_layer follower;
 
     default_policy();
     busy_policy();
@@ -1354,6 +1559,14 @@ module gkr_tile_tb;
       end
       finish_layer(layer);
     end
+
+    // A chained layer whose load waits at the port from before START, and so before its rho
+    follower = new(layer.c, $urandom_range(1, 9 - layer.c), layer.s);
+    random_mix(follower);
+    follower.chain_from(layer, random_nonzero());
+    preload = 1'b1;
+    run_layer(follower);
+    preload = 1'b0;
     stop_traffic();
   endtask
 
@@ -1478,9 +1691,9 @@ module gkr_tile_tb;
     reg_write(ADDR_SHAPE, shape_word(5, 1, 1));
     refused_start(CTRL_ENABLE | CTRL_START | CTRL_CHAIN, ERROR_CHAIN);
     reg_write(ADDR_ERROR, 32'h0);
-    check_reg(ADDR_ERROR, {27'h0, expected_error});
+    check_reg(ADDR_ERROR, {28'h0, expected_error});
     reg_write(ADDR_ERROR, 32'h1F, 4'b0000);
-    check_reg(ADDR_ERROR, {27'h0, expected_error});
+    check_reg(ADDR_ERROR, {28'h0, expected_error});
     reg_write(ADDR_ERROR, 32'h1 << ERROR_CHAIN);
     check_reg(ADDR_ERROR, 32'h1 << ERROR_SHAPE);
     clear_errors();
@@ -1489,7 +1702,7 @@ module gkr_tile_tb;
     // status reads, and a stall with ENABLE 0 during the load and in a round
     busy_policy();
     layer = new(6, 3, 3);
-    layer.randomize_all(40, 40);
+    layer.randomize_all(30, 30, 25);
     next = random_layer(256);
     start_layer(layer, 1'b0, 1'b1, 1'b1);
     reg_write(ADDR_SHAPE, shape_word(next.c, next.s, next.t));
@@ -1498,7 +1711,7 @@ module gkr_tile_tb;
     reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_START);
     expected_error[ERROR_BUSY] = 1'b1;
     wait_cycles(8);
-    check_reg(ADDR_ERROR, {27'h0, expected_error});
+    check_reg(ADDR_ERROR, {28'h0, expected_error});
 
     wait_cycles(30);
     reg_write(ADDR_CTRL, 32'h0);
@@ -1529,7 +1742,8 @@ module gkr_tile_tb;
   endtask
 
   // rst_n in mid-traffic: 0 load, 1 round, 2 result waiting, 3 tile waiting for a challenge,
-  // 4 challenge waiting at the port, 5 final beat waiting
+  // 4 challenge waiting at the port, 5 final beat waiting, 6 K* formation, 7 lane rounds,
+  // 8 gate phase 1, 9 gate phase 2, 10 to 12 the lanes' BIND writes after round 0
   task automatic core_reset_case(int scenario, real offset_ns, bit from_falling);
     gkr_layer layer;
     gkr_layer after;
@@ -1540,8 +1754,8 @@ module gkr_tile_tb;
     reg_write(ADDR_SHAPE, shape_word(3, 1, 1));
     refused_start(CTRL_ENABLE | CTRL_START, ERROR_SHAPE);
 
-    layer = new(6, 2, 3);
-    layer.randomize_all(40, 40);
+    layer = new(6, scenario < 6 ? 2 : 3, 3);
+    layer.randomize_all(30, 30, 25);
     if (scenario == 3) begin
       late_percent = 100;
       late_min = 200;
@@ -1580,7 +1794,7 @@ module gkr_tile_tb;
           wait_cycles(1);
         wait_cycles(3);
       end
-      default: begin
+      5: begin
         while (round_beats_seen < layer.rounds())
           wait_cycles(1);
         #(drive_ns / 2.0);
@@ -1589,6 +1803,11 @@ module gkr_tile_tb;
           wait_cycles(1);
         wait_cycles(2);
       end
+      6: wait_for_phase(layer, AIM_PRODUCT_TABLE);
+      7: wait_for_phase(layer, AIM_LANE_ROUNDS);
+      8: wait_for_phase(layer, AIM_FIRST_INPUT);
+      9: wait_for_phase(layer, AIM_SECOND_INPUT);
+      default: wait_for_phase(layer, AIM_BIND_WRITE, 3 * (scenario - 9));
     endcase
 
     // Register reads and writes go on across the reset
@@ -1615,15 +1834,15 @@ module gkr_tile_tb;
   endtask
 
   task automatic test_reset_core();
-    real offsets [6] = '{0.08, 0.35, 0.1, 0.4, 0.7, 0.2};
-    bit  falling [6] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    real offsets [13] = '{0.08, 0.35, 0.1, 0.4, 0.7, 0.2, 0.15, 0.6, 0.3, 0.05, 0.25, 0.5, 0.1};
+    bit  falling [13] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
     gkr_layer layer;
 
     // ROUND_CYCLES is set here and cleared by the first reset
-    layer = new(8, 5, $urandom_range(1, 8));
-    layer.randomize_all(40, 40);
+    layer = new(8, 5, $urandom_range(1, 6));
+    layer.randomize_all(30, 30, 25);
     run_layer(layer);
-    for (int scenario = 0; scenario < 6; scenario++) begin
+    for (int scenario = 0; scenario < 13; scenario++) begin
       $display("reset_core: case %0d, offset %0.2f of the period after a %0s clk edge", scenario,
                offsets[scenario], falling[scenario] ? "falling" : "rising");
       core_reset_case(scenario, offsets[scenario] * period_ns, falling[scenario]);
@@ -1641,7 +1860,7 @@ module gkr_tile_tb;
     busy_policy();
     late_percent = 40;
     layer = new(6, 3, 3);
-    layer.randomize_all(40, 40);
+    layer.randomize_all(30, 30, 25);
     start_layer(layer);
     response_delay_max = 3;
     write_order = 3;
@@ -1680,8 +1899,20 @@ module gkr_tile_tb;
     check_reg(ADDR_SHAPE, 32'h0);
     check_reg(ADDR_SCRATCH, 32'h0);
     check_reg(ADDR_CTRL, CTRL_ENABLE);
-    check_reg(ADDR_STATUS, 32'h4, 32'h7);
-    check_reg(ADDR_ERROR, {27'h0, expected_error});
+    check_reg(ADDR_STATUS, 32'h4, STATUS_MASK);
+    check_reg(ADDR_ERROR, {28'h0, expected_error});
+
+    // One reset in each phase of a layer, which goes on to its end
+    default_policy();
+    layer = new(6, 3, 3);
+    layer.randomize_all(30, 30, 25);
+    start_layer(layer);
+    for (int aim = AIM_PRODUCT_TABLE; aim <= AIM_SECOND_INPUT; aim++) begin
+      wait_for_phase(layer, aim);
+      axi_reset_pulse((0.15 + 0.2 * aim) * period_ns, aim % 2 == 1, aim % 3);
+    end
+    finish_layer(layer);
+    check_reg(ADDR_SHAPE, 32'h0);
 
     default_policy();
     after = random_layer(256);
@@ -1758,7 +1989,7 @@ module gkr_tile_tb;
     busy_policy();
     reg_write(ADDR_SCRATCH, 32'h5A5A_A5A5);
     layer = new(6, 3, 3);
-    layer.randomize_all(40, 40);
+    layer.randomize_all(30, 30, 25);
     start_layer(layer);
     traffic_on = 1'b1;
     pulsing = 1'b1;
@@ -1774,6 +2005,17 @@ module gkr_tile_tb;
     stop_traffic();
     wait (test_rst_n === 1'b1);
 
+    // One reset in each phase of a layer, which goes on to its end
+    default_policy();
+    layer = new(6, 3, 3);
+    layer.randomize_all(30, 30, 25);
+    start_layer(layer);
+    for (int aim = AIM_PRODUCT_TABLE; aim <= AIM_SECOND_INPUT; aim++) begin
+      wait_for_phase(layer, aim);
+      test_reset_pulse(4 + aim);
+    end
+    finish_layer(layer);
+
     // A whole layer with the slot generator held in reset
     @(negedge test_clk);
     test_rst_n = 1'b0;
@@ -1782,7 +2024,7 @@ module gkr_tile_tb;
     @(negedge test_clk);
     test_rst_n = 1'b1;
     check_kept_registers();
-    check_reg(ADDR_STATUS, 32'h4, 32'h7);
+    check_reg(ADDR_STATUS, 32'h4, STATUS_MASK);
   endtask
 
   // Switches test_mode while clk, axi_clk and the slot clocks are low, so that no clock mux
@@ -1856,22 +2098,20 @@ module gkr_tile_tb;
     check_core_cleared();
     default_policy();
     layer = new(5, 2, 3);
-    layer.randomize_all(40, 40);
+    layer.randomize_all(30, 30, 25);
     run_layer(layer);
   endtask
 
   task automatic test_errors();
     gkr_layer layer;
-    int       polls;
-    bit [31:0] status;
-    bit [31:0] count;
+    int       index;
 
     default_policy();
     prompt_delay = -1;
 
-    // Inputs past the gates in entries whose kind reads them
-    layer = new(5, 3, 3);
-    layer.randomize_all(40, 40);
+    // Inputs past the gates in entries whose kind reads them: each such gate is left out whole
+    layer = new(5, 3, 4);
+    layer.randomize_all(30, 30, 25);
     layer.kind[0] = KIND_PASS;
     layer.in0[0]  = 8'd200;
     layer.kind[1] = KIND_ADD;
@@ -1880,6 +2120,26 @@ module gkr_tile_tb;
     layer.kind[2] = KIND_ADD;
     layer.in0[2]  = 8'd8;
     layer.in1[2]  = 8'd1;
+    layer.kind[3] = KIND_MUL;
+    layer.in0[3]  = 8'd2;
+    layer.in1[3]  = 8'd255;
+    layer.kind[4] = KIND_MUL;
+    layer.in0[4]  = 8'd12;
+    layer.in1[4]  = 8'd2;
+    layer.kind[5] = KIND_MUL;
+    layer.in0[5]  = 8'd2;
+    layer.in1[5]  = 8'd3;
+    run_layer(layer);
+    if (!layer.wiring_error)
+      fail("model: no wiring error");
+    clear_errors();
+
+    // A lone MUL gate past the gates among linear ones
+    layer = new(6, 2, 3);
+    layer.randomize_all(0, 60, 30);
+    layer.kind[5] = KIND_MUL;
+    layer.in0[5]  = 8'd1;
+    layer.in1[5]  = 8'($urandom_range(4, 255));
     run_layer(layer);
     if (!layer.wiring_error)
       fail("model: no wiring error");
@@ -1887,7 +2147,7 @@ module gkr_tile_tb;
 
     // Inputs past the gates only where no kind reads them
     layer = new(5, 3, 3);
-    layer.randomize_all(40, 40);
+    layer.randomize_all(30, 30, 25);
     layer.kind[0] = KIND_PASS;
     layer.in0[0]  = 8'd2;
     layer.in1[0]  = 8'd255;
@@ -1898,52 +2158,33 @@ module gkr_tile_tb;
     if (layer.wiring_error)
       fail("model: wiring error where none is expected");
 
-    // A MUL gate ends the layer with ERROR.KIND, and any beats carry the error bit
-    layer = new(5, 2, 3);
-    layer.randomize_all(40, 40);
-    layer.kind[$urandom_range(0, 7)] = KIND_MUL;
-    layer.evaluate();
-    begin
-      beat_t beats [$];
-      challenge_offer offer;
-      layer.load_stream(beats);
-      reg_write(ADDR_SHAPE, shape_word(layer.c, layer.s, layer.t));
-      accept_any_beat = 1'b1;
-      loose_beats = 0;
-      round_beats_seen = 0;
-      challenges_taken = 0;
-      for (int k = 0; k < layer.rounds(); k++) begin
-        offer = new();
-        offer.value = layer.challenge[k];
-        offer.round = k;
-        offer.mode  = CHALLENGE_PROMPT;
-        offer.delay = 1;
-        challenge_queue.push_back(offer);
-      end
-      reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_START);
-      layers_started++;
-      foreach (beats[i])
-        load_queue.push_back(beats[i]);
-      polls = 0;
-      do begin
-        wait_cycles(50);
-        reg_read(ADDR_STATUS, status);
-        polls++;
-      end while (status[0] && polls < 400);
-      if (status[0])
-        fail("layer with a MUL gate does not end");
-      expected_error[ERROR_KIND] = 1'b1;
-      check_reg(ADDR_ERROR, {27'h0, expected_error});
-      $display("errors: the MUL layer took %0d of %0d load beats and sent %0d beats",
-               beats.size() - load_queue.size(), beats.size(), loose_beats);
-      accept_any_beat = 1'b0;
-      withdraw_pending();
-      reg_read(ADDR_LAYERS, count);
-      layers_completed = count;
-      reg_read(ADDR_ROUNDS, count);
-      rounds_completed = count;
+    // ERROR bit 4 is reserved: a MUL layer leaves it 0, and writing it changes nothing
+    reg_write(ADDR_ERROR, 32'h10);
+    check_reg(ADDR_ERROR, 32'h0);
+
+    // A corrupted word in the bench's copy of a copy round's, the CLAIM and a gate phase 2 beat.
+    // The run passes only if the model comparison and the verifier both reject it.
+    for (int i = 0; i < 3; i++) begin
+      layer = new(6, 3, 3);
+      layer.randomize_all(40, 30, 20);
+      layer.rho = random_nonzero();
+      index = i == 0 ? 0 : i == 1 ? layer.claim_index() : layer.claim_index() + 2;
+      corrupt_index   = index;
+      corrupt_word    = corruption_word(layer, index);
+      rejections       = 0;
+      model_rejection  = 1'b0;
+      verifier_verdict = "";
+      run_layer(layer);
+      corrupt_index = -1;
+      if (!corrupt_seen)
+        fail($sformatf("bench: the %s to corrupt was not received", beat_name(layer, index)));
+      else if (!model_rejection || verifier_verdict == "")
+        fail($sformatf("word %0d of the %s corrupted and passed the %s", corrupt_word, beat_name(layer, index),
+                       model_rejection ? "verifier" : "model comparison"));
+      else
+        $display("errors: word %0d of the %s corrupted, rejected by the model comparison and %0d verifier checks, first %s",
+                 corrupt_word, beat_name(layer, index), rejections - 1, verifier_verdict);
     end
-    clear_errors();
 
     // The tile goes on as before
     layer = random_layer(512);
@@ -1956,7 +2197,7 @@ module gkr_tile_tb;
 
   initial begin : watchdog
     real limit_us;
-    limit_us = 100.0;
+    limit_us = 400.0;
     #(limit_us * 1000.0);
     fail("watchdog: the run did not finish");
     finish_run();
@@ -1979,7 +2220,7 @@ module gkr_tile_tb;
       seed = 1;
     void'($urandom(seed));
 
-    message = self_test(5, 2, 3);
+    message = self_test();
     if (message != "")
       fail({"model self-test: ", message});
 
@@ -1988,6 +2229,7 @@ module gkr_tile_tb;
     case (test)
       "workload":     test_workload();
       "shapes":       test_shapes();
+      "kinds":        test_kinds();
       "chain":        test_chain();
       "backpressure": begin
         test_backpressure();

@@ -28,6 +28,22 @@ reset-x:
 	@grep '^RESET-X PASS' $(RESET_X_DIR)/sim.log || { echo "$(RESET_X_DIR)/sim.log: no pass line"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Slot clocks in test mode
+# ----------------------------------------------------------------------------
+
+# The RTL has no scan chains, so the slot pulses are checked at the clock
+# pins of the partitions and the top's registers.
+SLOT_DIR := $(CHECK_DIR)/slot_clocks
+
+.PHONY: slot-clocks
+slot-clocks:
+	@mkdir -p $(SLOT_DIR)
+	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' && \
+	  printf '%s\n' $(SRAM_MODELS) $(KIT_MODELS) tests/slot_clock_tb.sv; } > $(SLOT_DIR)/files.f
+	$(call run_sim,$(SLOT_DIR)/files.f,slot_clock_tb,$(SLOT_DIR)/sim.log,)
+	@grep '^SLOTS PASS' $(SLOT_DIR)/sim.log || { echo "$(SLOT_DIR)/sim.log: no pass line"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
