@@ -33,8 +33,8 @@ signoff: partition-final partition-abstract tile-final tile-bumps
 
 # Scan shift and SLVT share on the final netlists, flat timing, the
 # four-state reset check, the slot clocks, the partition bench with its
-# bank probe, the
-# reset release proof and the worst shift slot's bound at both levels
+# bank probe, the reset release proof and the worst shift slot's bound at
+# both levels
 own-checks:
 	status=0; \
 	$(MAKE) scan-sim-partition SCAN_PART_NETLIST=$(PART_DIR)/6_final.v || status=1; \
