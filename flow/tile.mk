@@ -13,7 +13,7 @@ TILE_FINAL   := $(TILE_DIR)/6_final
 TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/timing.tcl flow/tile/port_buffers.tcl
 TILE_ORDER   := flow/tile/pin_order.txt
 TILE_REPORTS := flow/tile/region_usage.tcl flow/tile/summary.tcl
-TILE_HOLD_PINS := flow/tile/part0_hold_pins.txt
+TILE_HOLD_PINS := $(TILE_DIR)/part0_hold_pins.txt
 
 # The partition enters as a hardened block, by the abstract and the timing
 # views that its own flow writes. The top does not rebuild them: a tile run
@@ -22,6 +22,8 @@ PART_LEF      ?= $(PART_ABSTRACT)
 PART_LIB      ?= $(PART_VIEW_DIR)/$(PART)_slow.lib
 PART_FAST_LIB ?= $(PART_VIEW_DIR)/$(PART)_fast.lib
 PART_GDS      ?= $(PART_DIR)/6_final.gds
+PART_NETLIST  ?= $(PART_DIR)/6_final.v
+PART_SPEF     ?= $(PART_DIR)/6_final.spef
 
 TILE_ROUTING_LAYERS := M2-M7
 TILE_SCAN_CHAINS    := 7
@@ -98,17 +100,44 @@ $(eval $(call tile_stage,3_2_detail_place,flow/tile/detail_place.tcl,$(TILE_DIR)
 $(eval $(call tile_stage,4_1_clock_tree,flow/tile/clock_tree.tcl,$(TILE_PLACED).odb $(PART_FAST_LIB),$(TILE_CORNERS)))
 $(eval $(call tile_stage,5_1_global_route,flow/tile/global_route.tcl,$(TILE_DIR)/4_1_clock_tree.odb $(TILE_REPORTS),$(TILE_CORNERS)))
 $(eval $(call tile_stage,5_2_detail_route,flow/tile/detail_route.tcl,$(TILE_DIR)/5_1_global_route.odb,$(TILE_CORNERS)))
-$(eval $(call tile_stage,5_3_eco,flow/tile/eco.tcl,$(TILE_DIR)/5_2_detail_route.odb $(TILE_HOLD_PINS),$(TILE_CORNERS)))
+$(eval $(call tile_stage,5_3_eco,flow/tile/eco.tcl,$(TILE_DIR)/5_2_detail_route.odb $(TILE_HOLD_PINS),$(TILE_CORNERS) HOLD_PINS=$(TILE_HOLD_PINS)))
 $(eval $(call tile_stage,5_4_fill,flow/tile/fill.tcl,$(TILE_DIR)/5_3_eco.odb,$(TILE_CORNERS)))
 $(eval $(call tile_stage,6_final,flow/tile/final.tcl,$(TILE_DIR)/5_4_fill.odb $(TILE_REPORTS),$(TILE_CORNERS)))
 
 # The placed and final DEF and netlist are written with their stage's
-# checkpoint, and the final parasitics too.
+# checkpoint, and the routed and final parasitics too.
 $(TILE_PLACED).def $(TILE_PLACED).v: $(TILE_PLACED).odb
+	@test -f $@
+
+$(TILE_DIR)/5_2_detail_route.v $(TILE_DIR)/5_2_detail_route.spef: $(TILE_DIR)/5_2_detail_route.odb
 	@test -f $@
 
 $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef: $(TILE_FINAL).odb
 	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Hold pins of u_part0
+# ----------------------------------------------------------------------------
+
+# u_part0's inputs whose hold, by flat timing of the routed layout in the
+# test modes, is under HOLD_PIN_LIMIT_PS. The ECO stage delays them.
+HOLD_PIN_LIMIT_PS := 10
+TILE_ROUTED       := $(TILE_DIR)/5_2_detail_route
+
+# The partition's final stage writes its parasitics with its checkpoint.
+$(PART_DIR)/6_final.spef: $(PART_FINAL)
+	@test -f $@
+
+$(TILE_DIR)/part0_hold_pins.md5: $(TILE_ROUTED).v $(TILE_ROUTED).spef $(PART_NETLIST) $(PART_SPEF) FORCE
+	$(call stamp,$(TILE_ROUTED).v $(TILE_ROUTED).spef $(PART_NETLIST) $(PART_SPEF) flow/tile/part0_hold.tcl $(TILE_SDCS),$(LIBERTY_FILES) $(FAST_LIBERTY) $(PNR) $(HOLD_PIN_LIMIT_PS))
+
+PART0_HOLD_ENV = TOP=$(TILE) TOP_NETLIST=$(TILE_ROUTED).v TOP_SPEF=$(TILE_ROUTED).spef \
+                 PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
+                 HOLD_LIMIT=$(HOLD_PIN_LIMIT_PS) HOLD_PINS=$(TILE_HOLD_PINS)
+
+$(TILE_HOLD_PINS): $(TILE_DIR)/part0_hold_pins.md5
+	$(call run_pnr,flow/tile/part0_hold.tcl,$(TILE_DIR)/logs/5_3_part0_hold.log,$(PART0_HOLD_ENV))
+	@grep -h 'Inputs of u_part0 under' $(TILE_DIR)/logs/5_3_part0_hold.log
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -151,6 +180,29 @@ $(TILE_DIR)/$(TILE)_final.png: $(TILE_FINAL).def flow/common/picture.tcl
 	DEF=$< PICTURE=$@ MICRONS_PER_PIXEL=0.5 EXTRA_LEF_FILES=$(PART_LEF) \
 	    $(VIEWER) flow/common/picture.tcl > $(TILE_DIR)/logs/final_picture.log 2>&1 || { tail $(TILE_DIR)/logs/final_picture.log; exit 1; }
 
+# Plans for the documents: the placed partition with its banks, lane fences
+# and port bands, and the final tile with its partitions, spine SRAMs, the
+# top's registers by module and its port bands
+DOC_IMAGES := doc/images
+PART_FENCES = $(PART_DIR)/lane_fences.txt
+
+.PHONY: doc-pictures
+doc-pictures: $(DOC_IMAGES)/partition_plan.png $(DOC_IMAGES)/tile_plan.png
+
+# The global placement stage writes the fences before it lifts them.
+$(PART_FENCES): $(PART_DIR)/3_1_global_place.odb
+	@test -f $@
+
+$(DOC_IMAGES)/partition_plan.png: $(PART_PLACED:.odb=.def) $(PART_FENCES) flow/common/picture.tcl
+	@mkdir -p $(PART_DIR)/logs
+	DEF=$< PICTURE=$@ MICRONS_PER_PIXEL=0.3 EXTRA_LEF_FILES= FENCES=$(PART_FENCES) PORT_LABELS=1 \
+	    $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/plan_picture.log 2>&1 || { tail $(PART_DIR)/logs/plan_picture.log; exit 1; }
+
+$(DOC_IMAGES)/tile_plan.png: $(TILE_FINAL).def $(PART_LEF) flow/common/picture.tcl
+	@mkdir -p $(TILE_DIR)/logs
+	DEF=$< PICTURE=$@ MICRONS_PER_PIXEL=0.4 EXTRA_LEF_FILES=$(PART_LEF) COLOUR_BY=module PORT_LABELS=1 \
+	    $(VIEWER) flow/common/picture.tcl > $(TILE_DIR)/logs/plan_picture.log 2>&1 || { tail $(TILE_DIR)/logs/plan_picture.log; exit 1; }
+
 tile-check: $(TILE_PLACED).def
 	tclsh scripts/check_channels.tcl $< $(PART_LEF) $(TILE_ORDER)
 
@@ -158,9 +210,9 @@ tile-check: $(TILE_PLACED).def
 # parasitics, in every mode at both corners
 TILE_FLAT_DIR := $(TILE_DIR)/reports/flat_timing
 
-tile-flat-timing: scripts/flat_timing.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef
+tile-flat-timing: scripts/flat_timing.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_NETLIST) $(PART_SPEF)
 	@mkdir -p $(TILE_FLAT_DIR)
-	FLAT_TOP=$(TILE) FLAT_DIR=$(TILE_FLAT_DIR) STAGE_DIR=$(TILE_DIR) PART_NETLIST=$(PART_DIR)/6_final.v PART_SPEF=$(PART_DIR)/6_final.spef \
+	FLAT_TOP=$(TILE) FLAT_DIR=$(TILE_FLAT_DIR) STAGE_DIR=$(TILE_DIR) PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) \
 	    TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
 	    $(PNR) -log $(TILE_DIR)/logs/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(TILE_DIR)/logs/flat_timing.log; exit 1; }
@@ -174,7 +226,7 @@ tile-quick-signoff: $(TILE_FINAL).def
 clean-tile:
 	rm -rf $(TILE_DIR)/1_synth* $(TILE_DIR)/[23456]_* $(TILE_DIR)/logs $(TILE_DIR)/reports \
 	    $(TILE_DIR)/pictures $(TILE_DIR)/bump* $(TILE_DIR)/scan_chains.txt* $(TILE_DIR)/gds.md5 \
-	    $(TILE_DIR)/$(TILE)_final.png
+	    $(TILE_DIR)/$(TILE)_final.png $(TILE_DIR)/part0_hold_pins.*
 
 # ----------------------------------------------------------------------------
 # IR estimate of the grid under the partitions
@@ -197,22 +249,3 @@ tile-ir-estimate: $(TILE_DIR)/2_2_pdn.odb scripts/ir_estimate.tcl
 	        || { tail -20 $(TILE_IR_DIR)/$$net.log; exit 1; }; \
 	    grep -H 'Percentage drop' $(TILE_IR_DIR)/$$net.log; \
 	done
-
-# ----------------------------------------------------------------------------
-# Hold ECO list
-# ----------------------------------------------------------------------------
-
-# u_part0's inputs whose hold, by flat timing of the final layout in the
-# test modes, is under 10 ps. The ECO stage delays them; the list is
-# committed, and rewritten by hand with this target after a run whose flat
-# timing shows new ones.
-HOLD_PIN_LIMIT_PS := 10
-
-.PHONY: tile-part0-hold-pins
-tile-part0-hold-pins: tile-flat-timing
-	{ echo "# Generated by make tile-part0-hold-pins from scripts/flat_timing.tcl's part0_input_hold.txt:"; \
-	  echo "# inputs of u_part0 with under $(HOLD_PIN_LIMIT_PS) ps of hold in shift or capture, for flow/tile/eco.tcl."; \
-	  awk '!/^#/ && $$2 != "inf" && $$2 + 0 < $(HOLD_PIN_LIMIT_PS) && $$1 !~ /\/(clk|test_mode|scan_en)$$/ { print $$1 }' \
-	      $(TILE_FLAT_DIR)/part0_input_hold.txt; } > $(TILE_HOLD_PINS).new
-	mv $(TILE_HOLD_PINS).new $(TILE_HOLD_PINS)
-	cat $(TILE_HOLD_PINS)

@@ -21,13 +21,54 @@ write_timing_model -library_name $::env(TOP)_$::env(CORNER) \
 # M7 alone.
 #
 # Each M6 supply strap takes the partition's current from the M5 straps
-# under it, one crossing every 5.4 um of its length. The abstract gives each
-# strap as abutting pieces, one around each crossing, so that the top's IR
-# analysis, which takes a block's current in at the centre of each supply
-# pin shape, spreads it along the strap as the partition's grid does; as one
-# shape a strap took all its current at the partition's centre (run T5).
+# that cross it. The abstract gives each strap as abutting pieces, one
+# around each crossing, so that the top's IR analysis, which takes a block's
+# current in at the centre of each supply pin shape, spreads it along the
+# strap as the partition's grid does; as one shape a strap took all its
+# current at the partition's centre (run T5). The crossings are read from
+# the grid itself, since the feed straps at the banks stand off the pitch.
 # The pieces cover the strap exactly, so the pin's metal is unchanged.
-proc segment_supply_pins {lef_file origin pitch} {
+
+# {net {x y_low y_high ...}}: the M5 straps of each supply net, in microns
+proc supply_straps {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set straps {}
+    foreach name {VDD VSS} {
+        set found {}
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                if {[$box getDY] <= [$box getDX]} continue
+                lappend found [expr {double([$box xCenter]) / $dbu}] \
+                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+            }
+        }
+        if {![llength $found]} {
+            error "no M5 strap on $name"
+        }
+        dict set straps $name $found
+    }
+    return $straps
+}
+
+# Cuts midway between the crossings of the strap from y0 to y1
+proc strap_cuts {straps y0 y1} {
+    set xs {}
+    foreach {x low high} $straps {
+        if {$low <= $y0 + 1e-6 && $high >= $y1 - 1e-6} {
+            lappend xs $x
+        }
+    }
+    set xs   [lsort -real -unique $xs]
+    set cuts {}
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        lappend cuts [expr {($left + $right) / 2}]
+    }
+    return $cuts
+}
+
+proc segment_supply_pins {lef_file straps} {
     set input [open $lef_file]
     set lines [split [read $input] \n]
     close $input
@@ -42,16 +83,12 @@ proc segment_supply_pins {lef_file origin pitch} {
         }
         if {$pin in {VDD VSS} && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
             && $x1 - $x0 > $y1 - $y0} {
-            # Cuts midway between crossings, on the grid's pitch
             set left $x0
-            set cut [expr {$origin + $pitch / 2 + ceil(($x0 - $origin - $pitch / 2) / $pitch) * $pitch}]
-            while {$cut < $x1 - 1e-6} {
-                if {$cut > $left + 1e-6} {
-                    lappend output [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $cut $y1]
-                    incr pieces
-                    set left $cut
-                }
-                set cut [expr {$cut + $pitch}]
+            foreach cut [strap_cuts [dict get $straps $pin] $y0 $y1] {
+                if {$cut <= $left + 1e-6 || $cut >= $x1 - 1e-6} continue
+                lappend output [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $cut $y1]
+                incr pieces
+                set left $cut
             }
             lappend output [format "%sRECT  %.3f %s %s %s ;" $indent $left $y0 $x1 $y1]
             incr pieces
@@ -67,8 +104,5 @@ proc segment_supply_pins {lef_file origin pitch} {
 
 if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(TOP).lef
-    # M5 straps of a net stand every 5.4 um from 0.30 um into the core.
-    set block [ord::get_db_block]
-    set origin [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron] + 0.30}]
-    segment_supply_pins $view_dir/$::env(TOP).lef $origin 5.4
+    segment_supply_pins $view_dir/$::env(TOP).lef [supply_straps]
 }

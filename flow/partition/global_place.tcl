@@ -16,6 +16,18 @@ set placement_density 0.50
 source flow/partition/lane_fences.tcl
 global_placement -timing_driven -density $placement_density
 
+# The fences are kept on file for the partition's picture.
+set fence_file [open $::env(STAGE_DIR)/lane_fences.txt w]
+puts $fence_file "# Written by flow/partition/global_place.tcl: lane fences, name and box in microns."
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        puts $fence_file [format "%s %.3f %.3f %.3f %.3f" [$region getName] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+close $fence_file
+
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group

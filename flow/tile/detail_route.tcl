@@ -34,3 +34,14 @@ check_antennas -report_file $report_dir/antenna.rpt
 check_supplies
 
 write_db $::env(OUT_DB)
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics for the flat read
+# ----------------------------------------------------------------------------
+
+# The hold pins of u_part0 are found by timing this routed netlist with the
+# partitions' own netlist and parasitics (part0_hold.tcl).
+set routed [file rootname $::env(OUT_DB)]
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L DECAP* FILLER*} $routed.v
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $routed.spef

@@ -109,21 +109,23 @@ foreach net $touched {
 # ----------------------------------------------------------------------------
 
 # In shift and capture the top and u_part0 share slot clock 0 on different
-# trees. Flat timing across the hierarchy reads a few of these paths short
-# of hold where the partition's timing views, which this session times,
-# see room. The inputs that flat timing of the last run found under 10 ps
-# (flow/tile/part0_hold_pins.txt, written by make tile-part0-hold-pins)
-# each get two delay buffers in front of the pin; their setup paths have
-# over 200 ps in hand.
-set hold_pins_file flow/tile/part0_hold_pins.txt
+# trees. Flat timing of the routed layout that this stage starts from
+# (part0_hold.tcl) lists the inputs whose hold is short there, where the
+# partition's timing views, which this session times, see room. Each gets
+# two delay buffers in front of the pin; their setup paths have over 200 ps
+# in hand.
+set hold_pins_file $::env(HOLD_PINS)
 set input [open $hold_pins_file]
 set delayed 0
 foreach line [split [read $input] \n] {
-    set name [string trim $line]
+    set name [lindex [string trim $line] 0]
     if {$name eq "" || [string index $name 0] eq "#"} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
         error "$hold_pins_file: $name names no single pin"
+    }
+    if {[llength [get_property $pin clocks]]} {
+        error "$hold_pins_file: $name is a clock pin"
     }
     foreach step {1 2} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name part0_hold -net_name part0_hold
