@@ -64,4 +64,10 @@ R3    both levels    make signoff:       +37.8   0       +9.6     0         0   
                      the tile's shift
                      slot (stopped,
                      fixed after)
+P10   gkr_partition  GDS; power, IR,     +60.2   0       +9.2     9 (GR),   0      18,088       p10_partition_grid
+                     slack, grid,                                 0 (DR)
+                     routing, drc
+T8    gkr_tile       flow timing of run  +37.8   0       +9.6     0         0      n/a          t8_ports_hold_pins
+                     33, ECO rerun with
+                     found hold pins
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
