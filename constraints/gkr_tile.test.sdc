@@ -29,7 +29,7 @@ source constraints/gkr_tile.tester.sdc
 # ends slot k's pulse, and samples their outputs at the rising test_clk edge
 # before slot k's next pulse, one test_clk period ahead of it.
 set slot_chains {
-    0 {0 1 2 3 4 5 6 7 32 33 34 35 36 37 38}
+    0 {0 1 2 3 4 5 6 7 32 33 34 35 36 37 38 39 40}
     1 {8 9 10 11 12 13 14 15}
     2 {16 17 18 19 20 21 22 23}
     3 {24 25 26 27 28 29 30 31}

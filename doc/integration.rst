@@ -77,7 +77,7 @@ time. The tester's edges for scan_in, scan_en and scan_out are given in the
 Interface document, section 7. The SRAMs are disabled in test modes and are
 not covered by scan.
 
-The 39 chains are listed with their slot, length and inversions in
+The 41 chains are listed with their slot, length and inversions in
 ``scan_chains.txt``. Every scan register of ASAP7 has only an inverting
 output, so a chain of n registers inverts n times.
 

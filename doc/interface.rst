@@ -131,8 +131,8 @@ test_clk            in     1                  test clock, 400 MHz, asynchronous
 test_rst_n          in     1      test_clk    slot generator reset, active low
 test_mode           in     1      static      1 in scan shift and capture
 scan_en             in     1      test_clk    1 in scan shift
-scan_in             in     39     slot        scan chain inputs
-scan_out            out    39     slot        scan chain outputs
+scan_in             in     41     slot        scan chain inputs
+scan_out            out    41     slot        scan chain outputs
 load_data           in     256    clk         load beat
 load_valid          in     1      clk         load handshake
 load_ready          out    1      clk         load handshake
@@ -422,7 +422,7 @@ a pulse of slot k, and samples scan_out of slot k's chains at the rising
 edge before slot k's next pulse. scan_en falls after slot 3's last shift
 pulse and rises after the capture pulse of slot 3.
 
-The 39 chains are given in the following table. Chain lengths and
+The 41 chains are given in the following table. Chain lengths and
 inversions are in the chain description that the flow writes.
 
 ==============  =====================  ==========
@@ -432,5 +432,5 @@ Chains          Registers              Slot clock
 8 to 15         u_part1                1
 16 to 23        u_part2                2
 24 to 31        u_part3                3
-32 to 38        top                    0
+32 to 40        top                    0
 ==============  =====================  ==========

@@ -23,16 +23,30 @@ lanes with their eight bank SRAMs, is hardened once and is placed four times
 the wiring predicate unit with its five SRAMs, the cross-partition reduction,
 the ports and the AXI4-Lite register file.
 
-The sizes planned for each level are given in the following table.
+The requirements estimate 27,000 cells for a partition and 17,000 for the
+top, 125,000 in all. With the sizing parameter LANES at 4, which gives the
+37 SRAMs and the four lane rounds, synthesis of the second revision gives
+the figures in the following table. They are the planned sizes from now
+on.
 
-=================  ======================  ==============  ===================
-Level              Instances               Planned cells   SRAMs
-=================  ======================  ==============  ===================
-gkr_partition      u_part0 to u_part3      27,000 each     8 x 256x128
-gkr_tile (own)     1                       17,000          1 x 256x32,
-                                                           4 x 256x64
-Tile               1                       125,000         37
-=================  ======================  ==============  ===================
+=================  ===================  ===========  ============  ================
+Level              Instances            Requirement  Synthesized   SRAMs
+=================  ===================  ===========  ============  ================
+gkr_partition      u_part0 to u_part3   27,000 each  37,356 each   8 x 256x128
+gkr_tile (own)     1                    17,000       35,866        1 x 256x32,
+                                                                   4 x 256x64
+Tile               1                    125,000      185,290       37
+=================  ===================  ===========  ============  ================
+
+The tile is 48% over the requirements' estimate. The first revision came to
+36,073 and 28,846 cells (173,138 in all). A lane's multiplier alone is about
+4,070 cells, and the registers that the clock needs around 64-bit
+datapaths make up a fifth to a quarter of the cells (7,980 in a
+partition, 8,633 at the top). The second revision adds the product pass to
+the lanes (1,283 cells a partition) and, at the top, the MUL gate list, the
+K* formation, the claim registers of two points and rho, and the second
+gate phase (7,020 cells). Two lanes a partition would give 21 SRAMs and half
+the capacity, so LANES stays at 4. Section 3 gives the cells of every unit.
 
 The external behaviour (function, ports, formats, registers, resets and
 ordering) is specified in the Interface document. The partition ports, the
@@ -177,6 +191,32 @@ reset_sync             top        asynchronous assertion, synchronous release
 
 The partition has one sizing parameter, LANES (2 or 4). Four lanes give the
 37 SRAMs and the four lane rounds of this specification.
+
+The synthesized cells of each unit are given in the following table. Each
+unit was synthesized on its own with the flow's settings, so that its count
+includes no logic of the units around it. The sums of such runs differ from
+the flat synthesis of the level, which optimizes across unit boundaries, by
+up to 6% (partition 39,707 against 37,356, top 35,703 against 35,866).
+
+=====================  =========  ============  ============
+Unit                   Level      Revision 1    Revision 2
+=====================  =========  ============  ============
+lane (x4), without     partition  19,579        21,757
+its multiplier
+gf_mult (x4)           partition  16,707        16,277
+partition_io           partition  836           850
+partition_reduce       partition  772           772
+gkr_partition, flat    partition  36,073        37,356
+predicate_unit         top        21,990        27,077
+round_sequencer        top        3,009         3,425
+cross_reduce           top        1,742         1,742
+load_port              top        1,890         1,890
+result_port            top        778           778
+challenge_port         top        205           205
+axil_regs              top        551           542
+clock_control          top        44            44
+gkr_tile own, flat     top        28,846        35,866
+=====================  =========  ============  ============
 
 4 Memories
 ==========
@@ -420,12 +460,15 @@ reports that figure as copy_round_cycles_wide, which has no limit.
 Every register except those of the reset synchronizers and the slot
 generator is a scan register. ASAP7's scan register has only an inverted
 output, so chains invert between registers. Each partition has 8 chains on
-its own slot clock and the top has 7 on slot 0, 39 in all. No chain crosses
+its own slot clock and the top has 9 on slot 0, 41 in all. No chain crosses
 a partition boundary. The chains are stitched by location after the first
 global placement, and their lengths are set to lie within 10% of each
-other. A partition's 7,840 registers give 8 chains of 980, and the top's
-6,840 give 7 chains of 977. Six top chains, as first planned, were 1,140
-long, 16% longer than the partitions' chains. Paths between the top and u_part0 share slot 0 on different trees
+other. In the second revision a partition's 7,980 registers give 8 chains
+of 997 or 998, and the top's 8,633, less its synchronizers, give 9 chains
+of about 958. Seven top chains, as in the first revision (6,840 registers
+in chains of 977), would have been about 1,231 long, 23% longer than the
+partitions' chains. Paths between the top and u_part0 share slot 0 on
+different trees
 and are closed for hold at the fast corner. Paths between different slots
 have at least 2.5 ns of offset. The chain description lists each chain's
 ports, slot, length and inversions for the chip's test controller.

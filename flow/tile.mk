@@ -26,7 +26,7 @@ PART_NETLIST  ?= $(PART_DIR)/6_final.v
 PART_SPEF     ?= $(PART_DIR)/6_final.spef
 
 TILE_ROUTING_LAYERS := M2-M7
-TILE_SCAN_CHAINS    := 7
+TILE_SCAN_CHAINS    := 9
 TILE_SCAN_FIRST     := 32
 TILE_SCAN_CLOCK     := shift_clk_0
 

@@ -13,8 +13,8 @@ module gkr_tile
     input  logic         test_rst_n,
     input  logic         test_mode,
     input  logic         scan_en,
-    input  logic [38:0]  scan_in,
-    output logic [38:0]  scan_out,
+    input  logic [40:0]  scan_in,
+    output logic [40:0]  scan_out,
     input  logic [255:0] load_data,
     input  logic         load_valid,
     output logic         load_ready,
@@ -75,7 +75,7 @@ module gkr_tile
     );
 
     // Top scan chains are stitched after placement
-    assign scan_out[38:32] = '0;
+    assign scan_out[40:32] = '0;
 
     // ------------------------------------------------------------------------
     // Register file

@@ -32,8 +32,8 @@ def read_chains(path):
 
 partition = read_chains(arguments.partition)
 top = read_chains(arguments.top)
-if len(partition) != 8 or len(top) != 7:
-    sys.exit(f"expected 8 partition chains and 7 top chains, found {len(partition)} and {len(top)}")
+if len(partition) != 8 or len(top) != 9:
+    sys.exit(f"expected 8 partition chains and 9 top chains, found {len(partition)} and {len(top)}")
 
 # Tile chains
 rows = []

@@ -55,8 +55,8 @@ module gkr_tile_tb;
   localparam int AIM_BIND_WRITE    = 4;
 
   // Scan chains of each slot clock
-  localparam bit [38:0] SLOT_CHAINS [4] = '{39'h7F_0000_00FF, 39'h00_0000_FF00, 39'h00_00FF_0000,
-                                            39'h00_FF00_0000};
+  localparam bit [40:0] SLOT_CHAINS [4] = '{41'h1FF_0000_00FF, 41'h000_0000_FF00, 41'h000_00FF_0000,
+                                            41'h000_FF00_0000};
 
   // ==========================================================================
   // Tile ports
@@ -70,8 +70,8 @@ module gkr_tile_tb;
   logic         test_rst_n;
   logic         test_mode;
   logic         scan_en;
-  logic [38:0]  scan_in;
-  wire  [38:0]  scan_out;
+  logic [40:0]  scan_in;
+  wire  [40:0]  scan_out;
 
   logic [255:0] load_data;
   logic         load_valid;
@@ -2055,7 +2055,7 @@ module gkr_tile_tb;
       @(negedge test_clk);
     set_test_mode(1'b1);
     scan_en = 1'b1;
-    scan_in = 39'({$urandom, $urandom});
+    scan_in = 41'({$urandom, $urandom});
     repeat (4)
       @(negedge test_clk);
     test_rst_n = 1'b1;
@@ -2072,7 +2072,7 @@ module gkr_tile_tb;
         if (slot == 0 && edge_count < 380)
           slot_edge_ns = $realtime;
         @(negedge test_clk);
-        scan_in = (scan_in & ~SLOT_CHAINS[slot]) | (39'({$urandom, $urandom}) & SLOT_CHAINS[slot]);
+        scan_in = (scan_in & ~SLOT_CHAINS[slot]) | (41'({$urandom, $urandom}) & SLOT_CHAINS[slot]);
       end
       edge_count++;
     end while (edge_count < 400 || slot != 3);

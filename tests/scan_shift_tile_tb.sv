@@ -22,8 +22,8 @@ module scan_shift_tile_tb;
     logic        test_rst_n;
     logic        test_mode = 1'b1;
     logic        scan_en = 1'b1;
-    logic [38:0] scan_in;
-    logic [38:0] scan_out;
+    logic [40:0] scan_in;
+    logic [40:0] scan_out;
 
     gkr_tile dut (
         .clk             (1'bx),
@@ -108,7 +108,7 @@ module scan_shift_tile_tb;
     // Outputs of the chains' registers, in the rows of the order file
     `include "scan_order.svh"
 
-    scan_chain_check #(.WIDTH(39), .FLOPS(FLOPS)) u_check (
+    scan_chain_check #(.WIDTH(41), .FLOPS(FLOPS)) u_check (
         .shift_clock (slot_clock),
         .start       (start),
         .scan_in     (scan_in),
