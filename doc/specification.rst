@@ -33,9 +33,9 @@ on.
 Level              Instances            Requirement  Synthesized   SRAMs
 =================  ===================  ===========  ============  ================
 gkr_partition      u_part0 to u_part3   27,000 each  37,356 each   8 x 256x128
-gkr_tile (own)     1                    17,000       35,866        1 x 256x32,
+gkr_tile (own)     1                    17,000       36,026        1 x 256x32,
                                                                    4 x 256x64
-Tile               1                    125,000      185,290       37
+Tile               1                    125,000      185,450       37
 =================  ===================  ===========  ============  ================
 
 The tile is 48% over the requirements' estimate. The first revision came to
@@ -45,7 +45,7 @@ datapaths make up a fifth to a quarter of the cells (7,980 in a
 partition, 8,633 at the top). The second revision adds the product pass to
 the lanes (1,283 cells a partition) and, at the top, the MUL gate list, the
 K* formation, the claim registers of two points and rho, and the second
-gate phase (7,020 cells). Two lanes a partition would give 21 SRAMs and half
+gate phase (7,180 cells). Two lanes a partition would give 21 SRAMs and half
 the capacity, so LANES stays at 4. Section 3 gives the cells of every unit.
 
 The external behaviour (function, ports, formats, registers, resets and
@@ -196,7 +196,7 @@ The synthesized cells of each unit are given in the following table. Each
 unit was synthesized on its own with the flow's settings, so that its count
 includes no logic of the units around it. The sums of such runs differ from
 the flat synthesis of the level, which optimizes across unit boundaries, by
-up to 6% (partition 39,707 against 37,356, top 35,703 against 35,866).
+up to 6% (partition 39,707 against 37,356, top 35,703 against 36,026).
 
 =====================  =========  ============  ============
 Unit                   Level      Revision 1    Revision 2
@@ -215,7 +215,7 @@ result_port            top        778           778
 challenge_port         top        205           205
 axil_regs              top        551           542
 clock_control          top        44            44
-gkr_tile own, flat     top        28,846        35,866
+gkr_tile own, flat     top        28,846        36,026
 =====================  =========  ============  ============
 
 4 Memories
@@ -305,39 +305,48 @@ and one edge for the last registers, with a margin of 2.
 -------------
 
 A partition holds eight 256x128 banks of 16.72 x 84.0 um (11,236 um2 in
-all) and about 27,000 cells. At 53% utilization the planned outline is about
-212 x 137 um. The eight banks stand in one row along the north edge, in
-pairs mirrored to face a shared pin channel of about 14 um (the macros'
-pins are all on one edge, on M4), which also holds the hold buffers of the
-bank inputs. Each lane's logic sits under its pair of banks, lane 0 nearest
-the port edge. The distribution and reduction registers run along the south
-edge to the port edge. Every port is on the east edge, which faces the
-top's spine. The partition routes on M1 to M6 and its supply pins are on M6.
+all) and 37,356 synthesized cells of 5,665 um2. The eight banks stand in
+one row along the north edge, in pairs mirrored to face a shared pin
+channel of 14.04 um (the macros' pins are all on one edge, on M4), which
+also holds the hold buffers of the bank inputs. The core's width is the
+bank row plus a strip of 22.08 um of rows on the port edge, 212.004 um.
+Its height gives 53% utilization for the cell and macro area of the
+synthesized netlist, in steps of 2.16 um that keep the bank pins on the
+M4 tracks: 151.20 um, for 52.7%. The die adds 0.54 um on the west and east
+sides, where the rails end, so it is 213.084 x 151.20 um (32,218 um2) with
+a core of 32,055 um2. Each lane's logic sits under its pair of banks, lane
+0 nearest the port edge. The distribution and reduction registers run
+along the south edge to the port edge. Every port is on the east edge,
+which faces the top's spine. The partition routes on M1 to M6 and its
+supply pins are on M6.
 
 6.2 Tile
 --------
 
-The tile is about 498 x 286 um (1.74:1). The spine, the top's placement
-region, is about 70 um wide in the middle and runs the full height. Two
-partitions stand on each side of it, upright on the west and mirrored left
-to right on the east, so each port edge faces the spine: u_part0
-south-west, u_part1 south-east, u_part2 north-west, u_part3 north-east.
-The width is 2 x 212 + 70 + 4 = 498 um, where the last 4 um are the strip
-between the east partitions and the die edge in which the east pins spread.
-The height is 2 x 137 + 12 = 286 um.
+Two partitions stand on each side of the spine, the top's placement
+region, upright on the west and mirrored left to right on the east, so each
+port edge faces the spine: u_part0 south-west, u_part1 south-east, u_part2
+north-west, u_part3 north-east. The spine is 90 um wide, since the top's
+cells overflowed a 70 um spine's vertical layers in a trial global route.
+The width is 2 x 213.084 + 90.018 + 4.32 = 520.506 um, where the last
+4.32 um are the strip between the east partitions and the die edge in
+which the east pins spread. The height is 2 x 151.2 + 10.8 = 313.2 um, and
+the tile is 163,022 um2, 1.66:1.
 
-The channel between the north and south partitions is 12 um, with the top's
-rows and rails, since its wires need repeaters. On the east side it carries
-the AXI4-Lite and test signals (about 190 nets) from their east-edge pins
-to the spine. 12 um holds 333 tracks on M2, 250 on M4 and 187 on M6, about
-385 after half are set aside for rails and vias, so the channel is filled
-to about half. Partitions block M1 to M6, so the top crosses them only on
+The channel between the north and south partitions is 10.8 um, the
+largest multiple of the 2.16 um that keeps the north partitions' pins on
+the top's tracks within the limit of 12 um. It has the top's rows and
+rails, since its wires need repeaters. On the east side it carries the
+AXI4-Lite and test signals (about 190 nets) from their east-edge pins to
+the spine. 10.8 um holds 300 tracks on M2, 225 on M4 and 168 on M6, about
+345 after half are set aside for rails and vias, so the channel is filled
+to a little over half. Partitions block M1 to M6, so the top crosses them only on
 M7, which is vertical.
 
 The 584 south pins (load, result and challenge words, six handshakes, clk
 and rst_n) sit at the spine's south end, because no horizontal top layer
-crosses the partitions. Across the spine's 70 um they are 0.12 um apart,
-which is 2.5 M5 tracks (pitch 0.048 um). The port registers sit at the
+crosses the partitions. Across the spine's 90 um they are about 0.15 um
+apart, three M5 tracks (pitch 0.048 um). The port registers sit at the
 spine's south end beside the pins. The predicate unit, its five SRAMs and
 cross_reduce are at the spine's centre, so the operation stream is equally
 far from all four partitions. axil_regs sits near the mid-height channel.
@@ -347,16 +356,20 @@ far from all four partitions. axil_regs sits near the mid-height channel.
 
 Supply enters from bumps at 50 um pitch over the whole tile, VDD and VSS
 alternating by column, on M9. The array holds as many columns and rows as
-fit with each 16 um pad inside the die: on the 520.5 x 308.9 um tile that
+fit with each 16 um pad inside the die: on the 520.5 x 313.2 um tile that
 is eleven columns (VDD at both die edges) of six rows, 36 VDD and 30 VSS
 bumps, so that no part of the die lies a whole column pitch from a column
 of each rail. Each rail has about one bump per 5,000 um2. M8 and M9 carry
 power only. Each bump column has a band of seven 1.6 um M9 straps, 4 um
 apart, whose three middle straps lie under the pad; M8 straps are 1.6 um
 wide and 1.0 um apart (a third of each rail's width); M7 straps are dense
-over the partitions and sparse in the spine. The spine and the channel have M1 and M2 rails. A partition's
-grid ends on M6, with M5 straps over the banks to reach their M4 supply
-pins.
+over the partitions and sparse in the spine. The spine and the channel
+have M1 and M2 rails. A partition's grid ends on M6. Its M5 straps run
+every 2.7 um over the logic and the banks, where they reach the banks' M4
+supply pins. At that pitch every cell lies within 1.35 um of a stack from
+the rails to M5, and a row that a bank cuts short within 2.7 um, because
+the drop inside a partition is set by the thin M1 and M2 rails between a
+cell and its nearest stack (run P10).
 
 The static IR drop limit is 3% per rail at 1.25 times the peak power of
 each workload, which is 3% / 1.25 = 2.4% at the workload's own power. It is
