@@ -35,10 +35,7 @@ module axil_regs (
     output logic [3:0]  shape_output_bits,
 
     input  logic        enabled,
-    input  logic        busy,
-    input  logic        loading,
-    input  logic [7:0]  round_index,
-    input  logic [2:0]  round_phase,
+    input  logic [18:0] status,
     input  logic [3:0]  error,
     input  logic [31:0] layers,
     input  logic [31:0] rounds,
@@ -213,8 +210,7 @@ module axil_regs (
             ADDRESS_ID:           read_value = IDENTITY;
             ADDRESS_CTRL:         read_value = {29'd0, chain, 1'b0, enabled};
             ADDRESS_SHAPE:        read_value = {12'd0, shape_output_bits, 4'd0, shape_gate_bits, 4'd0, shape_copy_bits};
-            ADDRESS_STATUS:       read_value = {13'd0, busy ? round_phase : 3'd0, busy ? round_index : 8'd0,
-                                                5'd0, enabled, loading, busy};
+            ADDRESS_STATUS:       read_value = {13'd0, status};
             ADDRESS_ERROR:        read_value = {28'd0, error};
             ADDRESS_LAYERS:       read_value = layers;
             ADDRESS_ROUNDS:       read_value = rounds;

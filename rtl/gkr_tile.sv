@@ -91,10 +91,10 @@ module gkr_tile
     logic [3:0]  shape_gate_bits;
     logic [3:0]  shape_output_bits;
     logic        enabled;
-    logic        busy;
     logic        loading;
     logic [7:0]  round_index;
     logic [2:0]  round_phase;
+    logic [18:0] status;
     logic [3:0]  error;
     logic [31:0] layers;
     logic [31:0] rounds;
@@ -130,10 +130,7 @@ module gkr_tile
         .shape_gate_bits      (shape_gate_bits),
         .shape_output_bits    (shape_output_bits),
         .enabled              (enabled),
-        .busy                 (busy),
-        .loading              (loading),
-        .round_index          (round_index),
-        .round_phase          (round_phase),
+        .status               (status),
         .error                (error),
         .layers               (layers),
         .rounds               (rounds),
@@ -271,9 +268,10 @@ module gkr_tile
         .shape_output_bits    (shape_output_bits),
         .chain_request        (chain),
         .enabled              (enabled),
-        .busy                 (busy),
         .round_index          (round_index),
         .round_phase          (round_phase),
+        .loading              (loading),
+        .status               (status),
         .error                (error),
         .layers               (layers),
         .rounds               (rounds),

@@ -18,9 +18,10 @@ module round_sequencer
     input  logic [3:0]   shape_output_bits,
     input  logic         chain_request,
     output logic         enabled,
-    output logic         busy,
     output logic [7:0]   round_index,
     output logic [2:0]   round_phase,
+    input  logic         loading,
+    output logic [18:0]  status,
     output logic [3:0]   error,
     output logic [31:0]  layers,
     output logic [31:0]  rounds,
@@ -87,6 +88,8 @@ module round_sequencer
     output logic         ch_valid,
     output logic [63:0]  ch_data
 );
+
+    logic        busy;
 
     typedef enum logic [4:0] {
         STATE_IDLE,
@@ -265,6 +268,17 @@ module round_sequencer
             round_phase = PHASE_FIRST;
         end else begin
             round_phase = PHASE_SECOND;
+        end
+    end
+
+    // The register file reads STATUS from this copy, one cycle behind, so
+    // that the phase decode does not reach its read data register in the
+    // same cycle. All its fields come from one cycle.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            status <= '0;
+        end else begin
+            status <= {busy ? round_phase : 3'd0, busy ? round_index : 8'd0, 5'd0, enabled, loading, busy};
         end
     end
 
