@@ -258,22 +258,7 @@ include signoff/signoff.mk
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: partition-final partition-abstract tile-final
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
-	cp $(BUILD)/gkr_tile/6_final.gds $(HANDOFF_DIR)/gkr_tile.gds
-	cp $(BUILD)/gkr_tile/6_final.v $(HANDOFF_DIR)/gkr_tile.v
-	cp $(BUILD)/gkr_tile/6_final.spef $(HANDOFF_DIR)/gkr_tile.spef
-	cp constraints/gkr_tile.*.sdc $(HANDOFF_DIR)/constraints/
-	cp $(PART_VIEW_DIR)/$(PART).lef $(PART_VIEW_DIR)/$(PART)_*.lib $(HANDOFF_DIR)/
-	cp $(PART_DIR)/6_final.gds $(HANDOFF_DIR)/$(PART).gds
-	cp $(PART_DIR)/6_final.v $(HANDOFF_DIR)/$(PART).v
-	cp $(PART_DIR)/6_final.spef $(HANDOFF_DIR)/$(PART).spef
-	cp flow/tile/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
-	python3 scripts/chain_description.py --partition $(PART_DIR)/scan_chains.txt \
-	    --top $(BUILD)/gkr_tile/scan_chains.txt --out $(HANDOFF_DIR)/scan_chains.txt
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Housekeeping
