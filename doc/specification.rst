@@ -232,31 +232,37 @@ Instance           Macro             Count  Size (um)       Roles in layer order
 =================  ================  =====  ==============  =====================================
 u_bank0, u_bank1   fakeram_256x128   32     16.72 x 84.0    load (bank 0), EVAL, PRODUCT, BIND,
 (in every lane)                                             DOT, SCALE
-u_wiring           fakeram7_256x32   1      8.36 x 42.0     wiring list, entry g at address g
-u_weight           fakeram_256x64    1      16.72 x 42.0    eq(z0, .), then w for the whole layer
-u_eq_aux           fakeram_256x64    1      16.72 x 42.0    eq(z1, .) while w is formed, suffix
-                                                            tables in the inner rounds, T while
-                                                            K* is formed, F from the lane rounds
-                                                            on, then Q in phase 1, eq(r_x, .) in
-                                                            phase 2
-u_lane_gather      fakeram_256x64    1      16.72 x 42.0    F in the inner rounds and for T, K*
-                                                            in the lane rounds, M2 in phase 2
-u_gate_gather      fakeram_256x64    1      16.72 x 42.0    lane eq table, weighted A_l'(b(g))
-                                                            while K* is formed, eq(r_lane, .),
-                                                            A in phase 1 and again in phase 2
+u_wiring           fakeram7_256x32   1      8.36 x 42.0     wiring list, entry g at address g,
+                                                            then the MUL gates, compacted
+u_weight           fakeram_256x64    1      16.72 x 42.0    eq(z0, .), w, then w of the MUL
+                                                            gates, compacted
+u_eq_aux           fakeram_256x64    1      16.72 x 42.0    rho eq(z1, .) while w is formed, F
+                                                            from its build, Q in phase 1,
+                                                            A(r_x) eq(r_x, .) in phase 2
+u_lane_gather      fakeram_256x64    1      16.72 x 42.0    list of the inputs with F(x) /= 0 in
+                                                            the inner rounds, T, K* in the lane
+                                                            rounds, M2 in phase 2
+u_gate_gather      fakeram_256x64    1      16.72 x 42.0    lane eq table, suffix tables,
+                                                            A_l'(b(g)) while K* is formed,
+                                                            eq(r_lane, .), A in phase 1 and
+                                                            again in phase 2
 =================  ================  =====  ==============  =====================================
 
 Each memory has one port, and its users follow each other in the layer
-sequence (Microarchitecture, section 4), which gives the argument phase by
-phase. F is built twice a layer, because K* is written over its first
-copy. The builds of F, Q and M2 are read-modify-writes of one entry at a
-time, with the write done before the next read of the same entry, so two
-gates that share an input add into it in turn. A doubling step reads entry
-q and writes entries q and q + 2^k, which no later read of the same step
-needs. A bind reads entries 2a and 2a + 1 and then writes entry a, which is
-never ahead of the reads. In a lane, the load writes only while no
-operation runs, and a BIND pass writes the bank that the same pass does not
-read.
+sequence. Microarchitecture, section 4.4, gives the argument phase by
+phase. The roles differ from the plan's in three ways. F is built once, in
+u_eq_aux, and stays there until it becomes Q, so it is not built a second
+time after K* has been written. The MUL gates are compacted into u_wiring
+and u_weight while F is built, so that the product pass and the K*
+formation read only MUL gates. The suffix tables sit in u_gate_gather,
+where the list of the inputs with F(x) /= 0 leaves room in u_lane_gather
+during the inner rounds. The builds of F, Q and M2 are read-modify-writes
+of one entry at a time, with the write done before the next read of the
+same entry, so two gates that share an input add into it in turn. A
+doubling step writes no entry that a later read of the same step needs,
+and a bind writes entry a only after it has read entries 2a and 2a + 1. In
+a lane, the load writes only while no operation runs, and a BIND pass
+writes the bank that the same pass does not read.
 
 Reads return 218 ps after the clock in the typical-only view, which
 sign-off derates by 10%, and every read goes straight into a register.
