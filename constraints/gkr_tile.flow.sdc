@@ -60,7 +60,12 @@ proc late_clock_arrival {outside corner} {
     return $late
 }
 
+# The arrival is read once, here, so the clocks must be propagated first: a
+# session that reads these constraints before it propagates its clocks
+# would take an ideal arrival and time every output about a clock latency
+# short (-151 ps on challenge_ready in release run R5's ECO stage).
 if {[lindex $core_outside 2] eq "-reference_pin"} {
+    set_propagated_clock [all_clocks]
     foreach {outputs outside budget} [list \
         $stream_outputs                $core_outside $stream_budget \
         $challenge_outputs             $core_outside $challenge_budget \
