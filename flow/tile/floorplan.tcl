@@ -12,9 +12,11 @@ set db    [ord::get_db]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The partitions stand two on each side of the spine. The spine is 90 um
-# wide, since the top's 30,000 cells at 70 um overflowed its vertical layers
-# in a trial global route. The channel between north and south partitions
+# The partitions stand two on each side of the spine. The spine is 100 um
+# wide: the top's 30,000 cells at 70 um overflowed its vertical layers in a
+# trial global route, and its 36,000 cells of the second revision at 90 um
+# left nine gcell edges over on M2 to M5 at the west spine SRAMs' pin edge
+# (release run R7). The channel between north and south partitions
 # goes in steps of 2.16 um, the least multiple of the row height that keeps
 # the north partitions' M4 pins on the top's tracks.
 set partition   [$db findMaster gkr_partition]
@@ -25,7 +27,7 @@ set part_height [expr {double([$partition getHeight]) / $dbu}]
 set site_width    0.054
 set channel_step  2.16
 set channel_limit 12.0
-set spine_width   [expr {$site_width * round(90.0 / $site_width)}]
+set spine_width   [expr {$site_width * round(100.0 / $site_width)}]
 set strip_width   [expr {$site_width * round(4.3 / $site_width)}]
 set channel       [expr {$channel_step * floor($channel_limit / $channel_step)}]
 
