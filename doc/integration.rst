@@ -75,7 +75,7 @@ between the north and south partitions.
 The tile routes signals on M1 to M7, and its grid and bumps take M8 and
 M9, so the LEF blocks every layer over the whole tile and chip routes go
 around it. The Specification, section 6.2, plans the tile at
-520.506 x 313.2 um. The size of the built layout is the LEF's.
+530.496 x 313.2 um. The size of the built layout is the LEF's.
 
 The LEF's supply pins are the ends of the tile's straps on the die edge,
 as the tile's DEF has them. Supply enters through the bump array of

@@ -332,12 +332,15 @@ supply pins are on M6.
 Two partitions stand on each side of the spine, the top's placement
 region, upright on the west and mirrored left to right on the east, so each
 port edge faces the spine: u_part0 south-west, u_part1 south-east, u_part2
-north-west, u_part3 north-east. The spine is 90 um wide, since the top's
-cells overflowed a 70 um spine's vertical layers in a trial global route.
-The width is 2 x 213.084 + 90.018 + 4.32 = 520.506 um, where the last
+north-west, u_part3 north-east. The spine is 100 um wide. The first
+revision's top overflowed a 70 um spine's vertical layers in a trial global
+route and fitted at 90 um. The second revision's 36,026 cells left nine
+gcell edges over at 90 um beside the west spine SRAMs' pin edge (release
+run R7), and four at 100 um, which the detailed router cleared (run T9).
+The width is 2 x 213.084 + 100.008 + 4.32 = 530.496 um, where the last
 4.32 um are the strip between the east partitions and the die edge in
 which the east pins spread. The height is 2 x 151.2 + 10.8 = 313.2 um, and
-the tile is 163,022 um2, 1.66:1.
+the tile is 166,151 um2, 1.69:1.
 
 The channel between the north and south partitions is 10.8 um, the
 largest multiple of the 2.16 um that keeps the north partitions' pins on
@@ -351,8 +354,8 @@ M7, which is vertical.
 
 The 584 south pins (load, result and challenge words, six handshakes, clk
 and rst_n) sit at the spine's south end, because no horizontal top layer
-crosses the partitions. Across the spine's 90 um they are about 0.15 um
-apart, three M5 tracks (pitch 0.048 um). The port registers sit at the
+crosses the partitions. Across the spine's 100 um they are about 0.17 um
+apart, three and a half M5 tracks (pitch 0.048 um). The port registers sit at the
 spine's south end beside the pins. The predicate unit, its five SRAMs and
 cross_reduce are at the spine's centre, so the operation stream is equally
 far from all four partitions. axil_regs sits near the mid-height channel.
@@ -362,7 +365,7 @@ far from all four partitions. axil_regs sits near the mid-height channel.
 
 Supply enters from bumps at 50 um pitch over the whole tile, VDD and VSS
 alternating by column, on M9. The array holds as many columns and rows as
-fit with each 16 um pad inside the die: on the 520.5 x 313.2 um tile that
+fit with each 16 um pad inside the die: on the 530.5 x 313.2 um tile that
 is eleven columns (VDD at both die edges) of six rows, 36 VDD and 30 VSS
 bumps, so that no part of the die lies a whole column pitch from a column
 of each rail. Each rail has about one bump per 5,000 um2. M8 and M9 carry
