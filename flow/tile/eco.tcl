@@ -156,17 +156,19 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 # Each round repairs setup and then hold in every scene, routes the changed
-# nets and extracts again, and is taken back if it lost. Hold keeps 5 ps in
-# hand for the final extraction. This session's extraction read setup on
-# challenge_valid's paths 15 ps better than sign-off did in run T5 (+9.3
-# against -2.3 ps), so setup keeps 20 ps in hand.
+# nets and extracts again, and is taken back if it lost. Hold keeps 15 ps in
+# hand for the final extraction: with 5 ps, run T9's load port inputs left
+# this session at +5.5 ps and read -2.1 ps in sign-off. This session's
+# extraction read setup on challenge_valid's paths 15 ps better than
+# sign-off did in run T5 (+9.3 against -2.3 ps), so setup keeps 20 ps in
+# hand.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-M6
 set_dont_touch [port_buffer_cells]
 repair_routed_timing \
     -rounds       4 \
     -setup_margin 20 \
     -all_gains \
-    -hold_margin  5 \
+    -hold_margin  15 \
     -extract_args [list -ext_model_file $rules] \
     -repair_args  {-skip_pin_swap -skip_buffer_removal} \
     -route_args   {-bottom_routing_layer M2 -top_routing_layer M7}
