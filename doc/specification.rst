@@ -502,6 +502,10 @@ phase after its release is fixed and the same on every tile.
 10 Open items
 =============
 
-The design does not support product gates (section 2.4). Supporting them
-changes the lane schedule, the gathered tables and the round degree, and is
-an architecture change that needs its own review.
+The open items are listed in the README with their figures, and the
+misses of the sign-off in ``signoff/pending``. Two follow from this
+specification. The cell counts are 48% over the requirements' estimate
+(section 1). The worst shift slot's IR drop cannot be run through the
+sign-off command, which takes no window shorter than a whole cycle of the
+slot clock, so the project's own bound from a whole slot period stands in
+(section 7).
