@@ -1576,33 +1576,59 @@ module predicate_unit
     // Schedule checks
     // ------------------------------------------------------------------------
 
-    // For simulation alone. They judge nothing while the core reset or test
-    // mode holds.
+    // For simulation alone. They judge nothing until a core reset has acted
+    // (a gate-level run starts from random register values, and the reset
+    // is itself a register) nor in test mode, where scan shifting fills the
+    // registers with test data. A return to functional mode waits for a
+    // reset again.
 `ifndef SYNTHESIS
-    wiring_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || test_mode !== 1'b0)
+    bit          checks_armed = 1'b0;
+    int unsigned reset_edges = 0;
+    logic        checks_off;
+
+    // Armed once the reset has been seen low at seven edges in a row, which
+    // a real reset gives and a register's random start value does not.
+    always @(posedge clk) begin
+        if (test_mode !== 1'b0) begin
+            reset_edges <= 0;
+            checks_armed <= 1'b0;
+        end else if (reset_n === 1'b0) begin
+            if (reset_edges < 6) begin
+                reset_edges <= reset_edges + 1;
+            end else begin
+                checks_armed <= 1'b1;
+            end
+        end else begin
+            reset_edges <= 0;
+        end
+    end
+
+    assign checks_off = reset_n !== 1'b1 || test_mode !== 1'b0 || !checks_armed;
+
+    wiring_one_user : assert property (@(posedge clk) disable iff (checks_off)
         $onehot0({wiring_load, wiring_index_read, wiring_compact, wiring_slot_read}));
 
-    weight_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || test_mode !== 1'b0)
+    weight_one_user : assert property (@(posedge clk) disable iff (checks_off)
         $onehot0({weight_double, weight_index_read, weight_combine, weight_slot_read, weight_stage_read})
         && !(weight_compact && (weight_double || weight_index_read || weight_combine || weight_slot_read || weight_stage_read)));
 
-    aux_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || test_mode !== 1'b0)
+    aux_one_user : assert property (@(posedge clk) disable iff (checks_off)
         $onehot0({aux_double, aux_index_read, aux_clear, aux_gate_read, aux_target_update, aux_target_read,
                   aux_pair_read, aux_pair_write, aux_first_read, aux_first_write, aux_second_read,
                   aux_slot_read, aux_stage_read}));
 
-    lane_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || test_mode !== 1'b0)
+    lane_one_user : assert property (@(posedge clk) disable iff (checks_off)
         $onehot0({lane_list_write, lane_quad_read, quad_write, lane_pair_read, lane_pair_write, mul_clear,
                   lane_second_read, lane_second_write, lane_slot_read, lane_sums_write, lane_table_read,
                   lane_table_write}));
 
-    gate_one_user : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || test_mode !== 1'b0)
+    gate_one_user : assert property (@(posedge clk) disable iff (checks_off)
         $onehot0({gate_double, gate_quad_read, gate_pair_read, gate_pair_write, gate_first_read,
                   gate_corner_read, gate_slot_read, gate_stage_read, gate_sink_write}));
 
     // The loop bounds of the round jobs follow the round two cycles late,
     // and a round job compares against them at a pair's or quad's last read.
-    round_settled : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || test_mode !== 1'b0)
+    round_settled : assert property (@(posedge clk) disable iff (checks_off)
         job_active && (job_pair || job_quad) && issue_read && issue_last |->
             round_index == $past(round_index, 1) && round_index == $past(round_index, 2));
 `endif
