@@ -70,4 +70,21 @@ P10   gkr_partition  GDS; power, IR,     +60.2   0       +9.2     9 (GR),   0   
 T8    gkr_tile       flow timing of run  +37.8   0       +9.6     0         0      n/a          t8_ports_hold_pins
                      33, ECO rerun with
                      found hold pins
+R4    both levels    make signoff,       -29.4   n/a     n/a      0         0      n/a          r4_release
+                     second revision;
+                     stopped on the
+                     tile's flow timing
+R5    both levels    make signoff;       -22.7   n/a     n/a      0         0      n/a          r4_release
+                     stopped on the
+                     tile's flow timing
+R6    both levels    make signoff;       n/a     n/a     n/a      n/a       n/a    n/a          r4_release
+                     stopped in the
+                     tile's ECO stage
+R7    both levels    tile global route   +60.8   0       +9.9     9 (tile)  0      17,935       r4_release
+                     overflow; part.                                               (partition)
+                     sign-off FAIL
+                     (gatesim, record)
+T9    gkr_tile       routed, 100 um      +38.0   0       +2.8     4 (GR),   0      n/a          t9_tile_spine
+                     spine; sign-off                              0 (DR)
+                     not finished
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

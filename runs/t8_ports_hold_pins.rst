@@ -91,3 +91,18 @@ test-mode hold is the view's reading that run 33 already had. The ECO
 stage refuses a clock pin in the list (tried with u_part0/clk: it stopped
 with an error). The tile was not rebuilt with both changes in this run, and
 the tile's sign-off was not run on T8.
+
+3 Output budgets taken back
+===========================
+
+The output budgets of section 1 were read once, when the constraints are
+sourced. Run 33's final stage sources them after reading its parasitics,
+which is where T8 measured them. The clock tree, global route and ECO
+stages source them before their clock wires have parasitics, so there the
+late arrival came out too early, and those stages read challenge_ready
+190 to 250 ps short in release runs R5 and R6 (runs/r4_release.rst). Their
+repair set that end apart and left a -22.7 ps path in the spine unrepaired.
+Commit a8a94ef took the change back, so the outputs are captured against
+the reference register as before, and the flow's reading of the reset port
+paths, about 70 ps below sign-off's, stays open. The hold pins of section 2
+are kept.
