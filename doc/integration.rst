@@ -53,11 +53,11 @@ derate on their clock-to-output arcs. The chip applies its own. Setup and
 hold of the inputs include the tile's derates.
 
 The mode constraints need two things from the session that reads them.
-They source the sign-off command's helper by its installed path
-``/opt/signoff/sdc.tcl``, of which ``sdc/opt/signoff/sdc.tcl`` is a copy.
-Their port budgets count from a register's mean clock arrival, which the
-helper finds only once ``::clock_tree_built`` is set to 1 and the clocks
-are propagated. Read them with ``sdc`` as the working folder.
+They source the sign-off command's SDC procedures by their installed
+path ``/opt/signoff/sdc.tcl``, of which ``sdc/opt/signoff/sdc.tcl`` is a
+copy. Their port budgets count from a register's mean clock arrival,
+which those procedures find only once ``::clock_tree_built`` is set to 1
+and the clocks are propagated. Read them with ``sdc`` as the working folder.
 
 3 Placement and abutment
 ========================
