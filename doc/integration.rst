@@ -104,20 +104,22 @@ the bump pads. Drop in the bumps and the package is outside the tile's
 share. The workloads are the sustained sumcheck
 run of the tile testbench and the worst shift slot (section 6).
 
-The measured figures are given in the following table. None is yet
-measured on the layout of the second revision.
+The measured figures are given in the following table. The partition's
+are of the second revision's layout. The top's are still the first
+revision's, because the second revision's tile runs had not measured them
+(runs T9 and R7).
 
 ===========================  ==================  =========================  ===========
 Figure                       Limit               Measured                   Run
 ===========================  ==================  =========================  ===========
-Partition, sustained         0.4%                0.214% VDD, 0.218% VSS     P10
-                                                 (partition grid of the
-                                                 first revision's netlist)
-Top, sustained               2.0%                1.25% VDD, 1.26% VSS       R3 (T7)
-Partition, worst shift slot  0.4%                bound 0.302% VDD,          R3
-                                                 0.213% VSS
+Partition, sustained         0.4%                0.231% VDD, 0.233% VSS     R7
+Top, sustained               2.0%                1.25% VDD, 1.26% VSS       R3 (first
+                                                 (first revision)           revision)
+Partition, worst shift slot  0.4%                bound 0.095% VDD,          own check on
+                                                 0.114% VSS                 T9's layouts
 Top, worst shift slot        2.0%                bound 1.44% VDD,           R3's build
-                                                 1.79% VSS (estimate)       at 9b5a6d8
+                                                 1.79% VSS (estimate,       at 9b5a6d8
+                                                 first revision)
 ===========================  ==================  =========================  ===========
 
 4.3 SRAM power behind the figures
@@ -361,8 +363,8 @@ The open items at the time of writing are the following:
 * the cell count against the plan: synthesis of the second revision gives
   37,356 cells a partition and 36,026 at the top, 185,450 in all against
   the plan's 125,000 (Specification, section 1);
-* every figure of section 4.2 is of the first revision's layouts, and the
-  second revision's have not yet been measured;
+* the top's figures of section 4.2 are of the first revision's layouts,
+  and the second revision's have not yet been measured;
 * the tile's Liberty is of functional mode only, so the scan ports have no
   arcs in it; their timing is that of the test constraints and section 6;
 * the LEF gives the supply as strap ends on the die edge, not as the bump
