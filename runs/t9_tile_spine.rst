@@ -59,6 +59,8 @@ log, with the worst slacks from its timing tables.
     PASS  lvs          7 of 7 items passed
     PASS  bench        17 of 17 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
     ERROR power        0 of 1 items passed
             error run: macro.report: there is no file
             build/signoff/gkr_partition/report.json
@@ -76,8 +78,7 @@ shift and capture, FF, hold     +13.4 ps            a scan path in the round seq
 The power and IR checks read the partition's run through its report
 file, which the link did not give them. A run of those two checks with
 the partition report copied into T9's folder was started, and had not
-finished either. Mutants, gate-level simulation, DRC and levels had not
-reported.
+finished either. Mutants, DRC and levels had not reported.
 
 The project's own checks on T9's layouts passed scan shift through all 8
 partition and 9 top chains, SLVT share (2.94% and 5.28%), four-state

@@ -31,7 +31,7 @@ them fix (runs/r4_release.rst). The figures below come from run R7's
 partition (layout built from an empty folder at `a8a94ef`, whole
 sign-off ended in SIGNOFF FAIL on gatesim and record only) and run T9, the tile's layout from R7's
 partition with the flow of commit `823418f` (whole sign-off
-not finished at landing; every check that reported passed but power and IR, which could not read the partition run), and the project's own checks on T9's layouts. The
+not finished at landing; every check that had reported passed but power and IR, which could not read the partition run), and the project's own checks on T9's layouts. The
 first revision was signed off at both levels in release run R3
 (commit `15f8dd0`).
 
@@ -62,7 +62,7 @@ it. "bench" means the sign-off bench check of the tile testbench.
 | DRC and LVS, both levels | no class beyond a stock block's | partition pass (R7); tile LVS pass, DRC not finished at landing (T9) | R7, T9 | partition met; tile open |
 | Scan chains within 10% of each other | 10% | 997 to 998 (partition), 958 to 959 (top) | R7, T9 | met |
 | Scan shift through every chain | every bit in order | 8 partition chains, 9 top chains pass (final netlists) | own check on T9 | met |
-| Gate-level simulation | pass | partition: 0 of 24 in R7, on an assertion of the top's RTL that judged before the reset (fixed in `cc84c2a`, simulation only); tile not finished at landing | R7, T9 | open |
+| Gate-level simulation | pass | partition: 0 of 24 in R7, on an assertion of the top's RTL that judged before the reset (fixed in `cc84c2a`, simulation only); tile 24 of 24 | R7, T9 | tile met; partition open |
 | Mutants caught | 85% of all, 70% of control | partition 30 of 30, 19 of 20; tile 27 of 30, 19 of 20 | R7; CI at `3eda434` | met |
 | Coverage, lines and branches | 90% | partition 100%, 100%; tile pass (at least 90%) | R7, T9 | met |
 | Flat timing across the hierarchy, paths between registers and macros | slack >= 0 | setup met; hold -1.2 ps in shift and capture on 213 scan paths inside the partitions (one register's output straight into the next one's scan input), which the partition's own sign-off meets | own check on T9 | missed |
@@ -111,11 +111,12 @@ Open (the rows of `signoff/pending` and the items below):
 - the tile's whole sign-off on T9's layout (run at `823418f` against R7's
   partition run) had passed lock, rebuilt, placement, size, structure,
   design, grid, crossings, equivalence, parasitics, electrical, slack
-  (setup +38.0 ps, hold +2.8 ps), corners, LVS, bench, macros, rtl and
-  coverage when this commit landed. Power and IR stopped with "there is
-  no file build/signoff/gkr_partition/report.json", because the
-  partition's run was linked into T9's build folder rather than run
-  there; mutants, gate-level simulation, DRC and levels had not reported.
+  (setup +38.0 ps, hold +2.8 ps), corners, LVS, bench, macros, rtl,
+  coverage, routing and gate-level simulation (24 of 24) when this
+  commit landed. Power and IR stopped with "there is no file
+  build/signoff/gkr_partition/report.json", because the partition's run
+  was linked into T9's build folder rather than run there; mutants, DRC
+  and levels had not reported.
   The tile's IR drop of the second revision is therefore not measured;
 - flat timing across the hierarchy: hold -1.2 ps in shift and capture
   on 213 scan paths inside the partitions, where one register's output
