@@ -171,7 +171,9 @@ partition through placement with its floorplan check, its proof against
 the RTL and its early sign-off, the tile's early sign-off on its
 synthesized netlist, the four-state reset check, the slot clock check, the
 reset release proof, the shift-slot bound's self-test, the partition bench
-and coverage, in 20 to 30 minutes.
+and coverage. Its last runs took 28 and 50 minutes on a machine shared with
+sign-off runs, against an aim of about 20; the tile bench's build alone
+takes about 16.
 `make signoff` builds both levels from a clean checkout to GDS, runs
 the whole sign-off, partition first, and then the project's own checks
 on the final layouts (`make own-checks`); it fails if any of them fails.
