@@ -23,11 +23,15 @@ signoff-mutants:
 
 # Both levels, then the project's own checks on the final layouts. Each
 # part runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes options to both sign-off runs, such as --record after
+# a change that moves the recorded figures.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff own-checks
 signoff: partition-final partition-abstract tile-final tile-bumps
 	status=0; \
-	signoff run signoff/gkr_partition.toml || status=1; \
-	signoff run signoff/gkr_tile.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/gkr_partition.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/gkr_tile.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -185,8 +185,11 @@ puts "Port buffers: $port_buffers inputs"
 # ----------------------------------------------------------------------------
 
 # Hold is repaired to a margin, because hold inside a hardened block reads
-# a few ps worse in flat timing of the tile than in the block alone.
-set hold_margin 10
+# worse in flat timing of the tile than in the block alone: with a margin of
+# 10 ps, the partition's own sign-off read +9.9 ps at the fast corner and
+# the tile's flat timing -1.2 ps on the partition's scan paths (run T9),
+# 11 ps less. A margin of 20 ps leaves room for that.
+set hold_margin 20
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -64,11 +64,14 @@ set groups [detach $groups slot_gate_clock [pins_of u_clock_control.g_slot*.u_sl
 # constraints take it off, with the proof of tests/formal), and the clear
 # path from rst_n through it to the handshake outputs has no room for a
 # hold buffer. Its first stage has a branch of its own, which repair delays
-# for removal; the synchronizer is clocked a little ahead, well inside the
-# skew limit on port registers (5% of the period, 44 ps), so that the delay
-# stays short. The register file's clear path has a full clk_axi cycle, so
+# for removal. The synchronizer's registers are port registers, so their
+# clock stays within 5% of the period (44 ps) of the mean: aimed 15 ps
+# ahead, they read 46 ps ahead in sign-off at the slow corner on run T9's
+# routed tile, since their buffer was fed before legalisation moved it. They
+# are now aimed at the mean, and the first stage's removal delay grows by
+# the same. The register file's clear path has a full clk_axi cycle, so
 # its synchronizer stays with its registers and repair delays axi_rst_n.
-set core_reset_lead 15.0
+set core_reset_lead 0.0
 set groups [detach $groups core_reset_clock [pins_of u_clock_control.u_core_reset.* CLK] clk $core_reset_lead slow]
 set groups [detach $groups register_reset_clock [pins_of u_clock_control.u_register_reset.* CLK] clk_axi 0.0 slow]
 puts "Sinks off the tree: [join [dict keys $groups] {, }]"
@@ -166,10 +169,14 @@ proc tree_nets {root mux} {
     return $found
 }
 
-proc hang_on_tree {name pins root mux clock lead corner} {
+# The buffer is placed first and legalised with the rest, and its feed is
+# chosen from where it then stands: in run T9 the core reset synchronizer's
+# buffer was put below the core's lower edge, legalisation moved it 36 um up,
+# and its registers came out 39 ps ahead of the mean at the end of this
+# stage, against the 15 ps aimed at.
+proc place_group_buffer {name pins} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set reach [expr {round(300.0 * $dbu)}]
     set x 0
     set y 0
     foreach pin $pins {
@@ -205,9 +212,25 @@ proc hang_on_tree {name pins root mux clock lead corner} {
         $buffer setLocation [expr {$x - $width / 2}] [expr {$y - round(1.0 * $dbu)}]
     }
     $buffer setPlacementStatus PLACED
+}
+
+# Connects the group's buffer to the net of its clock's tree that brings its
+# output nearest to lead ps before the registers' mean at the corner.
+proc feed_group_buffer {name root mux clock lead corner} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set reach  [expr {round(300.0 * $dbu)}]
+    set buffer [$block findInst ${name}_buffer]
+    set box    [$buffer getBBox]
+    set x      [$box xCenter]
+    set y      [$box yCenter]
+    set input  [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    estimate_parasitics -placement
 
     set target [expr {[mean_clock_arrival $clock $corner] - $lead}]
-    set input  [$buffer findITerm A]
     set feed   ""
     set best   inf
     # Only nets whose driver switches up to 150 ps ahead of the aim are
@@ -215,8 +238,8 @@ proc hang_on_tree {name pins root mux clock lead corner} {
     foreach entry [tree_nets $root $mux] {
         lassign $entry candidate driver
         if {$driver ne ""} {
-            set box [$driver getBBox]
-            if {abs([$box xCenter] - $x) + abs([$box yCenter] - $y) > $reach} continue
+            set driver_box [$driver getBBox]
+            if {abs([$driver_box xCenter] - $x) + abs([$driver_box yCenter] - $y) > $reach} continue
             set ahead [expr {$target - [clock_arrival [get_pins [$driver getName]/Y] $clock $corner]}]
             if {$ahead < 0 || $ahead > 150} continue
         }
@@ -233,7 +256,7 @@ proc hang_on_tree {name pins root mux clock lead corner} {
         error "no tree net within reach of $name"
     }
     $input connect $feed
-    puts [format "%s: %d pins at (%.2f, %.2f) on %s, %.1f ps off %.1f ps at the %s corner" $name [llength $pins] \
+    puts [format "%s: buffer at (%.2f, %.2f) on %s, %.1f ps off %.1f ps at the %s corner" $name \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$feed getName] $best $target $corner]
 }
 
@@ -247,11 +270,22 @@ set clock_sources {
 }
 dict for {name group} $groups {
     lassign $group clock lead corner pins
-    lassign [dict get $clock_sources $clock] port mux
-    hang_on_tree $name $pins [[$block findBTerm $port] getNet] $mux $clock $lead $corner
+    place_group_buffer $name $pins
 }
 global_connect
 detailed_placement
+
+# Each feed adds a load to the tree, which moves the mean a little, so the
+# feeds are chosen twice: the second pass aims at the mean with every group
+# on the tree.
+foreach pass {1 2} {
+    puts "Feeds, pass $pass"
+    dict for {name group} $groups {
+        lassign $group clock lead corner pins
+        lassign [dict get $clock_sources $clock] port mux
+        feed_group_buffer $name [[$block findBTerm $port] getNet] $mux $clock $lead $corner
+    }
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
