@@ -37,8 +37,9 @@ signoff: partition-final partition-abstract tile-final tile-bumps
 
 # Scan shift and SLVT share on the final netlists, flat timing, the
 # four-state reset check, the slot clocks, the partition bench with its
-# bank probe, the reset release proof and the worst shift slot's bound at
-# both levels
+# bank probe, the reset release proof, the proofs of the lane's a0 m load
+# and of the doubling source base, and the worst shift slot's bound at both
+# levels
 own-checks:
 	status=0; \
 	$(MAKE) scan-sim-partition SCAN_PART_NETLIST=$(PART_DIR)/6_final.v || status=1; \
@@ -50,6 +51,8 @@ own-checks:
 	$(MAKE) slot-clocks || status=1; \
 	$(MAKE) partition-bench || status=1; \
 	$(MAKE) reset-release-proof || status=1; \
+	$(MAKE) lane-a0m-proof || status=1; \
+	$(MAKE) source-base-proof || status=1; \
 	$(MAKE) shift-slot-ir-partition || status=1; \
 	$(MAKE) shift-slot-ir-tile || status=1; \
 	exit $$status
@@ -77,10 +80,11 @@ ci-coverage:
 
 # The partition through placement with its checks, proof and early
 # sign-off, the tile's early sign-off, the four-state reset check, the
-# slot clocks in test mode, the reset release proof, the shift-slot bound's self-test, the partition
-# bench and coverage
+# slot clocks in test mode, the reset release proof, the proofs of the lane's a0 m load and of the
+# doubling source base, the shift-slot bound's self-test, the partition bench and coverage
 .PHONY: ci-layout
-ci-layout: ci-partition tile-early reset-x slot-clocks reset-release-proof shift-slot-ir-selftest partition-bench ci-coverage
+ci-layout: ci-partition tile-early reset-x slot-clocks reset-release-proof lane-a0m-proof source-base-proof \
+           shift-slot-ir-selftest partition-bench ci-coverage
 
 .PHONY: ci
 ci: ci-function ci-layout

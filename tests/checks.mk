@@ -151,3 +151,49 @@ partition-bench:
 	  printf '%s\n' $(SRAM_MODELS) $(KIT_MODELS) tests/unit/partition_tb.sv; } > $(PART_BENCH_DIR)/files.f
 	$(call partition_bench_seed,1)
 	$(call partition_bench_seed,2)
+
+# ----------------------------------------------------------------------------
+# Load condition of the lane's a0 m register
+# ----------------------------------------------------------------------------
+
+# The proof that a lane loading a0 m at stage 4 of every operation would
+# behave as the lane does under the spacing rules, with covers of the wider
+# load and of both reads of a0 m. The same check with the spacing rule
+# between kinds relaxed to 1 cycle must fail, so that it is seen to catch
+# a bad input.
+A0M_DIR   := $(CHECK_DIR)/lane_a0m
+A0M_FILES := $(RTL_DIR)/partition_io.sv $(RTL_DIR)/lane.sv $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/gf_mul_x.sv \
+             tests/formal/free_models.sv tests/formal/lane_a0m_check.sv tests/formal/lane_a0m.sby
+
+.PHONY: lane-a0m-proof
+lane-a0m-proof: $(A0M_FILES)
+	@rm -rf $(A0M_DIR) && mkdir -p $(A0M_DIR)
+	cp $(A0M_FILES) $(A0M_DIR)/
+	cd $(A0M_DIR) && sby -f lane_a0m.sby prove cover > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -q 'lane_a0m_prove.*DONE (PASS' $(A0M_DIR)/sby.log
+	grep -q 'lane_a0m_cover.*DONE (PASS' $(A0M_DIR)/sby.log
+	cd $(A0M_DIR) && ! sby -f lane_a0m.sby relaxed > relaxed.log 2>&1
+	grep -q 'lane_a0m_relaxed.*DONE (FAIL' $(A0M_DIR)/relaxed.log
+	@echo "lane-a0m-proof: proof passes, and fails when an operation may follow an EVAL after 1 cycle"
+
+# ----------------------------------------------------------------------------
+# Source base of the predicate unit's doubling builds
+# ----------------------------------------------------------------------------
+
+# The proof that bit 7 of the source base is 0 at every doubling read for
+# the legal shapes, with a cover of a read that is not in place. The same
+# proof with c up to 13 must fail.
+SOURCE_BASE_DIR   := $(CHECK_DIR)/source_base
+SOURCE_BASE_FILES := $(RTL_DIR)/tile_package.sv $(RTL_DIR)/gf_mul_x.sv $(RTL_DIR)/predicate_unit.sv \
+                     tests/formal/free_models.sv tests/formal/source_base_check.sv tests/formal/source_base.sby
+
+.PHONY: source-base-proof
+source-base-proof: $(SOURCE_BASE_FILES)
+	@rm -rf $(SOURCE_BASE_DIR) && mkdir -p $(SOURCE_BASE_DIR)
+	cp $(SOURCE_BASE_FILES) $(SOURCE_BASE_DIR)/
+	cd $(SOURCE_BASE_DIR) && sby -f source_base.sby prove cover > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -q 'source_base_prove.*DONE (PASS' $(SOURCE_BASE_DIR)/sby.log
+	grep -q 'source_base_cover.*DONE (PASS' $(SOURCE_BASE_DIR)/sby.log
+	cd $(SOURCE_BASE_DIR) && ! sby -f source_base.sby wide > wide.log 2>&1
+	grep -q 'source_base_wide.*DONE (FAIL' $(SOURCE_BASE_DIR)/wide.log
+	@echo "source-base-proof: proof passes, and fails when c may reach 13"
