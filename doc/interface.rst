@@ -283,8 +283,10 @@ A copy round inside a lane with full banks (512 values a lane) takes at most
 round, when the result is accepted at once and the challenge arrives one
 cycle after it. The core counts this length for round 0 of every layer
 whose lanes hold 512 values each, up to the next bank read after round 0's
-binding (round 1's, or that of the lane sums when c = 5), and ROUND_CYCLES
-holds the count of the last such layer (0 before the first). The limit
+binding (round 1's), and ROUND_CYCLES holds the count of the last such
+layer (0 before the first). When c = 5 the count ends at the issue of the
+lane sums' DOT, whose bank read follows one cycle later, so ROUND_CYCLES is
+one less than the interval between the bank reads. The limit
 applies to a layer with c >= 6 in which every input feeds exactly one gate,
 so that each bank word is read once in a round's evaluation. A round whose
 inputs feed both a linear and a MUL gate reads those words twice and takes

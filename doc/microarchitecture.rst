@@ -391,9 +391,11 @@ its table is read.
 The workload layer has c = 6, s = 7 and t = 6, and every input feeds one
 gate, half MUL and half ADD. Round 0 has n_F = 64, n_M = 32 and h_0 = 2,
 so its evaluation is 128 EVAL and 64 PRODUCT operations, 768 cycles of
-issue. The round takes 1,044 cycles from its first bank read to round 1's,
-within the specification's 1,060 (Interface, section 3.5). ROUND_CYCLES
-reads the same figure.
+issue. The table's formula gives 1,044 cycles. The sign-off bench, with
+each challenge one cycle after its beat, measures 1,045 cycles from the
+first bank read to round 1's, within the specification's 1,060 (Interface,
+section 3.5), and ROUND_CYCLES reads the same 1,045. The formula's fixed
+term is therefore one cycle short of the RTL's in this case.
 
 4.7 Result and challenge paths
 ------------------------------
