@@ -80,14 +80,15 @@ ci-coverage:
 
 # The partition through placement with its checks, proof and early
 # sign-off, the tile's early sign-off, the four-state reset check, the
-# slot clocks in test mode, the reset release proof, the proofs of the lane's a0 m load and of the
-# doubling source base, the shift-slot bound's self-test, the partition bench and coverage
+# slot clocks in test mode, the proofs, the shift-slot bound's self-test
+# and the partition bench
 .PHONY: ci-layout
 ci-layout: ci-partition tile-early reset-x slot-clocks reset-release-proof lane-a0m-proof source-base-proof \
-           shift-slot-ir-selftest partition-bench ci-coverage
+           shift-slot-ir-selftest partition-bench
 
+# CI runs the three parts side by side, since each builds its own bench.
 .PHONY: ci
-ci: ci-function ci-layout
+ci: ci-function ci-layout ci-coverage
 
 # ----------------------------------------------------------------------------
 # Worst shift slot
