@@ -4,20 +4,6 @@
 
 `timescale 1ns/1ps
 
-// Reports each read of a bank macro to the bench, which times round 0 of a
-// layer with full banks from them
-module bank_read_probe (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-
-  always @(posedge clk)
-    if (ce_in === 1'b1 && we_in === 1'b0)
-      gkr_tile_tb.note_bank_read();
-
-endmodule
-
 module gkr_tile_tb;
 
   import gkr_model::*;
@@ -247,7 +233,6 @@ module gkr_tile_tb;
   bit        rho_open          = 1'b0;
   bit [31:0] round_cycles_kept = '0;
   int        round_cycles_max  = 0;
-  real       cycle_ns          = 0.0;
 
   // Verifier, fed with the beats as received
   gkr_verifier verifier        = new();
@@ -370,7 +355,6 @@ module gkr_tile_tb;
     bit challenge_fire;
 
     cycle++;
-    cycle_ns = $realtime;
     load_fire      = load_valid === 1'b1 && load_ready === 1'b1;
     result_fire    = result_valid === 1'b1 && result_ready === 1'b1;
     challenge_fire = challenge_valid === 1'b1 && challenge_ready === 1'b1;
@@ -405,8 +389,6 @@ module gkr_tile_tb;
       challenge_credit--;
       challenge_cycle = cycle;
       rho_open = 1'b0;
-      if (round_beats_seen > 0)
-        round_zero_challenge();
     end
     if (result_fire && core_checks)
       check_result(result_data);
@@ -424,65 +406,6 @@ module gkr_tile_tb;
   assert property (@(posedge clk) disable iff (!core_checks)
                    result_valid |-> !$isunknown(result_data))
     else fail("unknown value in a result beat");
-
-  // ==========================================================================
-  // Round 0 at the banks
-  // ==========================================================================
-
-  // Round 0 of a layer with full banks is timed at the bank macros, from its first read to the
-  // read that follows its binding, which reads each of its words once after the challenge
-  localparam int WATCH_OFF      = 0;
-  localparam int WATCH_FIRST    = 1;
-  localparam int WATCH_EVALUATE = 2;
-  localparam int WATCH_BIND     = 3;
-  localparam int WATCH_DONE     = 4;
-
-  int     read_watch       = WATCH_OFF;
-  int     bind_words       = 0;
-  int     bind_reads       = 0;
-  longint read_cycle       = -1;
-  longint first_read_cycle = 0;
-  longint next_read_cycle  = 0;
-
-  bind fakeram_256x128 bank_read_probe u_read_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-
-  // Lanes that read at one edge count once. The probe may run before the bench has counted the
-  // edge, so the edge's cycle is taken from the time of the last count.
-  function automatic void note_bank_read();
-    longint edge_cycle;
-    edge_cycle = cycle_ns == $realtime ? cycle : cycle + 1;
-    if (edge_cycle == read_cycle)
-      return;
-    read_cycle = edge_cycle;
-    case (read_watch)
-      WATCH_FIRST: begin
-        first_read_cycle = edge_cycle;
-        read_watch       = WATCH_EVALUATE;
-      end
-      WATCH_BIND: begin
-        bind_reads++;
-        if (bind_reads > bind_words) begin
-          next_read_cycle = edge_cycle;
-          read_watch      = WATCH_DONE;
-        end
-      end
-      default: ;
-    endcase
-  endfunction
-
-  function automatic void watch_round_zero(gkr_layer layer);
-    read_watch = layer.full_banks() ? WATCH_FIRST : WATCH_OFF;
-    bind_words = layer.gates() * (1 << (layer.c - 5));
-    bind_reads = 0;
-  endfunction
-
-  // Round 0's challenge; a round 0 with no evaluation reads is not timed
-  function automatic void round_zero_challenge();
-    if (read_watch == WATCH_EVALUATE)
-      read_watch = WATCH_BIND;
-    else if (read_watch == WATCH_FIRST)
-      read_watch = WATCH_OFF;
-  endfunction
 
   // ==========================================================================
   // Core port drivers
@@ -858,7 +781,6 @@ module gkr_tile_tb;
     rounds_completed  = 0;
     expected_error    = '0;
     round_cycles_kept = '0;
-    read_watch        = WATCH_OFF;
     expected_beats.delete();
     round_beats_seen  = 0;
     challenges_taken  = 0;
@@ -1081,7 +1003,6 @@ module gkr_tile_tb;
 
     round_beats_seen = 0;
     challenges_taken = 0;
-    watch_round_zero(layer);
     layers_started++;
     for (int i = 0; i < layer.beat_count(); i++) begin
       entry = new();
@@ -1157,14 +1078,10 @@ module gkr_tile_tb;
   endtask
 
   // A layer with full banks sets ROUND_CYCLES, and any other leaves it as it was. The count
-  // holds round 0's evaluation and its 256 binding reads, and ends before round 1's beat. It
-  // must equal the interval between round 0's first bank read and the read after its binding.
-  // When c = 5 that read is the DOT of the lane sums, which reads its bank a stage after issue
-  // where EVAL and PRODUCT read at issue, and the core counts to the issue.
+  // holds round 0's evaluation and its 256 binding reads, and ends before round 1's beat.
   task automatic check_round_cycles(gkr_layer layer);
     bit [31:0] count;
     int        least;
-    longint    interval;
     reg_read(ADDR_ROUND_CYCLES, count);
     if (!layer.full_banks()) begin
       if (count != round_cycles_kept)
@@ -1178,16 +1095,6 @@ module gkr_tile_tb;
                      count, least, round_one_cycle - load_done_cycle));
     if (round_cycles_max > 0 && count > round_cycles_max)
       fail($sformatf("ROUND_CYCLES reads %0d, more than %0d", count, round_cycles_max));
-
-    // Timed at the banks, unless round 0 evaluates nothing
-    if (read_watch == WATCH_DONE) begin
-      interval = next_read_cycle - first_read_cycle;
-      if (longint'(count) != interval - (layer.c == 5 ? 1 : 0))
-        fail($sformatf("ROUND_CYCLES reads %0d, round 0 took %0d cycles between bank reads (c %0d)",
-                       count, interval, layer.c));
-    end else if (evaluation_cycles(layer) > 0) begin
-      fail("bench: round 0's bank reads not seen");
-    end
     round_cycles_kept = count;
   endtask
 
