@@ -10,7 +10,8 @@ TILE_FLOW_SDCS := $(foreach part,flow common tester ports,constraints/$(TILE).$(
 TILE_NET     := $(TILE_DIR)/1_synth/$(TILE).v
 TILE_PLACED  := $(TILE_DIR)/3_2_detail_place
 TILE_FINAL   := $(TILE_DIR)/6_final
-TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/timing.tcl flow/tile/port_buffers.tcl
+TILE_COMMON  := $(wildcard flow/common/*.tcl) flow/tile/regions.tcl flow/tile/timing.tcl flow/tile/port_buffers.tcl \
+                flow/tile/scene_parasitics.tcl
 TILE_ORDER   := flow/tile/pin_order.txt
 TILE_REPORTS := flow/tile/region_usage.tcl flow/tile/summary.tcl
 TILE_HOLD_PINS := $(TILE_DIR)/part0_hold_pins.txt
@@ -210,7 +211,7 @@ tile-check: $(TILE_PLACED).def
 # parasitics, in every mode at both corners
 TILE_FLAT_DIR := $(TILE_DIR)/reports/flat_timing
 
-tile-flat-timing: scripts/flat_timing.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_NETLIST) $(PART_SPEF)
+tile-flat-timing: scripts/flat_timing.tcl flow/tile/scene_parasitics.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_NETLIST) $(PART_SPEF)
 	@mkdir -p $(TILE_FLAT_DIR)
 	FLAT_TOP=$(TILE) FLAT_DIR=$(TILE_FLAT_DIR) STAGE_DIR=$(TILE_DIR) PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) \
 	    TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \

@@ -30,18 +30,6 @@ read_verilog $::env(TOP_NETLIST)
 link_design $::env(FLAT_TOP)
 
 # ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# The platform has one set of extraction rules, so each file serves both
-# corners.
-set partitions {u_part0 u_part1 u_part2 u_part3}
-read_spef $::env(TOP_SPEF)
-foreach instance $partitions {
-    read_spef -path $instance $::env(PART_SPEF)
-}
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -63,10 +51,19 @@ foreach mode {func shift capture} {
 set_mode func
 puts "Scenes: [lmap scene [sta::scenes] { $scene name }]"
 
-# A partition whose parasitics did not apply would be timed on bare wires.
-# The partition alone leaves some drivers unannotated (ties and pins that
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Read once every scene exists, so that the test modes' scenes get them too.
+source flow/tile/scene_parasitics.tcl
+set partitions {u_part0 u_part1 u_part2 u_part3}
+read_flat_parasitics $::env(TOP_SPEF) $partitions $::env(PART_SPEF)
+
+# A copy whose parasitics did not apply would be timed on bare wires. The
+# partition alone leaves some drivers unannotated (ties and pins that
 # drive nothing), so each copy may have at most a tenth of the nets of its
-# parasitics file so.
+# parasitics file so, and every scene must carry the same wires.
 set spef [open $::env(PART_SPEF)]
 set spef_nets 0
 while {[gets $spef line] >= 0} {
@@ -83,6 +80,7 @@ foreach instance $partitions {
         error "$instance has $bare drivers without parasitics"
     }
 }
+check_scene_parasitics $partitions
 
 # ----------------------------------------------------------------------------
 # Reports

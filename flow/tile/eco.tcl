@@ -147,6 +147,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 # than on the global routes, so repair runs again on the extraction.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
+source flow/tile/scene_parasitics.tcl
+check_scene_parasitics {}
 puts "Timing as routed, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

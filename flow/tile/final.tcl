@@ -29,15 +29,13 @@ check_supplies
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
-# The platform has one set of extraction rules, so both corners read the
-# same parasitics, each by its own read.
+# The test modes' scenes come first, so that the parasitics reach them.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $final.spef
-}
-
 add_test_modes
+source flow/tile/scene_parasitics.tcl
+read_scene_parasitics $final.spef
+check_scene_parasitics {}
 check_tile_constrained
 
 set report_dir $::env(STAGE_DIR)/reports/6_final

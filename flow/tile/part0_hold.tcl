@@ -17,7 +17,7 @@ foreach name {TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF} {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries, netlists and parasitics
+# Libraries and netlists
 # ----------------------------------------------------------------------------
 
 define_corners slow fast
@@ -36,10 +36,31 @@ set partitions [lmap cell [get_cells -filter "ref_name == gkr_partition"] { get_
 if {"u_part0" ni $partitions} {
     error "the top holds no u_part0 among its partitions ($partitions)"
 }
-read_spef $::env(TOP_SPEF)
-foreach instance $partitions {
-    read_spef -path $instance $::env(PART_SPEF)
+# ----------------------------------------------------------------------------
+# Test modes
+# ----------------------------------------------------------------------------
+
+# The banks have a typical view only, and get the doubled derate that the
+# partition's own constraints give them.
+set ::clock_tree_built 1
+set modes {shift capture}
+foreach mode $modes {
+    read_sdc -mode $mode constraints/$::env(TOP).$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $::env(LIBERTY_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBERTY_FILES)
+    set_mode $mode
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+    set_propagated_clock [all_clocks]
 }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Read once the test modes' scenes exist, so that they time the wires too.
+source flow/tile/scene_parasitics.tcl
+read_flat_parasitics $::env(TOP_SPEF) $partitions $::env(PART_SPEF)
 
 # A copy whose parasitics did not apply would be timed on bare wires. The
 # partition alone leaves a few drivers unannotated (ties and pins that
@@ -59,24 +80,7 @@ foreach instance $partitions {
         error "$instance has $bare drivers without parasitics"
     }
 }
-
-# ----------------------------------------------------------------------------
-# Test modes
-# ----------------------------------------------------------------------------
-
-# The banks have a typical view only, and get the doubled derate that the
-# partition's own constraints give them.
-set ::clock_tree_built 1
-set modes {shift capture}
-foreach mode $modes {
-    read_sdc -mode $mode constraints/$::env(TOP).$mode.sdc
-    define_scene ${mode}_slow -mode $mode -liberty $::env(LIBERTY_FILES)
-    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBERTY_FILES)
-    set_mode $mode
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-    set_propagated_clock [all_clocks]
-}
+check_scene_parasitics $partitions
 
 # ----------------------------------------------------------------------------
 # Hold at each input
