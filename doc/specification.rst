@@ -38,7 +38,10 @@ gkr_tile (own)     1                    17,000       36,026        1 x 256x32,
 Tile               1                    125,000      185,450       37
 =================  ===================  ===========  ============  ================
 
-The tile is 48% over the requirements' estimate. The first revision came to
+The sign-off command counts the same netlists at 37,348 and 36,003 cells
+(185,348 in all, release run R12); the differences of 8 and 23 cells
+include the SRAM macros, 8 and 5. The tile is 48% over the requirements'
+estimate. The first revision came to
 36,073 and 28,846 cells (173,138 in all). A lane's multiplier alone is about
 4,070 cells, and the registers that the clock needs around 64-bit
 datapaths make up a fifth to a quarter of the cells (7,980 in a
