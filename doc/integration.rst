@@ -104,22 +104,23 @@ the bump pads. Drop in the bumps and the package is outside the tile's
 share. The workloads are the sustained sumcheck
 run of the tile testbench and the worst shift slot (section 6).
 
-The measured figures are given in the following table. The partition's
-are of the second revision's layout. The top's are still the first
-revision's, because the second revision's tile runs had not measured them
-(runs T9 and R7).
+The measured figures of release run R12 are given in the following
+table. The sustained figures are the sign-off command's; the worst shift
+slot has bounds of the project's own, because the command takes no power
+window shorter than a whole cycle of the 10 ns shift clock (section 9).
+A bound is four times the drop over one whole slot period, in which slot
+0's group toggles once, and at the top it adds the partitions' drop by
+the grid estimate with u_part0 at four times its period power.
 
 ===========================  ==================  =========================  ===========
 Figure                       Limit               Measured                   Run
 ===========================  ==================  =========================  ===========
-Partition, sustained         0.4%                0.231% VDD, 0.233% VSS     R7
-Top, sustained               2.0%                1.25% VDD, 1.26% VSS       R3 (first
-                                                 (first revision)           revision)
-Partition, worst shift slot  0.4%                bound 0.095% VDD,          own check on
-                                                 0.114% VSS                 T9's layouts
-Top, worst shift slot        2.0%                bound 1.44% VDD,           R3's build
-                                                 1.79% VSS (estimate,       at 9b5a6d8
-                                                 first revision)
+Partition, sustained         0.4%                0.23% VDD, 0.23% VSS       R12
+Top, sustained               2.0%                1.34% VDD, 0.89% VSS       R12
+Partition, worst shift slot  0.4%                bound 0.141% VDD,          R12, own
+                                                 0.114% VSS                 check
+Top, worst shift slot        2.0%                bound 1.43% VDD,           R12, own
+                                                 1.35% VSS                  check
 ===========================  ==================  =========================  ===========
 
 4.3 SRAM power behind the figures
@@ -361,10 +362,13 @@ The open items at the time of writing are the following:
   quarter. The project's own bound stands in, four times the drop over one
   whole slot period (section 4.2);
 * the cell count against the plan: synthesis of the second revision gives
-  37,356 cells a partition and 36,026 at the top, 185,450 in all against
-  the plan's 125,000 (Specification, section 1);
-* the top's figures of section 4.2 are of the first revision's layouts,
-  and the second revision's have not yet been measured;
+  37,348 cells a partition and 36,003 at the top, 185,348 in all against
+  the plan's 125,000 (Specification, section 1; run R12);
+* the tile's slow Liberty view gives result_ready a setup of -159.3 ps
+  (rise) where the router's timer reads -163.7 ps on the same layout, 4.4
+  ps on the safe side and beyond the check's 3 ps, so ``make handoff``
+  fails on that check (run R12). The other 118 arcs agree within 1.1 ps.
+  The cause inside the view writer was not found;
 * the tile's Liberty is of functional mode only, so the scan ports have no
   arcs in it; their timing is that of the test constraints and section 6;
 * the LEF gives the supply as strap ends on the die edge, not as the bump

@@ -87,4 +87,25 @@ R7    both levels    tile global route   +60.8   0       +9.9     9 (tile)  0   
 T9    gkr_tile       routed, 100 um      +38.0   0       +2.8     4 (GR),   0      n/a          t9_tile_spine
                      spine; sign-off                              0 (DR)
                      not finished
+R8    both levels    make signoff;       +28.2   0       +14.7    0         0      18,621       r10_release
+                     void: rebuilt       (flow)          (flow)                    (partition)
+                     under its own
+                     sign-off
+R9    both levels    make signoff;       +16.4   0       +14.2    0         0      n/a          r10_release
+                     design check          (tile)          (tile)
+                     FAIL (bench probe)
+R10   both levels    partition SIGNOFF   +58.7   0       +14.7    0         0      18,621       r10_release
+                     PASS; tile stopped                                            (partition)
+                     by a machine
+                     restart
+R11   both levels    partition SIGNOFF   +58.7   0       +14.7    0         0      18,621       r10_release
+                     PASS; stopped for                                             (partition)
+                     the flat timing fix
+R12   both levels    make signoff:       +58.7,  0       +14.7,   0         0      18,621       r10_release
+                     SIGNOFF PASS at     +16.4           +14.2                     (partition)
+                     both levels, own    (tile)          (tile)
+                     checks pass;
+                     --release PASS at
+                     both levels;
+                     release 1.0
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
