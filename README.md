@@ -144,8 +144,10 @@ Weaknesses found along the way and not closed:
   tree and global route stages, against 4,483 with 10 ps, and its cell
   area from 18,444 to 18,768 um2 (runs/r10_release.rst, section 1).
 - The constant-width copy round reads 1,813 cycles in the sign-off bench
-  and 1,621 under the project's simulator with the same seed: the
-  layer's random stream differs between the two simulators.
+  and 1,621 under the project's simulator with the same seed (the bench's
+  workload run at commit `8b91619`, on 2026-12-27): the layer's random
+  stream differs between the two simulators, while the full-bank figure,
+  1,045, is the same under both.
 - The c = 5 round length in the Interface comes from a bench probe that
   was taken out (the sign-off design check refuses a bench that reaches
   inside the design); the round-length formula of Microarchitecture,
