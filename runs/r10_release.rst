@@ -264,7 +264,11 @@ partition 637 pins), pin order pass (584 south-edge pins), chain
 description pass (41 chains), constraints pass (3 mode files, 5 sourced
 files), Liberty pass at every corner of both levels but the tile's slow
 view, which fails on result_ready's setup as on R10 and R11 (section 5).
-``make -k handoff`` ran the chain checks after that failure.
+``make -k handoff`` ran the chain checks after that failure, and
+``make handoff-selftest`` in the same clone saw each view check fail on
+its corrupted input (a LEF pin moved to M4, the slow arcs against the
+fast view, two pins swapped in the order, a chain a register short, a
+missing sourced SDC file).
 
 ``signoff run --release`` at each level, in the same clone after
 ``--record`` had written the figures (runs/excerpts,
