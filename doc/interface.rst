@@ -71,7 +71,7 @@ P_k and checks (1 + z_p[k]) h_k(0) + z_p[k] h_k(1) = h_(k-1)(r_(k-1)), and
 against y in round 0.
 
 Gate phase 1. Let A(x) = V~(r_p, x), the extension of V at the copy point
-r_p, and let
+r_p, and let::
 
     F(x)  = sum over PASS gates with a(g) = x of w(g)
             + sum over ADD gates of w(g) * ([a(g) = x] + [b(g) = x]),

@@ -92,7 +92,7 @@ R8    both levels    make signoff;       +28.2   0       +14.7    0         0   
                      under its own
                      sign-off
 R9    both levels    make signoff;       +16.4   0       +14.2    0         0      n/a          r10_release
-                     design check          (tile)          (tile)
+                     design check        (tile)          (tile)
                      FAIL (bench probe)
 R10   both levels    partition SIGNOFF   +58.7   0       +14.7    0         0      18,621       r10_release
                      PASS; tile stopped                                            (partition)
@@ -100,7 +100,8 @@ R10   both levels    partition SIGNOFF   +58.7   0       +14.7    0         0   
                      restart
 R11   both levels    partition SIGNOFF   +58.7   0       +14.7    0         0      18,621       r10_release
                      PASS; stopped for                                             (partition)
-                     the flat timing fix
+                     the flat timing
+                     fix
 R12   both levels    make signoff:       +58.7,  0       +14.7,   0         0      18,621       r10_release
                      SIGNOFF PASS at     +16.4           +14.2                     (partition)
                      both levels, own    (tile)          (tile)
