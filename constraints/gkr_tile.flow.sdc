@@ -31,3 +31,18 @@ set_input_delay  {*}$core_outside -max $scan_share [get_ports {scan_in[*] scan_e
 set_input_delay  {*}$core_outside -min 0           [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core_outside -max $scan_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0           [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Output budgets for the layout's stages
+# ----------------------------------------------------------------------------
+
+# The layout's stages time an output's setup as sign-off does by cutting
+# these budgets by the gap between their reference register's late and
+# early clock arrival (align_output_capture, flow/tile/timing.tcl). Each
+# entry is the outputs, their setup budget and the words that name their
+# clock and reference register.
+set ::output_budgets [list \
+    $stream_outputs                $stream_budget    $core_outside \
+    $challenge_outputs             $challenge_budget $core_outside \
+    $axi_outputs                   $axi_budget       $axi_outside \
+    [get_ports {scan_out[*]}]      $scan_share       $core_outside]

@@ -149,6 +149,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 source flow/tile/scene_parasitics.tcl
 check_scene_parasitics {}
+align_output_capture
 puts "Timing as routed, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -8,6 +8,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/tile/timing.tcl
 source flow/tile/summary.tcl
+source flow/tile/port_buffers.tcl
 set_propagated_clock [all_clocks]
 
 set final [file rootname $::env(OUT_DB)]
@@ -24,6 +25,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_L DECAP* FILLER*} $final.v
 
 check_macros
 check_supplies
+check_output_ports_alone
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing
@@ -36,6 +38,7 @@ add_test_modes
 source flow/tile/scene_parasitics.tcl
 read_scene_parasitics $final.spef
 check_scene_parasitics {}
+align_output_capture
 check_tile_constrained
 
 set report_dir $::env(STAGE_DIR)/reports/6_final

@@ -62,6 +62,7 @@ if {$channel_overflows > 0} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+align_output_capture
 puts "Timing on the global routes, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

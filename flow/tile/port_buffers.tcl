@@ -38,7 +38,80 @@ proc buffer_ports {} {
             -buffer_name port_buffer -net_name port_net]
     }
     puts "Port buffers: [llength $added] ports"
+    puts "Output ports: [isolate_output_ports] pins of the top's logic moved in front of their buffers"
     return $added
+}
+
+# An output's net carries the port alone: logic of the top that reads an
+# output takes it in front of the port's buffer. Otherwise the load that the
+# chip puts on the port slows the top's own paths through that net, which
+# no timing view can show. In run R12, 132 outputs fed logic of the top from
+# their port nets; result_valid's net fed the gate that result_ready's paths
+# pass, and the tile's slow view, whose writer times the inputs with the
+# outputs at its largest load, read result_ready's setup 4.4 ps worse than
+# the layout with unloaded outputs. Returns the number of pins moved.
+proc output_port_loads {bterm} {
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc output_port_driver {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc output_bterms {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend found $bterm
+    }
+    return $found
+}
+
+proc isolate_output_ports {} {
+    set moved 0
+    foreach bterm [output_bterms] {
+        set loads [output_port_loads $bterm]
+        if {![llength $loads]} continue
+        set driver [output_port_driver $bterm]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "output [$bterm getName]: its net feeds the top's logic and no buffer drives it"
+        }
+        set inside [[[$driver getInst] findITerm A] getNet]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inside
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Fails when an output's net has a load other than its port
+proc check_output_ports_alone {} {
+    set shared {}
+    foreach bterm [output_bterms] {
+        set loads [output_port_loads $bterm]
+        if {[llength $loads]} {
+            lappend shared "[$bterm getName] ([llength $loads] pins, first [[[lindex $loads 0] getInst] getName])"
+        }
+    }
+    if {[llength $shared]} {
+        error "[llength $shared] outputs feed the top's logic from their port nets: [lrange $shared 0 9]"
+    }
+    puts "Output ports: every output's net carries its port alone"
 }
 
 # The buffers that drive or take each port, for set_dont_touch

@@ -16,6 +16,7 @@ proc add_test_modes {} {
         set_propagated_clock [all_clocks]
     }
     set_mode func
+    align_output_capture
     puts "Scenes: [lmap scene [sta::scenes] { $scene name }]"
 }
 
@@ -33,4 +34,54 @@ proc check_tile_constrained {} {
         error "check_setup reports unconstrained or unclocked points"
     }
     puts "Constraints: every endpoint constrained"
+}
+
+# ----------------------------------------------------------------------------
+# Output capture as sign-off times it
+# ----------------------------------------------------------------------------
+
+# The port budgets count from a reference register near the clock's mean
+# arrival. Sign-off launches an input and captures an output at that
+# register's late arrival; the router's timer launches at the late arrival
+# too, but captures an output at the early one, which at the slow corner
+# comes about 70 ps sooner (runs/t8_ports_hold_pins.rst, section 1). The
+# flow's constraints record each group of outputs with its budget and its
+# reference (output_budgets), and this cuts each group's setup budget by
+# the gap between the late and the early arrival at the slow scene, so
+# that the flow reads an output's setup as sign-off does. The gap follows
+# the clock wires, so each stage calls this again once its parasitics are
+# in place. Output hold keeps the early capture, the safe side of sign-off.
+# Before the tree there is no reference register and nothing to do.
+proc reference_arrival_gap {pin clock scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no rising arrival of $clock at [get_full_name $pin] in scene $scene:\n$text"
+    }
+    return [expr {$late - $early}]
+}
+
+proc align_output_capture {} {
+    if {![info exists ::output_budgets]} {
+        error "align_output_capture: the constraints recorded no output budgets"
+    }
+    set aligned 0
+    foreach {ports budget outside} $::output_budgets {
+        set at [lsearch -exact $outside -reference_pin]
+        if {$at < 0} continue
+        set pin   [lindex $outside [expr {$at + 1}]]
+        set clock [lindex $outside [expr {[lsearch -exact $outside -clock] + 1}]]
+        set gap [reference_arrival_gap $pin $clock slow]
+        if {$gap < 0 || $gap >= $budget} {
+            error [format "align_output_capture: gap of %.1f ps at %s is out of range" $gap [get_full_name $pin]]
+        }
+        set_output_delay {*}$outside -max [expr {$budget - $gap}] $ports
+        puts [format "Output capture: %d ports of %s, budget %.1f less %.1f ps (%s)" \
+            [llength $ports] $clock $budget $gap [get_full_name $pin]]
+        incr aligned
+    }
+    if {!$aligned} {
+        puts "Output capture: no reference register yet"
+    }
 }
