@@ -15,6 +15,9 @@ include tools/tools.mk
 # Platform
 # ----------------------------------------------------------------------------
 
+# The flow's installation, where the platform's libraries and rules lie;
+# the machine's environment names it, and a bare shell gets the default.
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
