@@ -52,6 +52,13 @@ every arc of that port. The views carry no clock uncertainty and no
 derate on their clock-to-output arcs. The chip applies its own. Setup and
 hold of the inputs include the tile's derates.
 
+Each output's net carries its port alone: where the tile's own logic reads
+an output, it reads it in front of the port's buffer, and the flow's final
+stage fails otherwise. The load that the chip puts on an output therefore
+changes only that output's clock-to-output arc, never the timing of the
+tile's inputs or of its inner paths, and the Liberty's input arcs do not
+depend on it.
+
 The mode constraints need two things from the session that reads them.
 They source the sign-off command's SDC procedures by their installed
 path ``/opt/signoff/sdc.tcl``, of which ``sdc/opt/signoff/sdc.tcl`` is a
@@ -104,7 +111,7 @@ the bump pads. Drop in the bumps and the package is outside the tile's
 share. The workloads are the sustained sumcheck
 run of the tile testbench and the worst shift slot (section 6).
 
-The measured figures of release run R12 are given in the following
+The measured figures of release run R13 are given in the following
 table. The sustained figures are the sign-off command's; the worst shift
 slot has bounds of the project's own, because the command takes no power
 window shorter than a whole cycle of the 10 ns shift clock (section 9).
@@ -115,12 +122,12 @@ the grid estimate with u_part0 at four times its period power.
 ===========================  ==================  =========================  ===========
 Figure                       Limit               Measured                   Run
 ===========================  ==================  =========================  ===========
-Partition, sustained         0.4%                0.23% VDD, 0.23% VSS       R12
-Top, sustained               2.0%                1.34% VDD, 0.89% VSS       R12
-Partition, worst shift slot  0.4%                bound 0.141% VDD,          R12, own
+Partition, sustained         0.4%                0.23% VDD, 0.23% VSS       R13
+Top, sustained               2.0%                1.41% VDD, 0.90% VSS       R13
+Partition, worst shift slot  0.4%                bound 0.141% VDD,          R13, own
                                                  0.114% VSS                 check
-Top, worst shift slot        2.0%                bound 1.43% VDD,           R12, own
-                                                 1.35% VSS                  check
+Top, worst shift slot        2.0%                bound 1.46% VDD,           R13, own
+                                                 1.41% VSS                  check
 ===========================  ==================  =========================  ===========
 
 4.3 SRAM power behind the figures
@@ -363,12 +370,7 @@ The open items at the time of writing are the following:
   whole slot period (section 4.2);
 * the cell count against the plan: synthesis of the second revision gives
   37,348 cells a partition and 36,003 at the top, 185,348 in all against
-  the plan's 125,000 (Specification, section 1; run R12);
-* the tile's slow Liberty view gives result_ready a setup of -159.3 ps
-  (rise) where the router's timer reads -163.7 ps on the same layout, 4.4
-  ps on the safe side and beyond the check's 3 ps, so ``make handoff``
-  fails on that check (run R12). The other 118 arcs agree within 1.1 ps.
-  The cause inside the view writer was not found;
+  the plan's 125,000 (Specification, section 1; runs R12 and R13);
 * the tile's Liberty is of functional mode only, so the scan ports have no
   arcs in it; their timing is that of the test constraints and section 6;
 * the LEF gives the supply as strap ends on the die edge, not as the bump

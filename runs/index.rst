@@ -109,4 +109,13 @@ R12   both levels    make signoff:       +58.7,  0       +14.7,   0         0   
                      --release PASS at
                      both levels;
                      release 1.0
+T10   gkr_tile       flow to GDS with    +20.6   0       +15.0    4 (GR),   0      n/a          r13_release
+                     isolated output     (flow)          (flow)   0 (DR)
+                     nets and aligned
+                     output capture;
+                     views pass the
+                     Liberty check
+R13   both levels    make signoff:       +58.7,  0       +14.7,   0         0      18,621       r13_release
+                     see the record      +26.3           +13.8                     (partition)
+                                         (tile)          (tile)
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

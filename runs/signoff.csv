@@ -27,15 +27,15 @@ gkr_tile,bench_shift_from_ns,983.742
 gkr_tile,bench_shift_period_from_ns,983.742
 gkr_tile,bench_shift_period_to_ns,993.742
 gkr_tile,bench_shift_to_ns,986.242
-gkr_tile,cell_area_um2,7649.78
+gkr_tile,cell_area_um2,7622.88
 gkr_tile,core_area_um2,166151
 gkr_tile,die_area_um2,166151
 gkr_tile,excepted_endpoints,1
 gkr_tile,exceptions,6
-gkr_tile,hold_slack_ns,0.014182
+gkr_tile,hold_slack_ns,0.013804
 gkr_tile,period_ns,0.888889
-gkr_tile,power_mw,239.069
-gkr_tile,setup_slack_ns,0.016444
+gkr_tile,power_mw,239.035
+gkr_tile,setup_slack_ns,0.026323
 gkr_tile,synth_cells,36003
 gkr_tile,timed_endpoints,67690
-gkr_tile,wire_length_um,716121
+gkr_tile,wire_length_um,717255

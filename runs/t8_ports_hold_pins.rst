@@ -106,3 +106,8 @@ Commit a8a94ef took the change back, so the outputs are captured against
 the reference register as before, and the flow's reading of the reset port
 paths, about 70 ps below sign-off's, stays open. The hold pins of section 2
 are kept.
+
+Commit ad5a6f4 took the change up again in another form: the flow keeps
+the reference register and cuts only the budget, by the gap between its
+late and early arrival, read again once each stage has its parasitics
+(runs/r13_release.rst, section 2).
