@@ -181,9 +181,18 @@ arcs of the tile within 1.14 ps and 60 of the partition within 0.30 ps of
 the layout's timing. ``make handoff-selftest`` in the same clone saw each
 check fail on its corrupted input.
 
-``signoff run --release`` at each level, in the same clone after
-``--record`` had written the figures, was still running when this record
-was written.
+``signoff run --release`` at each level (``-j 4``), in the same clone
+after ``--record`` had written the figures: the partition's gave
+
+::
+
+    SIGNOFF PASS gkr_partition: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults
+
+(runs/excerpts, r13_partition_release.txt). The tile's, started at 07:40,
+had passed 27 checks and failed none at 10:10, with its DRC, levels,
+goals and record checks still to report; its verdict is not in this
+record.
 
 5 The worst shift slot through sign-off
 =======================================
