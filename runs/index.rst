@@ -118,8 +118,8 @@ T10   gkr_tile       flow to GDS with    +20.6   0       +15.0    4 (GR),   0   
 R13   both levels    make signoff:       +58.7,  0       +14.7,   0         0      18,621       r13_release
                      SIGNOFF PASS at     +26.3           +13.8                     (partition)
                      both levels, own    (tile)          (tile)
-                     checks and hand-off
-                     checks pass;
-                     partition --release
-                     PASS; release 1.1
+                     checks, hand-off
+                     checks pass; part.
+                     --release PASS;
+                     release 1.1
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
