@@ -119,7 +119,7 @@ R13   both levels    make signoff:       +58.7,  0       +14.7,   0         0   
                      SIGNOFF PASS at     +26.3           +13.8                     (partition)
                      both levels, own    (tile)          (tile)
                      checks, hand-off
-                     checks pass; part.
-                     --release PASS;
-                     release 1.1
+                     checks pass;
+                     --release PASS at
+                     both; release 1.1
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

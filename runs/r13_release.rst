@@ -189,10 +189,14 @@ after ``--record`` had written the figures: the partition's gave
     SIGNOFF PASS gkr_partition: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, goals, faults
 
-(runs/excerpts, r13_partition_release.txt). The tile's, started at 07:40,
-had passed 27 checks and failed none at 10:10, with its DRC, levels,
-goals and record checks still to report; its verdict is not in this
-record.
+and the tile's, started at 07:40 and ended at 10:15,
+
+::
+
+    SIGNOFF PASS gkr_tile: 31 passed; not applicable: frozen, antenna,
+    faults
+
+(runs/excerpts, r13_partition_release.txt and r13_tile_release.txt).
 
 5 The worst shift slot through sign-off
 =======================================

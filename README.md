@@ -93,11 +93,9 @@ From a clean clone at `ad5a6f4` with an empty build folder (run R13):
   shift slot's bounds at both levels;
 - `signoff run --release` in the same clone, once the figures were
   recorded: **SIGNOFF PASS gkr_partition** (28 passed, the record check
-  among them), with the tool row below still in `signoff/pending`, whose
-  key is the project's own. The tile's release run had passed 27 checks,
-  failed none and was still in its DRC check (then its levels, goals and
-  record checks) when this README was written, so the tile's `--release`
-  verdict is not recorded here;
+  among them) and **SIGNOFF PASS gkr_tile** (31 passed). Both pass with
+  the tool row below still in `signoff/pending`, whose key is the
+  project's own;
 - `make THREADS=8 handoff` built every view, and every check passed: the
   LEF of both levels, the pin order, the chain description, the
   constraints, and the Liberty of both levels at every corner (120 arcs
