@@ -20,3 +20,9 @@ name = "shift_clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 53% utilization with the netlist of the RTL freeze:
+# 213.084 x 151.20 um.
+[[goal]]
+figure = "die_area_um2"
+max = 32218.5

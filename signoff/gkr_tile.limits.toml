@@ -60,3 +60,9 @@ output_ns = [0.0, 0.890]
 [[goal]]
 figure = "bench_copy_round_cycles"
 max = 1060
+
+# Outline with the partitions at 53% utilization at the RTL freeze:
+# 530.496 x 313.2 um, 1.69:1.
+[[goal]]
+figure = "die_area_um2"
+max = 166152
