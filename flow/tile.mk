@@ -39,7 +39,9 @@ TILE_PNR_ENV   = TOP=$(TILE) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NET) $(TILE_LEF
 TILE_SETTINGS  = $(LIBERTY_FILES) $(LEF_FILES) $(DONT_USE_CELLS) $(SCAN_EXCLUDE) $(PNR) $(TILE_PNR_ENV)
 
 # From the clock tree on, each stage times the slow and the fast corner.
-TILE_CORNERS := FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY)) $(PART_FAST_LIB)"
+# The fast corner's scene has a functional mode of its own, so that each
+# scene's output capture follows its own clock arrivals.
+TILE_CORNERS := FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY)) $(PART_FAST_LIB)" FAST_MODE=func_fast
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds
 .PHONY: tile-congestion tile-route-congestion tile-bumps tile-picture tile-final-picture

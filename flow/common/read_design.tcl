@@ -3,8 +3,17 @@
 # ============================================================================
 
 # With FAST_LIBERTY_FILES the session times a slow and a fast corner, so
-# that hold is repaired where sign-off checks it.
-if {[info exists ::env(FAST_LIBERTY_FILES)] && $::env(FAST_LIBERTY_FILES) ne ""} {
+# that hold is repaired where sign-off checks it. With FAST_MODE as well,
+# the fast corner's scene has a constraints mode of its own, so that a
+# constraint that follows the corner (the output capture of the top) can
+# differ between the two. Each library is then read once, the slow ones
+# first, and the scenes choose theirs.
+set fast_mode [expr {[info exists ::env(FAST_MODE)] ? $::env(FAST_MODE) : ""}]
+if {$fast_mode ne ""} {
+    foreach liberty [concat $::env(LIBERTY_FILES) $::env(FAST_LIBERTY_FILES)] {
+        read_liberty $liberty
+    }
+} elseif {[info exists ::env(FAST_LIBERTY_FILES)] && $::env(FAST_LIBERTY_FILES) ne ""} {
     define_corners slow fast
     foreach liberty $::env(LIBERTY_FILES) {
         read_liberty -corner slow $liberty
@@ -30,7 +39,28 @@ if {$from_checkpoint} {
     link_design $::env(TOP)
 }
 
-read_sdc $::env(SDC_FILE)
+# Functional modes by scene, and their constraints
+proc read_functional_constraints {} {
+    foreach {mode scene} $::functional_modes {
+        set_mode $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+        if {[info exists ::clock_tree_built]} {
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+}
+
+if {$fast_mode ne ""} {
+    set functional_modes [list func slow $fast_mode fast]
+    read_functional_constraints
+    define_scene slow -mode func -liberty $::env(LIBERTY_FILES)
+    define_scene fast -mode $fast_mode -liberty $::env(FAST_LIBERTY_FILES)
+    set_mode func
+} else {
+    set functional_modes {}
+    read_sdc $::env(SDC_FILE)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -99,8 +99,7 @@ clock_tree_synthesis \
 # Port budgets count from the mean clock arrival of the registers, which the
 # constraints find once the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_functional_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -4,13 +4,10 @@
 
 # Shift and capture join functional mode at the fast corner, so that hold
 # repair sees the paths between the top and u_part0, which share slot clock
-# 0 on different trees. The functional constraints are read again under
-# their own mode name first, since the first named mode replaces the
-# default one and drops its constraints.
+# 0 on different trees.
 proc add_test_modes {} {
-    read_sdc -mode func $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
     foreach mode {shift capture} {
+        set_mode $mode
         read_sdc -mode $mode constraints/gkr_tile.$mode.sdc
         define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBERTY_FILES)
         set_propagated_clock [all_clocks]
@@ -47,11 +44,12 @@ proc check_tile_constrained {} {
 # comes about 70 ps sooner (runs/t8_ports_hold_pins.rst, section 1). The
 # flow's constraints record each group of outputs with its budget and its
 # reference (output_budgets), and this cuts each group's setup budget by
-# the gap between the late and the early arrival at the slow scene, so
-# that the flow reads an output's setup as sign-off does. The gap follows
-# the clock wires, so each stage calls this again once its parasitics are
-# in place. Output hold keeps the early capture, the safe side of sign-off.
-# Before the tree there is no reference register and nothing to do.
+# the gap between the late and the early arrival, read in each functional
+# scene for that scene's own mode, so that the flow reads an output's setup
+# as sign-off does at each corner. The gap follows the clock wires, so each
+# stage calls this again once its parasitics are in place. Output hold
+# keeps the early capture, the safe side of sign-off. Before the tree there
+# is no reference register and nothing to do.
 proc reference_arrival_gap {pin clock scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
     set head "($clock ^) r "
@@ -66,21 +64,29 @@ proc align_output_capture {} {
     if {![info exists ::output_budgets]} {
         error "align_output_capture: the constraints recorded no output budgets"
     }
-    set aligned 0
-    foreach {ports budget outside} $::output_budgets {
-        set at [lsearch -exact $outside -reference_pin]
-        if {$at < 0} continue
-        set pin   [lindex $outside [expr {$at + 1}]]
-        set clock [lindex $outside [expr {[lsearch -exact $outside -clock] + 1}]]
-        set gap [reference_arrival_gap $pin $clock slow]
-        if {$gap < 0 || $gap >= $budget} {
-            error [format "align_output_capture: gap of %.1f ps at %s is out of range" $gap [get_full_name $pin]]
-        }
-        set_output_delay {*}$outside -max [expr {$budget - $gap}] $ports
-        puts [format "Output capture: %d ports of %s, budget %.1f less %.1f ps (%s)" \
-            [llength $ports] $clock $budget $gap [get_full_name $pin]]
-        incr aligned
+    if {[llength $::functional_modes] == 0} {
+        error "align_output_capture: the session has no functional mode a scene"
     }
+    set aligned 0
+    foreach {mode scene} $::functional_modes {
+        set_mode $mode
+        foreach {ports budget outside} $::output_budgets {
+            set at [lsearch -exact $outside -reference_pin]
+            if {$at < 0} continue
+            set pin   [lindex $outside [expr {$at + 1}]]
+            set clock [lindex $outside [expr {[lsearch -exact $outside -clock] + 1}]]
+            set gap [reference_arrival_gap $pin $clock $scene]
+            if {$gap < 0 || $gap >= $budget} {
+                error [format "align_output_capture: gap of %.1f ps at %s in scene %s is out of range" \
+                    $gap [get_full_name $pin] $scene]
+            }
+            set_output_delay {*}$outside -max [expr {$budget - $gap}] $ports
+            puts [format "Output capture (%s): %d ports of %s, budget %.1f less %.1f ps (%s)" \
+                $scene [llength $ports] $clock $budget $gap [get_full_name $pin]]
+            incr aligned
+        }
+    }
+    set_mode func
     if {!$aligned} {
         puts "Output capture: no reference register yet"
     }
