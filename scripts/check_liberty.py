@@ -26,7 +26,12 @@ TABLE_OF = {
     ("late", "fall"): ("rising_edge", "cell_fall"),
     ("early", "rise"): ("rising_edge", "cell_rise"),
     ("early", "fall"): ("rising_edge", "cell_fall"),
+    ("tree_late", "rise"): ("max_clock_tree_path", "cell_rise"),
+    ("tree_late", "fall"): ("max_clock_tree_path", "cell_fall"),
+    ("tree_early", "rise"): ("min_clock_tree_path", "cell_rise"),
+    ("tree_early", "fall"): ("min_clock_tree_path", "cell_fall"),
 }
+CLOCK_TREE = ("max_clock_tree_path", "min_clock_tree_path")
 
 
 # ----------------------------------------------------------------------------
@@ -132,8 +137,12 @@ for number, line in enumerate(open(arguments.arcs), 1):
         print(f"LIBERTY FAIL {port}: no such pin in the view")
         failures += 1
         continue
+    # A clock tree path stands in the clock's own pin without a related pin.
+    related = None if timing_type in CLOCK_TREE else clock
+    if timing_type in CLOCK_TREE and port != clock:
+        sys.exit(f"{arguments.arcs}:{number}: clock tree path of {port} related to {clock}")
     groups = [group for group in pins[port]["groups"]
-              if group["related"] == clock and group["type"] == timing_type
+              if group["related"] == related and group["type"] == timing_type
               and (timing_type != "rising_edge" or group["early"] == (check == "early"))
               and table_name in group["tables"]]
     if len(groups) != 1:
@@ -144,7 +153,7 @@ for number, line in enumerate(open(arguments.arcs), 1):
     view = lookup(templates, *groups[0]["tables"][table_name], arguments.load + pins[port]["capacitance"])
     limit = max(arguments.tolerance_ps, abs(value) * arguments.tolerance_percent / 100)
     state = "ok" if abs(view - value) <= limit else "FAIL"
-    print(f"LIBERTY {state} {port:<20} {check:<5} {edge:<4} view {view:9.2f} ps, layout {value:9.2f} ps,"
+    print(f"LIBERTY {state} {port:<20} {check:<10} {edge:<4} view {view:9.2f} ps, layout {value:9.2f} ps,"
           f" difference {view - value:+7.2f} ps (limit {limit:.2f})")
     failures += state == "FAIL"
     compared += 1
