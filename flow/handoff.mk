@@ -14,16 +14,19 @@ TILE_MODE_SDCS    := $(foreach mode,func shift capture,constraints/$(TILE).$(mod
 # Tile abstract
 # ----------------------------------------------------------------------------
 
-# LEF and one timing view a corner, each corner in a session of its own, in
-# functional mode, with the partitions by their views at the same corner.
-TILE_VIEW_DIR  := $(TILE_DIR)/abstract
-TILE_ABSTRACT  := $(TILE_VIEW_DIR)/$(TILE).lef
-TILE_VIEWS     := $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
-TILE_VIEW_SDC  := constraints/$(TILE).func.sdc
-part_view       = $(PART_VIEW_DIR)/$(PART)_$(1).lib
+# LEF and one timing view a mode and corner, each in a session of its own,
+# with the partitions by their views at the same corner. The functional
+# views are named by corner alone.
+TILE_VIEW_DIR   := $(TILE_DIR)/abstract
+TILE_ABSTRACT   := $(TILE_VIEW_DIR)/$(TILE).lef
+TILE_VIEWS      := $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
+TILE_VIEW_SDC   := constraints/$(TILE).func.sdc
+TILE_TEST_MODES := shift capture
+TILE_TEST_VIEWS := $(foreach mode,$(TILE_TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(mode)_$(corner).lib))
+part_view        = $(PART_VIEW_DIR)/$(PART)_$(1).lib
 
 .PHONY: tile-abstract
-tile-abstract: $(TILE_ABSTRACT) $(TILE_VIEWS)
+tile-abstract: $(TILE_ABSTRACT) $(TILE_VIEWS) $(TILE_TEST_VIEWS)
 
 $(TILE_DIR)/abstract.md5: $(TILE_FINAL).odb $(TILE_FINAL).spef $(PART_VIEWS) FORCE
 	$(call stamp,$(TILE_FINAL).odb $(TILE_FINAL).spef $(PART_VIEWS) flow/tile/abstract.tcl $(TILE_COMMON) $(TILE_SDCS),$(TILE_SETTINGS))
@@ -31,7 +34,18 @@ $(TILE_DIR)/abstract.md5: $(TILE_FINAL).odb $(TILE_FINAL).spef $(PART_VIEWS) FOR
 $(TILE_VIEW_DIR)/$(TILE)_%.lib: $(TILE_DIR)/abstract.md5
 	$(call run_pnr,flow/tile/abstract.tcl,$(TILE_DIR)/logs/7_abstract_$*.log,$(TILE_PNR_ENV) \
 	    IN_DB=$(TILE_FINAL).odb SPEF=$(TILE_FINAL).spef SDC_FILE=$(TILE_VIEW_SDC) VIEW_DIR=$(TILE_VIEW_DIR) \
-	    CORNER=$* LIBERTY_FILES="$(strip $(call corner_files,$*) $(call part_view,$*))")
+	    MODE=func CORNER=$* LIBERTY_FILES="$(strip $(call corner_files,$*) $(call part_view,$*))")
+
+# Each test mode's rule has the shorter stem, so make takes it before the
+# functional one.
+# $(call tile_test_view,MODE)
+define tile_test_view
+$(TILE_VIEW_DIR)/$(TILE)_$(1)_%.lib: $(TILE_DIR)/abstract.md5
+	$$(call run_pnr,flow/tile/abstract.tcl,$(TILE_DIR)/logs/7_abstract_$(1)_$$*.log,$$(TILE_PNR_ENV) \
+	    IN_DB=$(TILE_FINAL).odb SPEF=$(TILE_FINAL).spef SDC_FILE=constraints/$(TILE).$(1).sdc VIEW_DIR=$(TILE_VIEW_DIR) \
+	    MODE=$(1) CORNER=$$* LIBERTY_FILES="$$(strip $$(call corner_files,$$*) $$(call part_view,$$*))")
+endef
+$(foreach mode,$(TILE_TEST_MODES),$(eval $(call tile_test_view,$(mode))))
 
 $(TILE_ABSTRACT): $(TILE_VIEW_DIR)/$(TILE)_slow.lib
 
@@ -51,6 +65,19 @@ TILE_ARC_PORTS := result_data[0] clk result_valid clk load_ready clk challenge_r
                   s_axi_rdata[31] clk_axi s_axi_wdata[0] clk_axi
 PART_ARC_PORTS := sum_valid clk sum_data2[63] clk bc_op[0] clk ch_valid clk ld_data[127] clk
 
+# In the test modes every arc is related to test_clk, timed through the slot
+# clocks, with test_clk's insertion over all of them. The scan ports take
+# one chain of each slot at each end and the top's first and last chains;
+# test_mode is held by case analysis in every mode and scan_en in shift,
+# so neither has an arc there. Capture adds scan_en and a functional input
+# and output of each interface, which the test modes clock by slot clock 0.
+TEST_ARC_DERIVED    := test_clk shift_clk_*
+TEST_ARC_SCAN_PORTS := $(foreach chain,0 8 16 24 32,scan_in[$(chain)] test_clk) \
+                       $(foreach chain,7 15 23 31 40,scan_out[$(chain)] test_clk) test_rst_n test_clk
+TILE_shift_ARC_PORTS   := $(TEST_ARC_SCAN_PORTS)
+TILE_capture_ARC_PORTS := $(TEST_ARC_SCAN_PORTS) scan_en test_clk load_valid test_clk result_valid test_clk \
+                          s_axi_wdata[0] test_clk s_axi_rdata[31] test_clk
+
 $(HANDOFF_CHECK_DIR)/$(TILE)_arcs_%.txt: $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_VIEWS) scripts/liberty_arcs.tcl \
                                          $(TILE_SDCS) flow/common/read_design.tcl
 	$(call run_pnr,scripts/liberty_arcs.tcl,$(HANDOFF_CHECK_DIR)/logs/$(TILE)_arcs_$*.log,$(TILE_PNR_ENV) \
@@ -65,7 +92,21 @@ $(HANDOFF_CHECK_DIR)/$(PART)_arcs_%.txt: $(PART_DIR)/6_final.v $(PART_DIR)/6_fin
 	    LIBERTY_FILES="$(strip $(call corner_files,$*))" \
 	    ARC_LOAD=$(ARC_LOAD) ARC_FILE=$@ ARC_PORTS="$(PART_ARC_PORTS)")
 
-HANDOFF_ARCS := $(foreach level,$(TILE) $(PART),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(level)_arcs_$(corner).txt))
+# $(call tile_test_arcs,MODE)
+define tile_test_arcs
+$(HANDOFF_CHECK_DIR)/$(TILE)_$(1)_arcs_%.txt: $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_VIEWS) scripts/liberty_arcs.tcl \
+                                              $(TILE_SDCS) flow/common/read_design.tcl
+	$$(call run_pnr,scripts/liberty_arcs.tcl,$(HANDOFF_CHECK_DIR)/logs/$(TILE)_$(1)_arcs_$$*.log,$$(TILE_PNR_ENV) \
+	    IN_DB= NETLIST=$(TILE_FINAL).v SPEF=$(TILE_FINAL).spef SDC_FILE=constraints/$(TILE).$(1).sdc \
+	    LIBERTY_FILES="$$(strip $$(call corner_files,$$*) $$(call part_view,$$*))" \
+	    ARC_LOAD=$(ARC_LOAD) ARC_FILE=$$@ ARC_PORTS="$(TILE_$(1)_ARC_PORTS)" \
+	    ARC_DERIVED="$(TEST_ARC_DERIVED)" ARC_TREES=test_clk)
+endef
+$(foreach mode,$(TILE_TEST_MODES),$(eval $(call tile_test_arcs,$(mode))))
+
+# Each checked view by the name that its files share before the corner
+LIBERTY_VIEWS := $(TILE) $(PART) $(foreach mode,$(TILE_TEST_MODES),$(TILE)_$(mode))
+HANDOFF_ARCS  := $(foreach view,$(LIBERTY_VIEWS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(view)_arcs_$(corner).txt))
 
 # ----------------------------------------------------------------------------
 # Views
@@ -83,7 +124,7 @@ handoff-views: partition-final partition-abstract tile-final tile-abstract tile-
 	cp $(TILE_FINAL).gds $(HANDOFF_DIR)/$(TILE).gds
 	cp $(TILE_FINAL).v $(HANDOFF_DIR)/$(TILE).v
 	cp $(TILE_FINAL).spef $(HANDOFF_DIR)/$(TILE).spef
-	cp $(TILE_ABSTRACT) $(TILE_VIEWS) $(HANDOFF_DIR)/
+	cp $(TILE_ABSTRACT) $(TILE_VIEWS) $(TILE_TEST_VIEWS) $(HANDOFF_DIR)/
 	cp $(TILE_DIR)/bumps.txt $(HANDOFF_DIR)/$(TILE)_bumps.txt
 	python3 scripts/collect_sdc.py --out $(HANDOFF_DIR)/sdc $(TILE_MODE_SDCS)
 	cp $(PART_ABSTRACT) $(PART_VIEWS) $(HANDOFF_DIR)/
@@ -110,11 +151,11 @@ handoff-lef: handoff-views
 # arc, and the log their failures and verdicts.
 handoff-liberty: handoff-views $(HANDOFF_ARCS)
 	status=0; \
-	for level in $(TILE) $(PART); do \
+	for view in $(LIBERTY_VIEWS); do \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        report=$(HANDOFF_CHECK_DIR)/$${level}_liberty_$$corner.txt; \
-	        python3 scripts/check_liberty.py --liberty $(HANDOFF_DIR)/$${level}_$$corner.lib \
-	            --arcs $(HANDOFF_CHECK_DIR)/$${level}_arcs_$$corner.txt --load $(ARC_LOAD) $(LIBERTY_TOLERANCE) \
+	        report=$(HANDOFF_CHECK_DIR)/$${view}_liberty_$$corner.txt; \
+	        python3 scripts/check_liberty.py --liberty $(HANDOFF_DIR)/$${view}_$$corner.lib \
+	            --arcs $(HANDOFF_CHECK_DIR)/$${view}_arcs_$$corner.txt --load $(ARC_LOAD) $(LIBERTY_TOLERANCE) \
 	            > $$report 2>&1 || status=1; \
 	        grep -v '^LIBERTY ok' $$report; \
 	    done; \
@@ -140,9 +181,12 @@ handoff-chains: handoff-views handoff-scan-partition handoff-scan-tile slot-cloc
 
 # Each check on a corrupted copy of its input, where it must fail with its
 # own finding: a tile LEF with one pin on another layer, the slow arcs
-# against the fast view, an order with two pins swapped, a description
-# with one chain a register short, and constraints that source a missing
-# file. It needs the views and logs of a whole make handoff.
+# against the fast view, the shift arcs against the functional view, a
+# fast capture view with the slow view's test clock insertion (as a session
+# with both corners loaded gives the slot clocks), an order with two pins
+# swapped, a description with one chain a register short, and constraints
+# that source a missing file. It needs the views and logs of a whole make
+# handoff.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 # $(call must_fail,COMMAND,FINDING): COMMAND fails and prints FINDING
@@ -153,6 +197,9 @@ endef
 
 handoff-selftest:
 	for file in $(HANDOFF_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)_fast.lib $(HANDOFF_CHECK_DIR)/$(TILE)_arcs_slow.txt \
+	    $(HANDOFF_DIR)/$(TILE)_slow.lib $(HANDOFF_CHECK_DIR)/$(TILE)_shift_arcs_slow.txt \
+	    $(HANDOFF_DIR)/$(TILE)_capture_slow.lib $(HANDOFF_DIR)/$(TILE)_capture_fast.lib \
+	    $(HANDOFF_CHECK_DIR)/$(TILE)_capture_arcs_fast.txt \
 	    $(HANDOFF_DIR)/scan_chains.txt $(CHECK_DIR)/scan_partition/sim.log $(CHECK_DIR)/scan_tile/sim.log $(SLOT_DIR)/sim.log; do \
 	    test -f $$file || { echo "$$file missing: run make handoff first"; exit 1; }; \
 	done
@@ -161,6 +208,15 @@ handoff-selftest:
 	$(call must_fail,python3 scripts/check_lef.py --lef $(HANDOFF_BAD_DIR)/$(TILE).lef --def $(TILE_FINAL).def --macro $(TILE),layers)
 	$(call must_fail,python3 scripts/check_liberty.py --liberty $(HANDOFF_DIR)/$(TILE)_fast.lib \
 	    --arcs $(HANDOFF_CHECK_DIR)/$(TILE)_arcs_slow.txt --load $(ARC_LOAD) $(LIBERTY_TOLERANCE),^LIBERTY FAIL)
+	$(call must_fail,python3 scripts/check_liberty.py --liberty $(HANDOFF_DIR)/$(TILE)_slow.lib \
+	    --arcs $(HANDOFF_CHECK_DIR)/$(TILE)_shift_arcs_slow.txt --load $(ARC_LOAD) $(LIBERTY_TOLERANCE),^LIBERTY FAIL scan_in.*arcs from test_clk)
+	awk 'FNR == 1 { file++; inside = tree = taken = 0 } \
+	    /pin\("test_clk"\)/ { inside = 1 } inside && /max_clock_tree_path/ { tree = 1 } \
+	    tree && taken < 2 && /values\(/ { taken++; if (file == 1) held[taken] = $$0; else { print held[taken]; next } } \
+	    file == 2 { print }' $(HANDOFF_DIR)/$(TILE)_capture_slow.lib $(HANDOFF_DIR)/$(TILE)_capture_fast.lib \
+	    > $(HANDOFF_BAD_DIR)/$(TILE)_capture_fast.lib
+	$(call must_fail,python3 scripts/check_liberty.py --liberty $(HANDOFF_BAD_DIR)/$(TILE)_capture_fast.lib \
+	    --arcs $(HANDOFF_CHECK_DIR)/$(TILE)_capture_arcs_fast.txt --load $(ARC_LOAD) $(LIBERTY_TOLERANCE),^LIBERTY FAIL test_clk *tree_late)
 	awk '!/^#/ && ++n == 1 { held = $$0; next } !/^#/ && n == 2 { print; print held; next } { print }' \
 	    $(TILE_ORDER) > $(HANDOFF_BAD_DIR)/pin_order.txt
 	$(call must_fail,python3 scripts/pin_order_view.py --def $(TILE_FINAL).def --expected $(HANDOFF_BAD_DIR)/pin_order.txt \

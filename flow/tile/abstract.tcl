@@ -2,10 +2,10 @@
 # abstract.tcl : tile LEF and timing view for the chip
 # ============================================================================
 
-# Views of functional mode, with the built tree and without port drivers.
-# The tile's constraints name a driving cell for every input, which a timing
-# model would count into every arc of its port, so the command is skipped
-# while they are read.
+# One view of one mode (MODE) at one corner, with the built tree and
+# without port drivers. The tile's constraints name a driving cell for every
+# input, the clock ports too, which a timing model would count into every
+# arc of its port, so the command is skipped while they are read.
 set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
@@ -26,10 +26,16 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 # Each session loads one corner's Liberty (CORNER), because with several
-# corners loaded every view gets the slow clock-to-output.
-write_timing_model -library_name $::env(TOP)_$::env(CORNER) \
-    $view_dir/$::env(TOP)_$::env(CORNER).lib
+# corners loaded every view gets the slow clock-to-output, and the slot
+# clocks of the test modes a latency of mixed corners. The functional views
+# carry no mode in their names.
+if {$::env(MODE) eq "func"} {
+    set view $::env(TOP)_$::env(CORNER)
+} else {
+    set view $::env(TOP)_$::env(MODE)_$::env(CORNER)
+}
+write_timing_model -library_name $view $view_dir/$view.lib
 
-if {$::env(CORNER) eq "slow"} {
+if {$::env(MODE) eq "func" && $::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(TOP).lef
 }
