@@ -26,9 +26,8 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 # Each session loads one corner's Liberty (CORNER), because with several
-# corners loaded every view gets the slow clock-to-output, and the slot
-# clocks of the test modes a latency of mixed corners. The functional views
-# carry no mode in their names.
+# corners loaded every view gets the slow clock-to-output. The functional
+# views carry no mode in their names.
 if {$::env(MODE) eq "func"} {
     set view $::env(TOP)_$::env(CORNER)
 } else {
