@@ -38,6 +38,10 @@ sdc/constraints/gkr_tile.*.sdc  constraints of the modes func, shift and capture
 gkr_tile.lef                    abstract with every pin and its layer
 gkr_tile_slow.lib,              timing of the tile in func mode at each corner, each
 _typical.lib, _fast.lib         written in a session of its own
+gkr_tile_shift_slow.lib,        timing of the tile in shift mode at each corner, each
+_typical.lib, _fast.lib         written in a session of its own
+gkr_tile_capture_slow.lib,      timing of the tile in capture mode at each corner, each
+_typical.lib, _fast.lib         written in a session of its own
 gkr_partition.lef,              abstract and timing views of the partition, as the tile was
 gkr_partition_*.lib             built with them
 gkr_partition.v, .spef          netlist and parasitics of the partition, for flat timing
@@ -46,11 +50,47 @@ pin_order.txt                   south-edge pins, west to east, read from the til
 scan_chains.txt                 chain description for the chip's test controller
 ==============================  ============================================================
 
-The tile's Liberty is written from the functional constraints without their
+The tile's Liberty is written from the mode's constraints without their
 driving cells, because a timing model counts a port's driving cell into
-every arc of that port. The views carry no clock uncertainty and no
-derate on their clock-to-output arcs. The chip applies its own. Setup and
-hold of the inputs include the tile's derates.
+every arc of that port, the clock ports' too. The views carry no clock
+uncertainty and no derate on their clock-to-output arcs and clock tree
+paths. The chip applies its own. Setup and hold of the inputs include the
+tile's derates. Each view is written with one corner and one mode
+loaded, and the partitions enter it by their own views at that corner.
+
+The test views are written from the shift and the capture constraints. A
+timing view holds no clock generated inside the block, so the slot clocks
+of section 6 do not appear in them: every arc of a test view is related to
+test_clk, with the slot gate and the slot clock's tree inside the arc, and
+test_clk's clock tree paths span test_clk and the four slot clocks. The
+views do not tell which slot clocks a port, nor that each slot pulses once
+in four test_clk cycles. Timed against test_clk alone, a scan input has
+until the next rising edge of test_clk and a scan output must arrive by
+the following one, where the test constraints allow the slot's own frame,
+as ``scan_chains.txt`` gives it. The chip's test constraints must add
+that relation where one test_clk period is not enough. The ports have the
+following arcs in the test views.
+
+==========================  =====================================  =====================================
+Ports                       Shift                                  Capture
+==========================  =====================================  =====================================
+scan_in[*]                  setup and hold to test_clk             setup and hold to test_clk
+scan_out[*]                 clock-to-output from test_clk          clock-to-output from test_clk
+scan_en                     none, held at 1 by case analysis       setup and hold to test_clk
+test_mode                   none, held at 1 by case analysis       none, held at 1 by case analysis
+test_rst_n                  setup and hold to test_clk             setup and hold to test_clk
+functional inputs           setup and hold to test_clk, through    setup and hold to test_clk, through
+                            slot clock 0                           slot clock 0
+functional outputs          clock-to-output from test_clk, and     clock-to-output from test_clk, and
+                            from rst_n or axi_rst_n for the        from rst_n or axi_rst_n for the
+                            handshakes                             handshakes
+test_clk                    clock tree paths, pulse width, period  clock tree paths, pulse width, period
+clk, axi_clk                none, deselected at every clock mux    none, deselected at every clock mux
+==========================  =====================================  =====================================
+
+test_mode has no arc in any view, functional mode holding it at 0. The
+chip must keep it static in every mode, as the test sequence of section 6
+does.
 
 Each output's net carries its port alone: where the tile's own logic reads
 an output, it reads it in front of the port's buffer, and the flow's final
@@ -173,7 +213,7 @@ budgets outside the tile are 355 ps for the load and result ports and
 445 ps for the challenge port against clk, and 890 ps for the AXI4-Lite
 ports against axi_clk (Specification, section 8.2). The tile's clock
 insertion delay at each corner is in its Liberty, as the clock tree path of
-clk.
+clk, and test_clk's in the test views, over the slot clocks.
 
 5.2 Resets
 ----------
@@ -320,14 +360,24 @@ gkr_tile.lef,               ``scripts/check_lef.py``: size against the       a t
 gkr_partition.lef           DEF's die, the same pins with the same           from M5 to M4
                             direction, every pin shape on its layer inside
                             the DEF's and of the same area
-gkr_tile_*.lib,             ``scripts/check_liberty.py`` against             the slow arcs
-gkr_partition_*.lib         ``scripts/liberty_arcs.tcl``: setup and hold     against the fast
-                            of five inputs and the late and early            view
+gkr_tile_slow.lib and       ``scripts/check_liberty.py`` against             the slow arcs
+its corners,                ``scripts/liberty_arcs.tcl``: setup and hold     against the fast
+gkr_partition_*.lib         of five inputs and the late and early            view
                             clock-to-output of five outputs (tile), five
                             ports (partition), each edge, timed by the
                             router on the final netlist with its
                             parasitics at the view's corner; each within
                             3 ps or 1%, whichever is larger
+gkr_tile_shift_*.lib,       the same in the mode's constraints: setup and    the shift arcs
+gkr_tile_capture_*.lib      hold of scan_in[0], [8], [16], [24] and [32]     against the
+                            and test_rst_n, the late and early               functional view;
+                            clock-to-output of scan_out[7], [15], [23],      a fast capture
+                            [31] and [40], and test_clk's latest and         view with the
+                            earliest clock insertion; capture adds           slow view's
+                            scan_en, load_valid, s_axi_wdata[0],             test_clk
+                            result_valid and s_axi_rdata[31]. Each arc is    insertion
+                            timed from test_clk to every slot clock, and
+                            the worst is compared
 pin_order.txt               ``scripts/pin_order_view.py``: the south-edge    two pins swapped
                             pins of the tile's DEF, west to east, against    in the order
                             the order that the floorplan was given
@@ -355,8 +405,13 @@ The following views have no check of the hand-off's own:
   points written from the same bumps.
 
 The Liberty check compares each view with the timer that wrote it, on the
-same layout. It shows a view of the wrong corner, layout or constraints,
-but not a fault that the timer shares.
+same layout. It shows a view of the wrong corner, mode, layout or
+constraints, but not a fault that the timer shares. In the test modes the
+partitions enter the views and the check alike by their own views, which
+are written without case analysis on scan_en and test_mode, so neither
+shows how the partitions' own netlists time in shift or capture. The test
+views' pulse width and period of test_clk, and their other ports' arcs,
+are not compared.
 
 9 Open items
 ============
@@ -371,8 +426,9 @@ The open items at the time of writing are the following:
 * the cell count against the plan: synthesis of the second revision gives
   37,348 cells a partition and 36,003 at the top, 185,348 in all against
   the plan's 125,000 (Specification, section 1; runs R12 and R13);
-* the tile's Liberty is of functional mode only, so the scan ports have no
-  arcs in it; their timing is that of the test constraints and section 6;
+* the test views relate every arc to test_clk and do not carry the slot
+  clocks' phases in the 10 ns frame, which the chip's test constraints
+  must give (section 2);
 * the LEF gives the supply as strap ends on the die edge, not as the bump
   pads of section 4.1;
 * the router writes the abstracts' obstructions 0.023 um beyond the die on
