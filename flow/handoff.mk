@@ -66,9 +66,10 @@ TILE_ARC_PORTS := result_data[0] clk result_valid clk load_ready clk challenge_r
 PART_ARC_PORTS := sum_valid clk sum_data2[63] clk bc_op[0] clk ch_valid clk ld_data[127] clk
 
 # In the test modes every arc is related to test_clk, timed through the slot
-# clocks, with test_clk's insertion over all of them. The scan ports take
-# one chain of each slot at each end and the top's first and last chains;
-# test_mode is held by case analysis in every mode and scan_en in shift,
+# clocks, with test_clk's insertion over all of them. The scan inputs are
+# those of each partition's first chain and the top's first, the outputs
+# those of each partition's last chain and the top's last. test_mode is
+# held by case analysis in every mode and scan_en in shift,
 # so neither has an arc there. Capture adds scan_en and a functional input
 # and output of each interface, which the test modes clock by slot clock 0.
 TEST_ARC_DERIVED    := test_clk shift_clk_*
@@ -182,11 +183,10 @@ handoff-chains: handoff-views handoff-scan-partition handoff-scan-tile slot-cloc
 # Each check on a corrupted copy of its input, where it must fail with its
 # own finding: a tile LEF with one pin on another layer, the slow arcs
 # against the fast view, the shift arcs against the functional view, a
-# fast capture view with the slow view's test clock insertion (as a session
-# with both corners loaded gives the slot clocks), an order with two pins
-# swapped, a description with one chain a register short, and constraints
-# that source a missing file. It needs the views and logs of a whole make
-# handoff.
+# fast capture view with the slow view's test clock insertion, an order
+# with two pins swapped, a description with one chain a register short,
+# and constraints that source a missing file. It needs the views and logs
+# of a whole make handoff.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 # $(call must_fail,COMMAND,FINDING): COMMAND fails and prints FINDING
