@@ -69,9 +69,9 @@ PART_ARC_PORTS := sum_valid clk sum_data2[63] clk bc_op[0] clk ch_valid clk ld_d
 # clocks, with test_clk's insertion over all of them. The scan inputs are
 # those of each partition's first chain and the top's first, the outputs
 # those of each partition's last chain and the top's last. test_mode is
-# held by case analysis in every mode and scan_en in shift,
-# so neither has an arc there. Capture adds scan_en and a functional input
-# and output of each interface, which the test modes clock by slot clock 0.
+# held by case analysis in every mode and scan_en in shift, so neither has
+# an arc there. Capture adds scan_en and a functional input and output of
+# each interface, which the test modes clock by slot clock 0.
 TEST_ARC_DERIVED    := test_clk shift_clk_*
 TEST_ARC_SCAN_PORTS := $(foreach chain,0 8 16 24 32,scan_in[$(chain)] test_clk) \
                        $(foreach chain,7 15 23 31 40,scan_out[$(chain)] test_clk) test_rst_n test_clk

@@ -85,9 +85,9 @@ test_mode_views_handoff.txt):
 
 ``make handoff-selftest`` saw the new check fail twice: the slow shift arcs
 against the functional slow view (the scan inputs have no arc from
-test_clk there), and the fast capture view with the slow view's test_clk
-clock tree path put in, as a session with both corners would give the slot
-clocks (tree_late 660.57 ps in the view against 405.19 ps in the layout).
+test_clk there), and the fast capture view with the slow view's latest
+test_clk insertion put in (660.57 ps in the view against 405.19 ps in the
+layout, rise).
 Every earlier check failed on its own corrupted input as before.
 
 3 What was run
