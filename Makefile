@@ -239,6 +239,15 @@ $(PART_DIR)/equivalence/passed: $(PART_DIR)/equivalence.md5
 partition-early: $(PART_PLACED)
 	signoff run signoff/$(PART).toml --early $(PART_PLACED:.odb=.def)
 
+# Hold buffers of the routed partition by the paths they serve, at the
+# fast corner in the sign-off modes
+.PHONY: partition-hold-classes
+partition-hold-classes: $(PART_FINAL) scripts/hold_classes.tcl
+	$(call run_pnr,scripts/hold_classes.tcl,$(PART_DIR)/logs/hold_classes.log,\
+	    IN_DB=$(PART_FINAL) SPEF=$(PART_DIR)/6_final.spef LEVEL=$(PART) LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
+	    MODE_SDCS="$(foreach mode,func shift capture,$(mode) constraints/$(PART).$(mode).sdc)" \
+	    OUT_FILE=$(PART_DIR)/reports/hold_classes.txt)
+
 # Continuous integration: the partition through placement, its checks, the
 # proof against the RTL and the early sign-off
 .PHONY: ci-partition

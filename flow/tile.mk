@@ -221,6 +221,15 @@ tile-flat-timing: scripts/flat_timing.tcl flow/tile/scene_parasitics.tcl $(TILE_
 	    || { tail -20 $(TILE_DIR)/logs/flat_timing.log; exit 1; }
 	@cat $(TILE_FLAT_DIR)/summary.rpt $(TILE_FLAT_DIR)/internal.rpt
 
+# Hold buffers of the routed top by the paths they serve, at the fast
+# corner in the sign-off modes, with the partitions by their fast view
+.PHONY: tile-hold-classes
+tile-hold-classes: $(TILE_FINAL).odb scripts/hold_classes.tcl
+	$(call run_pnr,scripts/hold_classes.tcl,$(TILE_DIR)/logs/hold_classes.log,\
+	    IN_DB=$(TILE_FINAL).odb SPEF=$(TILE_FINAL).spef LEVEL=$(TILE) LIBERTY_FILES="$(strip $(FAST_LIBERTY)) $(PART_FAST_LIB)" \
+	    MODE_SDCS="$(foreach mode,func shift capture,$(mode) constraints/$(TILE).$(mode).sdc)" \
+	    OUT_FILE=$(TILE_DIR)/reports/hold_classes.txt)
+
 # Slack, limits, clocks, placement and routing of the routed tile
 tile-quick-signoff: $(TILE_FINAL).def
 	signoff run signoff/$(TILE).toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff_tile_quick
