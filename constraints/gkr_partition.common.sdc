@@ -55,15 +55,25 @@ set_input_delay  {*}$outside -min 0       $control_inputs
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0       [get_ports {scan_out[*]}]
 
+# The top launches the data inputs from its own registers, through the
+# spine's buffers and wires. In the tile's flat timing of run R13 at the
+# fast corner, their data came at least 76 ps after the reference
+# register's clock in functional mode, and at u_part0, which shares slot
+# clock 0 with the top in shift and capture, -12 ps with the top's own hold
+# buffers (runs/r14_hold.rst, section 4). The partition takes 30 ps of that
+# in every mode, and the top delays u_part0's inputs in the test modes to
+# meet it, which the flat timing checks.
+set data_hold_budget 30.0
+
 # Bank load
 set load_inputs [get_ports {ld_*}]
-set_input_delay  {*}$outside -max $budget $load_inputs
-set_input_delay  {*}$outside -min 0       $load_inputs
+set_input_delay  {*}$outside -max $budget           $load_inputs
+set_input_delay  {*}$outside -min $data_hold_budget $load_inputs
 
 # Broadcast and challenge
 set lane_inputs [get_ports {bc_* ch_*}]
-set_input_delay  {*}$outside -max $budget $lane_inputs
-set_input_delay  {*}$outside -min 0       $lane_inputs
+set_input_delay  {*}$outside -max $budget           $lane_inputs
+set_input_delay  {*}$outside -min $data_hold_budget $lane_inputs
 
 # Sums
 set sum_outputs [get_ports {sum_*}]

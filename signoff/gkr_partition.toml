@@ -40,8 +40,26 @@ sdc  = ["constraints/gkr_partition.capture.sdc"]
 
 # Every partition port is registered on both sides of the boundary, so half
 # of the period stays outside for the top's register and the spine's wire.
+# The data inputs may assume 30 ps of the top's launch and wires for hold,
+# which the tile's flat timing checks; the test and reset inputs none.
 [[timing.port]]
 name      = "*"
+modes     = ["func"]
+input_ns  = [0.030, 0.4444]
+output_ns = [0.0, 0.4444]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.030, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
 modes     = ["func"]
 input_ns  = [0.0, 0.4444]
 output_ns = [0.0, 0.4444]
@@ -49,7 +67,55 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
 
 [[timing.port]]
-name      = "*"
+name      = "rst_n"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_in*"
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]

@@ -44,15 +44,18 @@ clock_tree_synthesis \
 # Bank clocks on the register tree
 # ----------------------------------------------------------------------------
 
-# The banks are clocked a little ahead of their lane's registers, which
-# meets most of the bank inputs' 50 ps hold and leaves the long enable paths
-# into the banks their setup. Each bank pair gets a buffer beside its clock
-# pins. Every net of the free tree (ahead of the lane clock gates) within
-# reach is tried as its feed, and the one that brings the bank clock nearest
-# to bank_lead before the registers' mean at the fast corner is kept.
+# The banks are clocked ahead of their lane's registers, which meets most
+# of the bank inputs' 50 ps hold. On run R13's layout, with the banks 20 ps
+# ahead, the bank inputs took 1,466 hold buffers and would have missed hold
+# by up to 73 ps without them, while their worst setup had 121 ps in hand
+# (runs/r14_hold.rst, section 3). Each bank pair gets a buffer beside its clock
+# pins. Every net of the free tree (ahead of the lane clock gates) is tried
+# as its feed, and the one that brings the bank clock nearest to bank_lead
+# before the registers' mean at the fast corner is kept. Lane 3's banks lie
+# in the far corner from the root, where R13's search, held to nets within
+# 150 um, could only clock them 84 ps after the registers' mean.
 set ::clock_tree_built 1
-set bank_lead  20.0
-set bank_reach [expr {round(150.0 * $dbu)}]
+set bank_lead 80.0
 estimate_parasitics -placement
 
 proc fast_arrival {pin} {
@@ -116,8 +119,6 @@ dict for {lane pair} $bank_pairs {
     set best  inf
     foreach entry $tree_nets {
         lassign $entry candidate driver
-        set box [$driver getBBox]
-        if {abs([$box xCenter] - $x) + abs([$box yCenter] - $y) > $bank_reach} continue
         $input connect $candidate
         estimate_parasitics -placement
         set arrival [fast_arrival [get_pins bank_clock_buffer_$lane/Y]]
@@ -128,7 +129,7 @@ dict for {lane pair} $bank_pairs {
         }
     }
     if {$feed eq ""} {
-        error "no clock net within reach of the lane $lane banks"
+        error "no clock net found for the lane $lane banks"
     }
     $input connect $feed
     puts [format "Lane %s banks: buffer at (%.2f, %.2f) on %s, %.1f ps off the aim" $lane \
@@ -184,12 +185,11 @@ puts "Port buffers: $port_buffers inputs"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired to a margin, because hold inside a hardened block reads
-# worse in flat timing of the tile than in the block alone: with a margin of
-# 10 ps, the partition's own sign-off read +9.9 ps at the fast corner and
-# the tile's flat timing -1.2 ps on the partition's scan paths (run T9),
-# 11 ps less. A margin of 20 ps leaves room for that.
-set hold_margin 20
+# Hold is repaired to a small margin for the extraction after routing: on
+# run R13's layout, hold repaired to 20 ps here read +14.7 ps in the
+# partition's own sign-off and in the tile's flat timing alike, a gap of
+# 5.3 ps from this stage's estimate (runs/r14_hold.rst, section 2).
+set hold_margin 10
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

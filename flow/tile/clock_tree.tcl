@@ -330,7 +330,9 @@ report_worst_slack -min -digits 1
 
 add_test_modes
 
-set hold_margin 10
+# Hold is repaired to a small margin here and on the global routes; the
+# routed ECO repairs to its own on the extraction.
+set hold_margin 5
 repair_design
 # Setup repair keeps every buffer in place: it took out s_axi_wvalid's port
 # buffer, which sign-off asks for at each port.

@@ -159,9 +159,10 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 # Each round repairs setup and then hold in every scene, routes the changed
-# nets and extracts again, and is taken back if it lost. Hold keeps 15 ps in
-# hand for the final extraction: with 5 ps, run T9's load port inputs left
-# this session at +5.5 ps and read -2.1 ps in sign-off. This session's
+# nets and extracts again, and is taken back if it lost. Hold keeps 8 ps in
+# hand for the final extraction: on run R13's layout this session's final
+# hold read +15.0 ps and sign-off's +13.8 ps, a gap of 1.2 ps, where run
+# T9, whose test-mode scenes had no parasitics, had shown 7.6 ps. This session's
 # extraction read setup on challenge_valid's paths 15 ps better than
 # sign-off did in run T5 (+9.3 against -2.3 ps), so setup keeps 20 ps in
 # hand.
@@ -171,7 +172,7 @@ repair_routed_timing \
     -rounds       4 \
     -setup_margin 20 \
     -all_gains \
-    -hold_margin  15 \
+    -hold_margin  8 \
     -extract_args [list -ext_model_file $rules] \
     -repair_args  {-skip_pin_swap -skip_buffer_removal} \
     -route_args   {-bottom_routing_layer M2 -top_routing_layer M7}

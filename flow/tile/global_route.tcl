@@ -70,7 +70,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 
 # Repair can take a port's buffer out of its way. The ports that lost theirs
 # get a new one, and from here on every port buffer stays as it is.
