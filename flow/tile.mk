@@ -208,16 +208,30 @@ tile-check: $(TILE_PLACED).def
 	tclsh scripts/check_channels.tcl $< $(PART_LEF) $(TILE_ORDER)
 
 # Timing of the tile with each partition by its own routed netlist and
-# parasitics, in every mode at both corners
-TILE_FLAT_DIR := $(TILE_DIR)/reports/flat_timing
+# parasitics, one session for each mode and corner, and the verdict over
+# the paths between registers and macros and the port paths
+TILE_FLAT_DIR      := $(TILE_DIR)/reports/flat_timing
+TILE_FLAT_SCENES   := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
+TILE_FLAT_INPUTS   := scripts/flat_timing.tcl scripts/flat_summary.tcl flow/tile/scene_parasitics.tcl flow/tile/timing.tcl \
+                      $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_NETLIST) $(PART_SPEF)
+TILE_FLAT_ENV       = FLAT_TOP=$(TILE) STAGE_DIR=$(TILE_DIR) PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) \
+                      TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))"
 
-tile-flat-timing: scripts/flat_timing.tcl flow/tile/scene_parasitics.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_NETLIST) $(PART_SPEF)
-	@mkdir -p $(TILE_FLAT_DIR)
-	FLAT_TOP=$(TILE) FLAT_DIR=$(TILE_FLAT_DIR) STAGE_DIR=$(TILE_DIR) PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(PART_SPEF) \
-	    TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef FAST_LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
-	    $(PNR) -log $(TILE_DIR)/logs/flat_timing.log scripts/flat_timing.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(TILE_DIR)/logs/flat_timing.log; exit 1; }
-	@cat $(TILE_FLAT_DIR)/summary.rpt $(TILE_FLAT_DIR)/internal.rpt
+# $(call flat_scenes,OUT_DIR,SCENES[,EXTRA_SDC])
+define flat_scenes
+	@mkdir -p $(1)
+	for scene in $(2); do \
+	    FLAT_DIR=$(1) FLAT_MODE=$${scene%_*} FLAT_CORNER=$${scene##*_} FLAT_EXTRA_SDC=$(3) $(TILE_FLAT_ENV) \
+	        $(PNR) -log $(1)/$$scene.log scripts/flat_timing.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(1)/$$scene.log; exit 1; }; \
+	done
+endef
+
+flat_summary = FLAT_DIR=$(1) FLAT_SCENES="$(2)" STAGE_DIR=$(TILE_DIR) tclsh scripts/flat_summary.tcl
+
+tile-flat-timing: $(TILE_FLAT_INPUTS)
+	$(call flat_scenes,$(TILE_FLAT_DIR),$(TILE_FLAT_SCENES))
+	$(call flat_summary,$(TILE_FLAT_DIR),$(TILE_FLAT_SCENES))
 
 # Slack, limits, clocks, placement and routing of the routed tile
 tile-quick-signoff: $(TILE_FINAL).def
