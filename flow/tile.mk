@@ -233,6 +233,21 @@ tile-flat-timing: $(TILE_FLAT_INPUTS)
 	$(call flat_scenes,$(TILE_FLAT_DIR),$(TILE_FLAT_SCENES))
 	$(call flat_summary,$(TILE_FLAT_DIR),$(TILE_FLAT_SCENES))
 
+# The port check must fail on challenge_ready's setup budget raised past
+# its slack at func_slow, and the verdict on a scene that left no result.
+TILE_FLAT_BAD_DIR := $(TILE_DIR)/reports/flat_timing_selftest
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(TILE_FLAT_INPUTS) tests/cases/flat_tight_output.sdc
+	rm -rf $(TILE_FLAT_BAD_DIR)
+	$(call flat_scenes,$(TILE_FLAT_BAD_DIR),func_slow,tests/cases/flat_tight_output.sdc)
+	! $(call flat_summary,$(TILE_FLAT_BAD_DIR),func_slow) > $(TILE_FLAT_BAD_DIR)/verdict.txt 2>&1
+	grep '^flat timing misses at the ports: .*func_slow output setup -[0-9.]* ps, rst_n to challenge_ready' $(TILE_FLAT_BAD_DIR)/verdict.txt
+	! grep 'misses inside the tile' $(TILE_FLAT_BAD_DIR)/verdict.txt
+	! $(call flat_summary,$(TILE_FLAT_BAD_DIR),func_slow func_fast) > $(TILE_FLAT_BAD_DIR)/missing.txt 2>&1
+	grep 'func_fast/result.txt does not exist' $(TILE_FLAT_BAD_DIR)/missing.txt
+	@echo "flat-timing-selftest: the port check fails on a tightened output budget, the verdict on a missing scene"
+
 # Slack, limits, clocks, placement and routing of the routed tile
 tile-quick-signoff: $(TILE_FINAL).def
 	signoff run signoff/$(TILE).toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff_tile_quick

@@ -35,11 +35,11 @@ signoff: partition-final partition-abstract tile-final tile-bumps
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# Scan shift and SLVT share on the final netlists, flat timing, the
-# four-state reset check, the slot clocks, the partition bench with its
-# bank probe, the reset release proof, the proofs of the lane's a0 m load
-# and of the doubling source base, and the worst shift slot's bound at both
-# levels
+# Scan shift and SLVT share on the final netlists, flat timing with its
+# self-test, the four-state reset check, the slot clocks, the partition
+# bench with its bank probe, the reset release proof, the proofs of the
+# lane's a0 m load and of the doubling source base, and the worst shift
+# slot's bound at both levels
 own-checks:
 	status=0; \
 	$(MAKE) scan-sim-partition SCAN_PART_NETLIST=$(PART_DIR)/6_final.v || status=1; \
@@ -47,6 +47,7 @@ own-checks:
 	$(MAKE) check-slvt-partition SLVT_PART_LAYOUT=$(PART_DIR)/6_final.v || status=1; \
 	$(MAKE) check-slvt-tile SLVT_PART_LAYOUT=$(PART_DIR)/6_final.v SLVT_TILE_LAYOUT=$(TILE_FINAL).v || status=1; \
 	$(MAKE) tile-flat-timing || status=1; \
+	$(MAKE) flat-timing-selftest || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) slot-clocks || status=1; \
 	$(MAKE) partition-bench || status=1; \
