@@ -221,6 +221,7 @@ TILE_FLAT_ENV       = FLAT_TOP=$(TILE) STAGE_DIR=$(TILE_DIR) PART_NETLIST=$(PART
 define flat_scenes
 	@mkdir -p $(1)
 	for scene in $(2); do \
+	    rm -f $(1)/$$scene/result.txt; \
 	    FLAT_DIR=$(1) FLAT_MODE=$${scene%_*} FLAT_CORNER=$${scene##*_} FLAT_EXTRA_SDC=$(3) $(TILE_FLAT_ENV) \
 	        $(PNR) -log $(1)/$$scene.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(1)/$$scene.log; exit 1; }; \

@@ -2,8 +2,8 @@
 # flat_timing.tcl : one scene of the tile with its partitions' own parasitics
 # ============================================================================
 
-# Each run times one mode at one corner, as sign-off does: with several
-# corners in one session the slot clocks' latencies mix them. A missing
+# Each run times one mode at one corner, as sign-off does, so that the port
+# budgets' reference registers are chosen at that corner alone. A missing
 # netlist or parasitics file, or a partition copy without parasitics,
 # stops the run. scripts/flat_summary.tcl gathers and judges the scenes.
 
@@ -86,6 +86,8 @@ proc ::all_registers {args} {
     }]
 }
 
+# FLAT_EXTRA_SDC, when set, is read after the mode's own constraints (the
+# self-test's bad case).
 set ::clock_tree_built 1
 read_sdc -mode $mode constraints/$::env(FLAT_TOP).$mode.sdc
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
