@@ -187,7 +187,9 @@ the floorplan (R13 was built with THREADS=8). The recipes of
 tile-flat-timing and flat-timing-selftest were therefore run as
 ``make -n THREADS=4`` prints them with the final checkpoints named by
 ``-o``, in the environment that the Makefile exports. The six scenes took
-90 s (17 to 22 s each, 4 threads) and the self-test 14 s.
+77 to 92 s in three runs (17 to 22 s a scene, 4 threads) and the
+self-test 12 to 15 s. The last run was at commit 26cd7e9, with the figures
+above.
 
 The run read these files of R13: build/gkr_tile/6_final.v and
 6_final.spef, build/gkr_partition/6_final.v and 6_final.spef, and
