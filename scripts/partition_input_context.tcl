@@ -4,14 +4,14 @@
 
 # Flat timing of the tile at the fast corner, each partition copy by its own
 # netlist and parasitics. For every data and control input of every copy
-# the earliest data arrival is read against the early clock arrival of the
-# copy's reference register, the one that the partition's port budgets
-# count from, and the least figure of each input group is written out. In
+# the earliest data arrival is read against the mean early clock arrival
+# of the copy's registers, where the partition's port budgets count from,
+# and the least figure of each input group is written out. In
 # functional mode every copy is read; in shift and capture only u_part0,
 # the copy that shares slot clock 0 with the top. Those figures are what
 # the partition's input hold budgets may assume of the top.
 
-foreach name {TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF REFERENCE_PIN OUT_FILE FLAT_TOP} {
+foreach name {TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF OUT_FILE FLAT_TOP} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
@@ -53,7 +53,12 @@ foreach mode $modes {
 
 # Early and late arrivals of rise and fall at a pin, for one clock, in ps
 proc arrivals {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    # A pin that the timer holds no arrival for (an input that reaches
+    # nothing inside) gives none.
+    if {[catch { with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin } }]} {
+        incr ::pins_without_arrival
+        return {}
+    }
     set found {}
     foreach line [split $text \n] {
         if {[regexp {\((\S+) \^\) r (\S+):\S+ f (\S+):\S+} $line -> clock rise_early fall_early]} {
@@ -64,6 +69,10 @@ proc arrivals {pin scene} {
         }
     }
     return $found
+}
+
+proc value {entry key fallback} {
+    return [expr {[dict exists $entry $key] ? [dict get $entry $key] : $fallback}]
 }
 
 proc group_of {port} {
@@ -79,15 +88,30 @@ proc group_of {port} {
 
 set least {}
 set worst_pin {}
+set pins_without_arrival 0
 foreach mode $modes {
     set_mode $mode
     set scene ${mode}_fast
     set copies [expr {$mode eq "func" ? $partitions : {u_part0}}]
     foreach instance $copies {
-        set reference [get_pins $instance/$::env(REFERENCE_PIN)]
-        set clock_arrivals [arrivals $reference $scene]
-        if {[llength $clock_arrivals] == 0} {
-            error "no clock arrival at [get_full_name $reference] in $scene"
+        set sums {}
+        set counts {}
+        foreach pin [all_registers -cells] {
+            set name [get_full_name $pin]
+            if {![string match $instance/* $name]} continue
+            set pin [get_pins -quiet -of_objects $pin -filter "direction == input && is_clock"]
+            if {[llength $pin] != 1} continue
+            foreach {clock early} [arrivals $pin $scene] {
+                dict set sums $clock [expr {[value $sums $clock 0.0] + $early}]
+                dict incr counts $clock
+            }
+        }
+        if {[dict size $counts] == 0} {
+            error "no register clock arrival in $instance in $scene"
+        }
+        set clock_arrivals {}
+        dict for {clock count} $counts {
+            dict set clock_arrivals $clock [expr {[dict get $sums $clock] / $count}]
         }
         foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == input"] {
             set port [get_property $pin lib_pin_name]
@@ -111,7 +135,8 @@ if {[dict size $least] == 0} {
 
 set output [open $::env(OUT_FILE) w]
 puts $output "# Written by scripts/partition_input_context.tcl: earliest data at the partitions'"
-puts $output "# inputs less the early clock arrival of the reference register, fast corner (ps)."
+puts $output "# inputs less the mean early clock arrival of the copy's registers, fast corner (ps)."
+puts $output "# Pins without an arrival (reaching nothing inside): $pins_without_arrival"
 puts $output [format "%-8s %-10s %10s  %s" mode group least_ps pin]
 foreach key [lsort [dict keys $least]] {
     lassign $key mode group

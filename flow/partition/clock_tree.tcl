@@ -189,7 +189,7 @@ puts "Port buffers: $port_buffers inputs"
 # run R13's layout, hold repaired to 20 ps here read +14.7 ps in the
 # partition's own sign-off and in the tile's flat timing alike, a gap of
 # 5.3 ps from this stage's estimate (runs/r14_hold.rst, section 2).
-set hold_margin 10
+set hold_margin 5
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
