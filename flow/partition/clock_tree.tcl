@@ -185,11 +185,11 @@ puts "Port buffers: $port_buffers inputs"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired to a small margin for the extraction after routing: on
-# run R13's layout, hold repaired to 20 ps here read +14.7 ps in the
-# partition's own sign-off and in the tile's flat timing alike, a gap of
-# 5.3 ps from this stage's estimate (runs/r14_hold.rst, section 2).
-set hold_margin 5
+# Hold is repaired to a small margin for the extraction after routing. On
+# run R13's layout the partition alone and the tile's flat timing read the
+# same worst hold inside the partition, and trial T12 at 5 ps took as many
+# hold buffers as T11 at 10 ps (runs/r14_hold.rst, section 2).
+set hold_margin 10
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
