@@ -67,7 +67,8 @@ sum_data0 to sum_data2, with sum_valid, after a fixed latency for each
 operation (section 3.2).
 
 A challenge on ch_valid is used by every BIND operation that arrives on bc
-in the same cycle or later.
+in the same cycle or later. It is in every lane's r register 2 cycles after
+it is on ch_valid.
 
 3 Lane operations
 =================
@@ -405,3 +406,15 @@ in the Specification, sections 8.3 and 8.4. The result reaches the port 12
 cycles after the round's last bank read with a PRODUCT last, and 10 with an
 EVAL last. A challenge reaches every lane's r register 3 cycles after its
 transfer, and the first BIND of the round leaves bc a cycle after ch.
+
+Only a copy round's challenge goes to the lanes. The RTL asserts the
+specification's 5 cycles in every bench run, in two parts that meet at the
+partition's ch port, because some runs hold the top's RTL with a partition
+netlist. The top allows 3 cycles from the transfer to ch at the
+partitions' pins, of which the design uses 1 and the other two are left
+for repeater registers on the spine. Each partition allows the 2 cycles
+from ch to every lane's r, which its port register and r use in full. An
+extra register inside the partition therefore fails the check even where
+the whole path would still be within 5 cycles. make challenge-bound-check
+runs the tile testbench on copies of the RTL with added stages, and sees
+both parts fire.

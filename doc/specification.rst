@@ -456,7 +456,8 @@ A challenge is captured in the challenge port's register at its transfer
 (edge 0), passes the sequencer's challenge register on the top side of the
 partition boundary (1) and the partition's port register (2), and reaches
 the lane's r register (3), which feeds the multiplier. That is within the
-limit of 5 cycles.
+limit of 5 cycles, which the RTL asserts in every bench run
+(Microarchitecture, section 4.7).
 
 8.5 Copy round
 --------------

@@ -148,4 +148,44 @@ module gkr_partition #(
         .sum_data2    (sum_data2)
     );
 
+    // ------------------------------------------------------------------------
+    // Challenge budget
+    // ------------------------------------------------------------------------
+
+    // The partition's share of the challenge budget: a challenge on ch must
+    // be in every lane's r register 2 cycles later, through the port
+    // register. r is the register that the multiplier takes as operand b
+    // at a BIND. The top checks the path from its challenge port to ch. A
+    // newer challenge restarts the count.
+`ifndef SYNTHESIS
+    localparam int CHALLENGE_LANE_CYCLES = 2;
+
+    logic        lane_challenge_open;
+    logic [63:0] lane_challenge;
+    int unsigned challenge_age = 0;
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            lane_challenge_open <= 1'b0;
+            challenge_age <= 0;
+        end else if (ch_valid === 1'b1) begin
+            lane_challenge_open <= 1'b1;
+            lane_challenge <= ch_data;
+            challenge_age <= 1;
+        end else if (lane_challenge_open) begin
+            if (challenge_age == CHALLENGE_LANE_CYCLES) begin
+                lane_challenge_open <= 1'b0;
+            end else begin
+                challenge_age <= challenge_age + 1;
+            end
+        end
+    end
+
+    for (genvar i = 0; i < LANES; i++) begin : g_challenge_budget
+        challenge_in_lane : assert property (@(posedge clk) disable iff (u_io.checks_off)
+            lane_challenge_open && challenge_age == CHALLENGE_LANE_CYCLES |-> lanes[i].u_lane.r === lane_challenge)
+            else $error("challenge not in lane %0d's r register 2 cycles after ch", i);
+    end
+`endif
+
 endmodule

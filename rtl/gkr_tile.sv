@@ -594,6 +594,63 @@ module gkr_tile
     result_budget : assert property (@(posedge core_clock) disable iff (checks_off)
         result_wait <= 14)
         else $error("result_valid later than 14 cycles after the last bank read");
+
+    // ------------------------------------------------------------------------
+    // Challenge budget
+    // ------------------------------------------------------------------------
+
+    // A challenge must be in every lane's r register, which the multiplier
+    // takes as operand b at a BIND, within 5 cycles of its transfer. Only a
+    // copy round's challenge goes to the lanes (its beat has tag phase 0),
+    // and the other rounds are bound by the top's own multipliers. The
+    // bound is checked in two parts at the partition boundary, because some
+    // runs hold this RTL with a partition netlist, where no lane can be
+    // named from here. This part counts the edges from the transfer to the
+    // one that puts the challenge on ch at the partitions' pins, against 3,
+    // which leaves two for repeater registers on the spine. Each partition
+    // checks the other 2, from its pins to every lane's r.
+    localparam int CHALLENGE_SPINE_CYCLES = 3;
+
+    logic        lane_challenge_due;
+    logic        lane_challenge_open;
+    logic [63:0] lane_challenge;
+    logic        lane_challenge_sent;
+    int unsigned challenge_age = 0;
+
+    assign lane_challenge_sent = ch_valid === 1'b1 && ch_data === lane_challenge;
+
+    always @(posedge core_clock) begin
+        if (checks_off) begin
+            lane_challenge_due <= 1'b0;
+            lane_challenge_open <= 1'b0;
+            challenge_age <= 0;
+        end else begin
+            if (round_accepted) begin
+                lane_challenge_due <= result_data[202:200] == PHASE_COPY;
+            end
+            if (challenge_valid && challenge_ready) begin
+                lane_challenge_due <= 1'b0;
+                lane_challenge_open <= lane_challenge_due;
+                lane_challenge <= challenge_data;
+                challenge_age <= 0;
+            end else if (lane_challenge_open) begin
+                if (lane_challenge_sent) begin
+                    lane_challenge_open <= 1'b0;
+                end else begin
+                    challenge_age <= challenge_age + 1;
+                end
+            end
+        end
+    end
+
+    challenge_budget : assert property (@(posedge core_clock) disable iff (checks_off)
+        lane_challenge_open |-> lane_challenge_sent || challenge_age < CHALLENGE_SPINE_CYCLES)
+        else $error("challenge not at the partitions' ch port within 3 cycles of its transfer");
+
+    // A partition takes only a copy round's challenge.
+    challenge_sent_once : assert property (@(posedge core_clock) disable iff (checks_off)
+        ch_valid |-> lane_challenge_open && lane_challenge_sent)
+        else $error("ch_valid without a copy round challenge waiting");
 `endif
 
 endmodule
