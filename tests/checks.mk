@@ -197,3 +197,62 @@ source-base-proof: $(SOURCE_BASE_FILES)
 	cd $(SOURCE_BASE_DIR) && ! sby -f source_base.sby wide > wide.log 2>&1
 	grep -q 'source_base_wide.*DONE (FAIL' $(SOURCE_BASE_DIR)/wide.log
 	@echo "source-base-proof: proof passes, and fails when c may reach 13"
+
+# ----------------------------------------------------------------------------
+# Challenge budget of the RTL
+# ----------------------------------------------------------------------------
+
+# The tile bench's workload run on copies of the RTL with register stages
+# added on the challenge path. The design as it stands must pass. One stage
+# in front of the partition's port register must fire the partition's part
+# of the budget. Between the challenge port and the sequencer two stages
+# take the path to exactly the 5 cycles and must pass, and three must fire
+# the top's part.
+CHALLENGE_DIR   := $(CHECK_DIR)/challenge_bound
+CHALLENGE_RUN   := +test=workload +seed=1
+CHALLENGE_BENCH := $(SRAM_MODELS) $(KIT_MODELS) model/gkr_model.sv tb/gkr_tile_tb.sv
+
+# $(call challenge_copy,NAME): the design's RTL in CHALLENGE_DIR/NAME, and its file list
+define challenge_copy
+	@mkdir -p $(CHALLENGE_DIR)/$(1)/rtl
+	cp $(RTL_DIR)/*.sv $(CHALLENGE_DIR)/$(1)/rtl/
+	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | \
+	    sed 's|^$(RTL_DIR)/|$(CHALLENGE_DIR)/$(1)/rtl/|' && \
+	  printf '%s\n' $(CHALLENGE_BENCH); } > $(CHALLENGE_DIR)/$(1)/files.f
+endef
+
+# $(call challenge_sequencer_stages,NAME,STAGES): stages between the challenge port and the sequencer
+define challenge_sequencer_stages
+	$(call challenge_copy,$(1))
+	printf '%s\n' '' '    logic [$(2)-1:0] challenge_held_late;' '' \
+	    '    always_ff @(posedge core_clock) begin' \
+	    "        challenge_held_late <= (challenge_held_late << 1) | $(2)'(challenge_held);" \
+	    '    end' > $(CHALLENGE_DIR)/$(1)/stages.sv
+	sed -i -e '/^    logic         challenge_take;/r $(CHALLENGE_DIR)/$(1)/stages.sv' \
+	    -e 's/^\(        \.challenge_valid      \)(challenge_held),/\1(challenge_held_late[$(2)-1]),/' \
+	    $(CHALLENGE_DIR)/$(1)/rtl/gkr_tile.sv
+	test $$(diff $(RTL_DIR)/gkr_tile.sv $(CHALLENGE_DIR)/$(1)/rtl/gkr_tile.sv | grep -c '^>') -eq 7
+endef
+
+.PHONY: challenge-bound-check
+challenge-bound-check:
+	@rm -rf $(CHALLENGE_DIR) && mkdir -p $(CHALLENGE_DIR)
+	$(call challenge_copy,design)
+	$(call run_sim,$(CHALLENGE_DIR)/design/files.f,gkr_tile_tb,$(CHALLENGE_DIR)/design/sim.log,$(CHALLENGE_RUN))
+	grep -q '^BENCH PASS' $(CHALLENGE_DIR)/design/sim.log
+	$(call challenge_copy,partition)
+	sed -i -e 's/^    logic ld_sel_q;/&\n    logic        ch_valid_late;\n    logic [63:0] ch_data_late;/' \
+	    -e 's/^            challenge_valid <= 1.b0;/&\n            ch_valid_late <= 1'"'"'b0;/' \
+	    -e 's/^            challenge_valid <= ch_valid;/            ch_valid_late <= ch_valid;\n            challenge_valid <= ch_valid_late;/' \
+	    -e 's/^        challenge_data <= ch_data;/        ch_data_late <= ch_data;\n        challenge_data <= ch_data_late;/' \
+	    $(CHALLENGE_DIR)/partition/rtl/partition_io.sv
+	test $$(diff $(RTL_DIR)/partition_io.sv $(CHALLENGE_DIR)/partition/rtl/partition_io.sv | grep -c '^>') -eq 7
+	! $(SIM) -f $(CHALLENGE_DIR)/partition/files.f --top gkr_tile_tb $(CHALLENGE_RUN) > $(CHALLENGE_DIR)/partition/sim.log 2>&1
+	grep -q "challenge not in lane [0-3]'s r register" $(CHALLENGE_DIR)/partition/sim.log
+	$(call challenge_sequencer_stages,sequencer2,2)
+	$(call run_sim,$(CHALLENGE_DIR)/sequencer2/files.f,gkr_tile_tb,$(CHALLENGE_DIR)/sequencer2/sim.log,$(CHALLENGE_RUN))
+	grep -q '^BENCH PASS' $(CHALLENGE_DIR)/sequencer2/sim.log
+	$(call challenge_sequencer_stages,sequencer3,3)
+	! $(SIM) -f $(CHALLENGE_DIR)/sequencer3/files.f --top gkr_tile_tb $(CHALLENGE_RUN) > $(CHALLENGE_DIR)/sequencer3/sim.log 2>&1
+	grep -q "challenge not at the partitions' ch port" $(CHALLENGE_DIR)/sequencer3/sim.log
+	@echo "challenge-bound-check: the design passes, and the budget fires on one more stage in the partition and on three before the sequencer"
