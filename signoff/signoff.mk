@@ -38,8 +38,8 @@ signoff: partition-final partition-abstract tile-final tile-bumps
 # Scan shift and SLVT share on the final netlists, flat timing, the
 # four-state reset check, the slot clocks, the partition bench with its
 # bank probe, the challenge budget's self-test, the reset release proof,
-# the proofs of the lane's a0 m load and of the doubling source base, and
-# the worst shift slot's bound at both levels
+# the proofs of the lane's a0 m load, of its held write address and of the
+# doubling source base, and the worst shift slot's bound at both levels
 own-checks:
 	status=0; \
 	$(MAKE) scan-sim-partition SCAN_PART_NETLIST=$(PART_DIR)/6_final.v || status=1; \
@@ -53,6 +53,7 @@ own-checks:
 	$(MAKE) challenge-bound-check || status=1; \
 	$(MAKE) reset-release-proof || status=1; \
 	$(MAKE) lane-a0m-proof || status=1; \
+	$(MAKE) lane-write-address-proof || status=1; \
 	$(MAKE) source-base-proof || status=1; \
 	$(MAKE) shift-slot-ir-partition || status=1; \
 	$(MAKE) shift-slot-ir-tile || status=1; \

@@ -177,6 +177,38 @@ lane-a0m-proof: $(A0M_FILES)
 	@echo "lane-a0m-proof: proof passes, and fails when an operation may follow an EVAL after 1 cycle"
 
 # ----------------------------------------------------------------------------
+# Write address held at a BIND write
+# ----------------------------------------------------------------------------
+
+# The sign-off's partition mutant that inverts the lane's odd BIND
+# condition in the write address alone, so that the register holds at the
+# odd BIND and loads at every other edge. The copy lane_mutant is made
+# from lane.sv here. The proof shows that it writes the same bank words
+# under the BIND pair rule and the load spacing, with covers of a BIND
+# write, a load and a difference of the two registers between writes. The
+# same proof with the pair's lane mask free must fail.
+WRITE_ADDRESS_DIR   := $(CHECK_DIR)/lane_write_address
+WRITE_ADDRESS_FILES := $(RTL_DIR)/partition_io.sv $(RTL_DIR)/lane.sv $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/gf_mul_x.sv \
+                       tests/formal/free_models.sv tests/formal/lane_write_address_check.sv \
+                       tests/formal/lane_write_address.sby
+
+.PHONY: lane-write-address-proof
+lane-write-address-proof: $(WRITE_ADDRESS_FILES)
+	@rm -rf $(WRITE_ADDRESS_DIR) && mkdir -p $(WRITE_ADDRESS_DIR)
+	cp $(WRITE_ADDRESS_FILES) $(WRITE_ADDRESS_DIR)/
+	sed -e 's/^module lane (/module lane_mutant (/' \
+	    -e '/^            write_address <= {1.b0, address_stage\[4\]\[7:1\]};/d' \
+	    -e 's/^            write_data <= {bound, bound_even};/&\n        end else begin\n            write_address <= {1'"'"'b0, address_stage[4][7:1]};/' \
+	    $(RTL_DIR)/lane.sv > $(WRITE_ADDRESS_DIR)/lane_mutant.sv
+	test $$(diff $(RTL_DIR)/lane.sv $(WRITE_ADDRESS_DIR)/lane_mutant.sv | grep -c '^[<>]') -eq 5
+	cd $(WRITE_ADDRESS_DIR) && sby -f lane_write_address.sby prove cover > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -q 'lane_write_address_prove.*DONE (PASS' $(WRITE_ADDRESS_DIR)/sby.log
+	grep -q 'lane_write_address_cover.*DONE (PASS' $(WRITE_ADDRESS_DIR)/sby.log
+	cd $(WRITE_ADDRESS_DIR) && ! sby -f lane_write_address.sby relaxed > relaxed.log 2>&1
+	grep -q 'lane_write_address_relaxed.*DONE (FAIL' $(WRITE_ADDRESS_DIR)/relaxed.log
+	@echo "lane-write-address-proof: proof passes, and fails when the odd BIND of a pair may change the lane mask"
+
+# ----------------------------------------------------------------------------
 # Source base of the predicate unit's doubling builds
 # ----------------------------------------------------------------------------
 
