@@ -11,7 +11,8 @@ GKR Sumcheck Tile: Design Review
 
 The plan was reviewed before design work by reviewers who had no part in
 it and who worked concrete cases through it. A second set of cases (C1 to
-C5) was later found by reading the plan and the requirements. The second
+C5) was later found by reading the plan and the requirements. C6 was found
+by reading the RTL against the Specification. The second
 revision, which adds product gates, was reviewed in the same way, and its
 findings are R11 to R16. Each finding is given
 in the following table with its severity, the fix or the reason for none,
@@ -63,6 +64,10 @@ C4    Asynchronous reset assertion could reach      serious   Reset ports are la
 C5    The slot phase after test_rst_n release was   serious   test_rst_n is launched from test_clk, and     bench run reset_test, and the scan shift
       not known to the tester                                 slot 0 pulses a fixed two edges after its     simulation (first full pass)
                                                               release is sampled
+C6    The challenge bound of 5 cycles stood on      minor     RTL assertion in two parts that meet at the   every bench run (1 + 2 of the 3 + 2 cycles
+      the register plan alone, with no check                  partition's ch port: 3 cycles from the        allowed); make challenge-bound-check sees
+                                                              transfer to ch at the top, 2 from ch to       each part fire on added register stages
+                                                              every lane's r in the partition
 R11   Layer sum without products (case C2)          serious   Second revision: gates NONE, PASS, ADD and    every bench run checks each round against
                                                               MUL, copy rounds that send h_k with the       the previous one at its challenge, round 0
                                                               current bit's eq factor left out, lane        against y from the output values, the last
