@@ -406,6 +406,9 @@ in the Specification, sections 8.3 and 8.4. The result reaches the port 12
 cycles after the round's last bank read with a PRODUCT last, and 10 with an
 EVAL last. A challenge reaches every lane's r register 3 cycles after its
 transfer, and the first BIND of the round leaves bc a cycle after ch.
+The multiplier's operand b register takes r at that BIND, 6 cycles after
+the transfer, so the specification's 5 cycles hold at r and not at the
+multiplier's pins.
 
 Only a copy round's challenge goes to the lanes. The RTL asserts the
 specification's 5 cycles in every bench run, in two parts that meet at the
