@@ -260,6 +260,16 @@ tile-hold-classes: $(TILE_FINAL).odb scripts/hold_classes.tcl
 	    MODE_SDCS="$(foreach mode,func shift capture,$(mode) constraints/$(TILE).$(mode).sdc)" \
 	    OUT_FILE=$(TILE_DIR)/reports/hold_classes.txt)
 
+# Earliest data at the partitions' inputs in flat timing at the fast
+# corner, against the mean clock arrival of each copy's registers, for the
+# partition's input hold budgets
+.PHONY: tile-partition-inputs
+tile-partition-inputs: scripts/partition_input_context.tcl $(TILE_FINAL).v $(TILE_FINAL).spef $(PART_NETLIST) $(PART_SPEF)
+	$(call run_pnr,scripts/partition_input_context.tcl,$(TILE_DIR)/logs/partition_input_context.log,\
+	    FLAT_TOP=$(TILE) TOP_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TILE_FINAL).spef PART_NETLIST=$(PART_NETLIST) \
+	    PART_SPEF=$(PART_SPEF) LIBERTY_FILES="$(strip $(FAST_LIBERTY))" \
+	    OUT_FILE=$(TILE_DIR)/reports/partition_input_context.txt)
+
 # Slack, limits, clocks, placement and routing of the routed tile
 tile-quick-signoff: $(TILE_FINAL).def
 	signoff run signoff/$(TILE).toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff_tile_quick

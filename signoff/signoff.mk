@@ -84,11 +84,11 @@ ci-coverage:
 
 # The partition through placement with its checks, proof and early
 # sign-off, the tile's early sign-off, the four-state reset check, the
-# slot clocks in test mode, the proofs, the shift-slot bound's self-test
-# and the partition bench
+# slot clocks in test mode, the proofs, the challenge budget's self-test,
+# the shift-slot bound's self-test and the partition bench
 .PHONY: ci-layout
 ci-layout: ci-partition tile-early reset-x slot-clocks reset-release-proof lane-a0m-proof source-base-proof \
-           shift-slot-ir-selftest partition-bench
+           lane-write-address-proof challenge-bound-check shift-slot-ir-selftest partition-bench
 
 # CI runs the three parts side by side, since each builds its own bench.
 .PHONY: ci

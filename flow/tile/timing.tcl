@@ -47,9 +47,10 @@ proc check_tile_constrained {} {
 # the gap between the late and the early arrival, read in each functional
 # scene for that scene's own mode, so that the flow reads an output's setup
 # as sign-off does at each corner. The gap follows the clock wires, so each
-# stage calls this again once its parasitics are in place. Output hold
-# keeps the early capture, the safe side of sign-off. Before the tree there
-# is no reference register and nothing to do.
+# stage calls this again once its parasitics are in place. Output hold is
+# left as the router's timer captures it, at the late arrival, where
+# sign-off takes the early one: the safe side. Before the tree there is no
+# reference register and nothing to do.
 proc reference_arrival_gap {pin clock scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
     set head "($clock ^) r "
