@@ -11,10 +11,10 @@ GKR Sumcheck Tile: Design Review
 
 The plan was reviewed before design work by reviewers who had no part in
 it and who worked concrete cases through it. A second set of cases (C1 to
-C5) was later found by reading the plan and the requirements. C6 was found
-by reading the RTL against the Specification. The second
+C5) was later found by reading the plan and the requirements. The second
 revision, which adds product gates, was reviewed in the same way, and its
-findings are R11 to R16. Each finding is given
+findings are R11 to R16. The findings on release 1.1 are L1 to L5. Each
+finding is given
 in the following table with its severity, the fix or the reason for none,
 and the test or run that covers it. Run names are those of the tile
 testbench (``+test=NAME``) and of the flow's make targets.
@@ -64,10 +64,6 @@ C4    Asynchronous reset assertion could reach      serious   Reset ports are la
 C5    The slot phase after test_rst_n release was   serious   test_rst_n is launched from test_clk, and     bench run reset_test, and the scan shift
       not known to the tester                                 slot 0 pulses a fixed two edges after its     simulation (first full pass)
                                                               release is sampled
-C6    The challenge bound of 5 cycles stood on      minor     RTL assertion in two parts that meet at the   every bench run (1 + 2 of the 3 + 2 cycles
-      the register plan alone, with no check                  partition's ch port: 3 cycles from the        allowed); make challenge-bound-check sees
-                                                              transfer to ch at the top, 2 from ch to       each part fire on added register stages
-                                                              every lane's r in the partition
 R11   Layer sum without products (case C2)          serious   Second revision: gates NONE, PASS, ADD and    every bench run checks each round against
                                                               MUL, copy rounds that send h_k with the       the previous one at its challenge, round 0
                                                               current bit's eq factor left out, lane        against y from the output values, the last
@@ -92,6 +88,22 @@ R15   The cell count re-baseline was silent:        minor     Planned sizes foll
 R16   Symbols were reused (h for the copy-round     minor     The gate-phase tables are M1 and M2           Specification and Interface, section 1.2
       polynomial and a phase-1 table, k for a
       round and a table)
+L1    The own flat timing's port paths read         minor     Ports timed against the top's own registers,  make tile-flat-timing judges them in every
+      -38.5 ps at slow and were not judged, since             outputs captured as sign-off captures them,   scene; make flat-timing-selftest sees the
+      outputs were captured at the reference's                one session a mode and corner                 port check fail on a tightened output
+      early arrival                                                                                         budget (runs/flat_ports.rst)
+L2    The challenge bound of 5 cycles stood on      minor     RTL assertion in two parts that meet at the   every bench run (1 + 2 of the 3 + 2 cycles
+      the register plan alone, with no check                  partition's ch port: 3 cycles from the        allowed); make challenge-bound-check sees
+                                                              transfer to ch at the top, 2 from ch to       each part fire on added register stages
+                                                              every lane's r in the partition
+L3    The layout stages cut every functional        minor     The fast corner's scene has a constraints     flow's fast output setup on R13's layout:
+      scene's output budgets by the slow scene's              mode of its own, and each scene's budgets     +114.9 ps against sign-off's +112 ps
+      clock gap, optimistic at the fast corner                are cut by its own gap                        (commit a53116f); release run R14
+L4    The tile's timing views covered functional    minor     Views of shift and capture at each corner,    make handoff checks their arcs against the
+      mode only, so the scan ports and test_clk               their arcs related to test_clk                layout; make handoff-selftest sees the check
+      could not be timed at the chip                                                                        fail (runs/test_mode_views.rst)
+L5    Partition mutant 102 survived with a          minor     None needed: the mutant is equivalent under   make lane-write-address-proof, which also
+      written reason and no proof                             the BIND pair rule and the load spacing       fails with the pair rule relaxed
 ====  ============================================  ========  ============================================  ==========================================
 
 2 Runs that cover the findings
