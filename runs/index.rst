@@ -122,4 +122,24 @@ R13   both levels    make signoff:       +58.7,  0       +14.7,   0         0   
                      checks pass;
                      --release PASS at
                      both; release 1.1
+F1    gkr_tile       flat timing of the  +20.3   0       +17.9    n/a       n/a    n/a          flat_ports
+                     port paths on       (port)          (port)
+                     R13's layout,
+                     judged
+H1    gkr_tile       test mode views on  n/a     n/a     n/a      n/a       n/a    n/a          test_mode_views
+                     R13's layout; 48
+                     and 68 arcs within
+                     1.49 ps
+T11   both levels    hold at its causes  +67.1,  0       +9.2,    0         0      18,212       r14_hold
+                     (margins, bank      +23.7           +8.9                      (partition,
+                     clocks, input       (tile)          (tile)                    flow)
+                     budgets); sign-off
+                     slack check only
+T12   both levels    T11 with a 5 ps     +40.2,  0       +9.4,    0         0      18,211       r14_hold
+                     partition margin;   +13.6           +8.2                      (partition,
+                     sign-off slack      (tile)          (tile)                    flow)
+                     check only
+T13   gkr_partition  T12 without hold    +39.5   0       +9.4     0         0      n/a          r14_hold
+                     repair after the    (flow)          (flow)
+                     tree; dropped
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================
