@@ -420,6 +420,10 @@ load and result ports               355 ps outside the tile, against clk
 challenge port                      445 ps outside the tile, against clk
 AXI4-Lite ports                     890 ps outside the tile, against clk_axi
 reset ports                         as their domain's interface
+partition ports                     444 ps outside the partition for setup;
+                                    for hold, the data inputs (ld, bc, ch) take
+                                    30 ps of the top's launch and wires, the
+                                    others none
 last bank read to result register   14 cycles
 challenge port to lane multipliers  5 cycles
 ==================================  ===========================================
