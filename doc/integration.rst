@@ -151,7 +151,7 @@ the bump pads. Drop in the bumps and the package is outside the tile's
 share. The workloads are the sustained sumcheck
 run of the tile testbench and the worst shift slot (section 6).
 
-The measured figures of release run R13 are given in the following
+The measured figures of release run R14 are given in the following
 table. The sustained figures are the sign-off command's; the worst shift
 slot has bounds of the project's own, because the command takes no power
 window shorter than a whole cycle of the 10 ns shift clock (section 9).
@@ -162,12 +162,12 @@ the grid estimate with u_part0 at four times its period power.
 ===========================  ==================  =========================  ===========
 Figure                       Limit               Measured                   Run
 ===========================  ==================  =========================  ===========
-Partition, sustained         0.4%                0.23% VDD, 0.23% VSS       R13
-Top, sustained               2.0%                1.41% VDD, 0.90% VSS       R13
-Partition, worst shift slot  0.4%                bound 0.141% VDD,          R13, own
-                                                 0.114% VSS                 check
-Top, worst shift slot        2.0%                bound 1.46% VDD,           R13, own
-                                                 1.41% VSS                  check
+Partition, sustained         0.4%                0.24% VDD, 0.24% VSS       R14
+Top, sustained               2.0%                1.21% VDD, 0.87% VSS       R14
+Partition, worst shift slot  0.4%                bound 0.097% VDD,          R14, own
+                                                 0.113% VSS                 check
+Top, worst shift slot        2.0%                bound 1.48% VDD,           R14, own
+                                                 1.27% VSS                  check
 ===========================  ==================  =========================  ===========
 
 4.3 SRAM power behind the figures
@@ -425,7 +425,7 @@ The open items at the time of writing are the following:
   whole slot period (section 4.2);
 * the cell count against the plan: synthesis of the second revision gives
   37,348 cells a partition and 36,003 at the top, 185,348 in all against
-  the plan's 125,000 (Specification, section 1; runs R12 and R13);
+  the plan's 125,000 (Specification, section 1; runs R12 to R14);
 * the test views relate every arc to test_clk and do not carry the slot
   clocks' phases in the 10 ns frame, which the chip's test constraints
   must give (section 2);

@@ -39,7 +39,7 @@ Tile               1                    125,000      185,450       37
 =================  ===================  ===========  ============  ================
 
 The sign-off command counts the same netlists at 37,348 and 36,003 cells
-(185,348 in all, release runs R12 and R13); the differences of 8 and 23 cells
+(185,348 in all, release runs R12 to R14); the differences of 8 and 23 cells
 include the SRAM macros, 8 and 5. The tile is 48% over the requirements'
 estimate. The first revision came to
 36,073 and 28,846 cells (173,138 in all). A lane's multiplier alone is about
