@@ -20,7 +20,7 @@ sign-off.
 Each mode is timed at each corner in a session of its own, six scenes in
 all, as sign-off times one mode and corner a session. Every session reads
 the parasitics before the constraints, and while the constraints are read
-the helper that takes the clocks' mean arrival sees only the top's own
+the procedure that takes the clocks' mean arrival sees only the top's own
 registers, as sign-off sees them with the partitions as blocks. Inputs are
 launched at the reference register's late arrival for setup and its early
 arrival for hold, which the router's timer does alike. The timer captures

@@ -142,4 +142,11 @@ T12   both levels    T11 with a 5 ps     +40.2,  0       +9.4,    0         0   
 T13   gkr_partition  T12 without hold    +39.5   0       +9.4     0         0      n/a          r14_hold
                      repair after the    (flow)          (flow)
                      tree; dropped
+R14   both levels    make signoff:       +67.1,  0       +9.2,    0         0      18,065       r14_hold
+                     SIGNOFF PASS at     +23.7           +8.9                      (partition)
+                     both levels, own    (tile)          (tile)
+                     checks, hand-off
+                     checks pass;
+                     --release PASS at
+                     both; release 1.2
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

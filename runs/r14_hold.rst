@@ -24,6 +24,8 @@ area, the endpoints they serve, the worst hold slack of those paths, the
 same slack less the delay of the hold buffers on the path ("without"), and
 the buffers whose path would miss hold at zero margin without them
 ("needed"). "Without" keeps the loads as they are, so it is an estimate.
+The reports of R13 and R14 are in runs/excerpts
+(r13_partition_hold_classes.txt to r14_tile_hold_classes.txt).
 
 The classes of R13's partition:
 
@@ -127,7 +129,8 @@ spine's buffers and wires. ``scripts/partition_input_context.tcl`` reads
 the tile in flat timing at the fast corner, each copy by its own netlist
 and parasitics, and gives the earliest data at each copy's inputs less the
 mean early clock arrival of that copy's registers (u_part0 alone in the
-test modes, since only it shares slot clock 0 with the top):
+test modes, since only it shares slot clock 0 with the top; reports in
+runs/excerpts, r13_partition_inputs.txt and r14_partition_inputs.txt):
 
 ====================  ======================  ======================
 Input group           R13, functional         R13, u_part0 in test
@@ -185,9 +188,131 @@ The trials ran in the working build at 8 threads, each from the stage that
 its change touched. The figures are the flow's and, where named, the
 sign-off command's slack check alone (``--only slack,electrical,clocks``).
 
-PLACEHOLDER_TRIALS
+The trials' figures, with R13's for comparison (hold buffers as
+scripts/hold_classes.tcl counts them; slack in ps, sign-off where named):
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           R13         T11         T12         T13
+===============================  ==========  ==========  ==========  ==========
+Partition margin, before and     20, 20      10, 10      5, 5        none, 5
+on the global routes (ps)
+Partition hold buffers           8,886       1,728       1,748       1,988
+Top hold buffers                 6,198       6,179       5,038       n/a
+Partition setup (sign-off, SS)   +58.7       +67.1       +40.2       +39.5 (flow)
+Partition hold (sign-off, FF)    +14.7       +9.2        +9.4        +9.4 (flow)
+Tile setup (sign-off, SS)        +26.3       +23.7       +13.6       n/a
+Tile output setup (sign-off)     +27.5       +42.3       +43.8       n/a
+Tile hold (sign-off, FF)         +13.8       +8.9        +8.2        n/a
+Flat timing, worst hold          +14.7       +9.4        n/a         n/a
+===============================  ==========  ==========  ==========  ==========
+
+T11 carries every change of sections 2 to 4 and the top's margins. Its flat
+timing (``make tile-flat-timing``, with the port paths judged) passed in
+every scene: paths between registers and macros +32.0 ps setup at slow and
++9.4 ps hold at fast, port paths +21.1 ps input setup and +12.2 ps input
+hold at fast. T12's lower partition margin gave no fewer buffers and less
+setup at both levels, and T13 more buffers, so T11's settings went into
+the release (commit 9da0a46). T11's classes, against R13's above:
+
+==================================  =========  =========  ==========  ==========
+Class                               Partition  Partition  Top, R13    Top, T11
+                                    R13        T11
+==================================  =========  =========  ==========  ==========
+Register to register scan input     5,253      986        1,782       1,306
+Input port to register data         1,951      690        1,135       1,223
+Register to bank input              1,466      42         76          115
+Register to register data           195        0          265         294
+Partition to register data          n/a        n/a        2,398       1,412
+Register to partition               n/a        n/a        517         1,811
+Other                               21         10         25          18
+Total                               8,886      1,728      6,198       6,179
+==================================  =========  =========  ==========  ==========
+
+In the tile's flat timing of T11 the top delivers its data at least
+48.4 ps after the mean clock of the partitions' registers in functional
+mode, and, at u_part0 in the test modes, 5.4 ps on the load inputs and
+41.0 and 44.9 ps on broadcast and challenge (``make
+tile-partition-inputs``). The load inputs get less than the 30 ps budget
+there; their hold in flat timing still has room, since the flat check
+passed with +9.4 ps at worst, but the budget is not what the top delivers
+at those pins, and this is listed.
 
 7 Release run R14
 =================
 
-PLACEHOLDER_RELEASE
+R14 is ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a clean clone
+at commit a93a3cd with an empty build folder, started at 15:45 and ended
+at 17:41, own checks included, followed by ``make THREADS=8 handoff``,
+``make THREADS=8 handoff-selftest`` and ``signoff run --release`` at each
+level (``-j 4``) in the same clone. Its synthesized netlists equal R13's
+and T11's, and its final layouts (DEF and netlist) equal T11's, file for
+file: the RTL changes since R13 are simulation checks that synthesis does
+not read.
+
+Sign-off (verdict lines in runs/excerpts, r14_partition_signoff.txt and
+r14_tile_signoff.txt):
+
+::
+
+    SIGNOFF PASS gkr_partition: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+    SIGNOFF PASS gkr_tile: 30 passed; not applicable: frozen, antenna,
+    faults, record
+
+The outline goals of the lock passed at both levels (partition die
+32,218.3 um2, tile 166,151.3 um2). Figures against R13, from the sign-off
+reports (power on the sustained workload at the typical corner; the
+tile's power counts its partitions):
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          Partition R13   Partition R14   Top R13         Top R14
+==============================  ==============  ==============  ==============  ==============
+Hold buffers                    8,886           1,728           6,198           6,179
+Placed cells                    50,705          43,523          53,702          53,573
+Standard-cell area (um2)        7,385.2         6,829.3         7,622.9         7,624.1
+Power (mW)                      51.20           50.81           239.03          237.51
+Leakage (mW)                    1.084           1.083           0.738           0.754
+Setup, func SS (ps)             +58.7           +67.1           +26.3           +23.7
+Setup, shift and capture (ps)   +4,614          +4,699          +328.8          +333.9
+Hold, FF (ps)                   +14.7           +9.2            +13.8           +8.9
+Port register skew (ps)         28.8            5.4             17.4            16.4
+IR drop, VDD and VSS            0.23%, 0.23%    0.24%, 0.24%    1.41%, 0.90%    1.21%, 0.87%
+==============================  ==============  ==============  ==============  ==============
+
+With its four partitions the tile went from 41,742 hold buffers to 13,091,
+from 256,522 placed cells to 227,665 and from 37,164 to 34,941 um2 of
+standard cells. The power fell by 0.8% at the partition and 0.6% at the
+tile: the hold buffers were regular-Vt buffers, whose share of the
+typical-corner power was small. The partition's hold slack is 5.5 ps
+lower and the tile's 4.9 ps, the margins having gone from 20 to 10 ps and
+from 10 and 15 to 5 and 8 ps.
+
+The own checks all passed (runs/excerpts, r14_own_checks.txt), among them
+the flat timing with the port paths judged (paths between registers and
+macros +32.0 ps setup and +9.4 ps hold; port paths +21.1 ps setup and
++12.2 ps hold), its self-test, the challenge budget's self-test and the
+four proofs. The worst shift slot's bounds read 0.097% VDD and 0.113% VSS
+in the partition, 1.48% and 1.27% at the top. The hand-off built every
+view, the test modes' among them, and every check passed (runs/excerpts,
+r14_handoff.txt): 120 functional, 144 shift and 204 capture arcs of the
+tile, none more than 1.39 ps from the layout, and 60 arcs of the
+partition, none more than 0.41 ps.
+
+``signoff run --release`` at each level (``-j 4``), in the same clone once
+the figures were recorded, ended at 19:33 (runs/excerpts,
+r14_partition_release.txt and r14_tile_release.txt):
+
+::
+
+    SIGNOFF PASS gkr_partition: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS gkr_tile: 31 passed; not applicable: frozen, antenna,
+    faults
+
+The partition's release run counts 18 of 20 control mutants: it does not
+run the partition bench, which catches mutant 90 (lane 1's write_valid
+kept through reset) in the normal run, as in R13.
+
+The tool row (signoff/pending) was tried again on T11's partition
+layout, the same as R14's, with sign-off version 1.6d, and refused as
+before (runs/excerpts, shift_slot_window_retry.txt).
