@@ -1852,6 +1852,64 @@ module gkr_tile_tb;
     run_layer(after);
   endtask
 
+  // A CTRL write of ENABLE and START with rst_n released some cycles after the write is
+  // issued, so that its handshake falls before, in and after the last cycles of the reset: the
+  // layer starts, or the write is lost whole, and ENABLE alone then opens no load
+  int starts_across_release = 0;
+  int starts_lost_in_reset  = 0;
+
+  task automatic start_across_release(int release_cycles);
+    bit [31:0] status;
+    bit [1:0]  response;
+    bit        done;
+
+    default_policy();
+    reg_write(ADDR_SHAPE, shape_word(4, 1, 1));
+    reg_write(ADDR_CTRL, 32'h0);
+    core_checks = 1'b0;
+    @(posedge clk);
+    #(drive_ns);
+    rst_n = 1'b0;
+    on_core_reset();
+    wait_cycles(8);
+    fork
+      axi_write(ADDR_CTRL, CTRL_ENABLE | CTRL_START, 4'hF, 1'b0, response, done);
+      begin
+        wait_cycles(release_cycles);
+        #(drive_ns);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, status);
+    $display("reset_core: rst_n released %0d cycles after a START was issued, STATUS %h", release_cycles, status);
+    if (status[2:0] == 3'b111) begin
+      starts_across_release++;
+    end else if (status[2:0] == 3'b000) begin
+      starts_lost_in_reset++;
+      reg_write(ADDR_CTRL, CTRL_ENABLE);
+      repeat (40) begin
+        @(posedge clk);
+        if (load_ready !== 1'b0)
+          fail($sformatf("load_ready after ENABLE alone, rst_n having been released %0d cycles after a START was issued", release_cycles));
+      end
+    end else begin
+      fail($sformatf("STATUS %h with rst_n released %0d cycles after a START was issued", status, release_cycles));
+    end
+
+    // A clean reset before the next case
+    @(posedge clk);
+    #(drive_ns);
+    rst_n = 1'b0;
+    on_core_reset();
+    wait_cycles(8);
+    #(drive_ns);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    core_checks = 1'b1;
+    check_core_cleared();
+  endtask
+
   task automatic test_reset_core();
     real offsets [13] = '{0.08, 0.35, 0.1, 0.4, 0.7, 0.2, 0.15, 0.6, 0.3, 0.05, 0.25, 0.5, 0.1};
     bit  falling [13] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
@@ -1866,6 +1924,13 @@ module gkr_tile_tb;
                offsets[scenario], falling[scenario] ? "falling" : "rising");
       core_reset_case(scenario, offsets[scenario] * period_ns, falling[scenario]);
     end
+    for (int cycles = 0; cycles < 10; cycles++)
+      start_across_release(cycles);
+    if (starts_across_release == 0 || starts_lost_in_reset == 0)
+      fail($sformatf("bench: START across the release taken %0d times and lost %0d times",
+                     starts_across_release, starts_lost_in_reset));
+    layer = random_layer(256);
+    run_layer(layer);
   endtask
 
   task automatic test_reset_axi();
