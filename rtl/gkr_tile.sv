@@ -45,7 +45,7 @@ module gkr_tile
 
     // Clock edges from a lane operation on bc to its last bank read
     localparam int EVAL_READ_LATENCY    = 3;
-    localparam int PRODUCT_READ_LATENCY = 6;
+    localparam int PRODUCT_READ_LATENCY = 5;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -528,7 +528,7 @@ module gkr_tile
     // A copy round's result must be valid within 14 cycles of the round's
     // last bank read. That read comes EVAL_READ_LATENCY edges after a last
     // EVAL leaves bc, and PRODUCT_READ_LATENCY edges after a last PRODUCT,
-    // whose second word is read 3 cycles after its first. A counter runs
+    // whose second word is read 2 cycles after its first. A counter runs
     // from the read until result_valid, and a core reset, which aborts the
     // round, clears it. The check is for simulation alone, and judges
     // nothing until a core reset has acted (a gate-level run starts from

@@ -122,6 +122,10 @@ module round_sequencer
 
     // The requests are one clk_axi cycle long, so two clk cycles. A rising
     // edge makes the single event, and a register file reset makes none.
+    // A request seen while the core is in reset makes no event, so that no
+    // register, with a reset or without, acts on it: a request that outlasts
+    // the reset acts whole in the first cycle after it, and one that ends
+    // with it is lost whole.
     logic [3:0]  request_seen;
     logic        start_event;
     logic        enable_set_event;
@@ -148,10 +152,10 @@ module round_sequencer
         end
     end
 
-    assign start_event = start_request && !request_seen[3];
-    assign enable_set_event = enable_set_request && !request_seen[2];
-    assign enable_clear_event = enable_clear_request && !request_seen[1];
-    assign error_clear_event = error_clear_request && !request_seen[0];
+    assign start_event = reset_n && start_request && !request_seen[3];
+    assign enable_set_event = reset_n && enable_set_request && !request_seen[2];
+    assign enable_clear_event = reset_n && enable_clear_request && !request_seen[1];
+    assign error_clear_event = reset_n && error_clear_request && !request_seen[0];
 
     assign enabled_effective = (enabled || enable_set_event) && !enable_clear_event;
     assign shape_legal = shape_copy_bits >= 4'd4
@@ -240,18 +244,22 @@ module round_sequencer
         claimed_beats <= {8'd0, claim_beats} + {6'd0, wiring_beats} + value_part_beats;
     end
 
-    // A chained layer opens its load once rho has been taken.
+    // A chained layer opens its load once rho has been taken. The load port
+    // acts on load_start, so it is held at 0 through a core reset.
     always_ff @(posedge clk) begin
-        load_start <= 1'b0;
         if (start_accept) begin
             copy_bits <= shape_copy_bits;
             gate_bits <= shape_gate_bits;
             output_bits <= shape_output_bits;
-            load_start <= !chain_request;
             load_beats <= chain_request ? chained_beats : claimed_beats;
         end
-        if (state == STATE_RHO && challenge_valid) begin
-            load_start <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            load_start <= 1'b0;
+        end else begin
+            load_start <= (start_accept && !chain_request) || (state == STATE_RHO && challenge_valid);
         end
     end
 
