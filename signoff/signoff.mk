@@ -37,8 +37,8 @@ signoff: partition-final partition-abstract tile-final tile-bumps
 
 # Scan shift and SLVT share on the final netlists, flat timing with its
 # self-test, the four-state reset check, the slot clocks, the partition
-# bench with its bank probe, the challenge budget's self-test, the reset
-# release proof, the proofs of the lane's a0 m load, of its held write
+# bench with its bank probe, the challenge and result budgets' self-tests,
+# the reset release proof, the proofs of the lane's a0 m load, of its held write
 # address and of the doubling source base, and the worst shift slot's
 # bound at both levels
 own-checks:
@@ -53,6 +53,7 @@ own-checks:
 	$(MAKE) slot-clocks || status=1; \
 	$(MAKE) partition-bench || status=1; \
 	$(MAKE) challenge-bound-check || status=1; \
+	$(MAKE) result-bound-check || status=1; \
 	$(MAKE) reset-release-proof || status=1; \
 	$(MAKE) lane-a0m-proof || status=1; \
 	$(MAKE) lane-write-address-proof || status=1; \
@@ -84,11 +85,11 @@ ci-coverage:
 
 # The partition through placement with its checks, proof and early
 # sign-off, the tile's early sign-off, the four-state reset check, the
-# slot clocks in test mode, the proofs, the challenge budget's self-test,
-# the shift-slot bound's self-test and the partition bench
+# slot clocks in test mode, the proofs, the challenge and result budgets'
+# self-tests, the shift-slot bound's self-test and the partition bench
 .PHONY: ci-layout
 ci-layout: ci-partition tile-early reset-x slot-clocks reset-release-proof lane-a0m-proof source-base-proof \
-           lane-write-address-proof challenge-bound-check shift-slot-ir-selftest partition-bench
+           lane-write-address-proof challenge-bound-check result-bound-check shift-slot-ir-selftest partition-bench
 
 # CI runs the three parts side by side, since each builds its own bench.
 .PHONY: ci

@@ -288,3 +288,64 @@ challenge-bound-check:
 	! $(SIM) -f $(CHALLENGE_DIR)/sequencer3/files.f --top gkr_tile_tb $(CHALLENGE_RUN) > $(CHALLENGE_DIR)/sequencer3/sim.log 2>&1
 	grep -q "challenge not at the partitions' ch port" $(CHALLENGE_DIR)/sequencer3/sim.log
 	@echo "challenge-bound-check: the design passes, and the budget fires on one more stage in the partition and on three before the sequencer"
+
+# ----------------------------------------------------------------------------
+# Result budget of the RTL
+# ----------------------------------------------------------------------------
+
+# The tile bench's workload run on the design and on a copy of the RTL with
+# three register stages between the cross-partition reduction and the
+# sequencer, which delay every result beat by three cycles. The design must
+# pass, and the copy must fire the result budget, which counts the cycles
+# from a round's last bank read to the registered result port against 14.
+RESULT_DIR := $(CHECK_DIR)/result_bound
+
+# $(call result_copy,NAME): the design's RTL in RESULT_DIR/NAME, and its file list
+define result_copy
+	@mkdir -p $(RESULT_DIR)/$(1)/rtl
+	cp $(RTL_DIR)/*.sv $(RESULT_DIR)/$(1)/rtl/
+	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | \
+	    sed 's|^$(RTL_DIR)/|$(RESULT_DIR)/$(1)/rtl/|' && \
+	  printf '%s\n' $(CHALLENGE_BENCH); } > $(RESULT_DIR)/$(1)/files.f
+endef
+
+.PHONY: result-bound-check
+result-bound-check:
+	@rm -rf $(RESULT_DIR) && mkdir -p $(RESULT_DIR)
+	$(call result_copy,design)
+	$(call run_sim,$(RESULT_DIR)/design/files.f,gkr_tile_tb,$(RESULT_DIR)/design/sim.log,$(CHALLENGE_RUN))
+	grep -q '^BENCH PASS' $(RESULT_DIR)/design/sim.log
+	$(call result_copy,stages3)
+	printf '%s\n' '' '    logic         sum_valid_early;' '    logic [63:0]  sum_early [3];' \
+	    '    logic [2:0]   sum_valid_stage;' '    logic [63:0]  sum_stage [3][3];' '' \
+	    '    always_ff @(posedge core_clock) begin' \
+	    '        sum_valid_stage <= {sum_valid_stage[1:0], sum_valid_early};' \
+	    '        sum_stage[0] <= sum_early;' \
+	    '        sum_stage[1] <= sum_stage[0];' \
+	    '        sum_stage[2] <= sum_stage[1];' \
+	    '    end' '' \
+	    '    assign sum_valid = sum_valid_stage[2];' \
+	    '    assign sum0 = sum_stage[2][0];' \
+	    '    assign sum1 = sum_stage[2][1];' \
+	    '    assign sum2 = sum_stage[2][2];' > $(RESULT_DIR)/stages3/stages.sv
+	sed -i -e '/^    logic \[63:0\]  sum2;/r $(RESULT_DIR)/stages3/stages.sv' \
+	    -e 's/^        \.sum_valid  (sum_valid),/        .sum_valid  (sum_valid_early),/' \
+	    -e 's/^        \.sum\([012]\)       (sum[012])\(,*\)$$/        .sum\1       (sum_early[\1])\2/' \
+	    $(RESULT_DIR)/stages3/rtl/gkr_tile.sv
+	test $$(diff $(RTL_DIR)/gkr_tile.sv $(RESULT_DIR)/stages3/rtl/gkr_tile.sv | grep -c '^>') -eq 21
+	! $(SIM) -f $(RESULT_DIR)/stages3/files.f --top gkr_tile_tb $(CHALLENGE_RUN) > $(RESULT_DIR)/stages3/sim.log 2>&1
+	grep -q 'result_valid later than 14 cycles after the last bank read' $(RESULT_DIR)/stages3/sim.log
+	$(call result_copy,probe)
+	printf '%s\n' '' '    int unsigned result_wait_longest = 0;' '' \
+	    '    always @(posedge core_clock) begin' \
+	    '        if (!checks_off && result_valid === 1'"'"'b1 && result_wait > result_wait_longest) begin' \
+	    '            result_wait_longest <= result_wait;' \
+	    '        end' \
+	    '    end' '' \
+	    '    final $$display("result-bound: longest count %0d cycles", result_wait_longest);' > $(RESULT_DIR)/probe/probe.sv
+	sed -i -e '/^        else $$error("result_valid later than 14 cycles after the last bank read");/r $(RESULT_DIR)/probe/probe.sv' \
+	    $(RESULT_DIR)/probe/rtl/gkr_tile.sv
+	test $$(diff $(RTL_DIR)/gkr_tile.sv $(RESULT_DIR)/probe/rtl/gkr_tile.sv | grep -c '^>') -eq 10
+	$(call run_sim,$(RESULT_DIR)/probe/files.f,gkr_tile_tb,$(RESULT_DIR)/probe/sim.log,$(CHALLENGE_RUN))
+	grep '^result-bound: longest count' $(RESULT_DIR)/probe/sim.log
+	@echo "result-bound-check: the design passes, and the result budget fires with three more stages on the result path"
