@@ -162,9 +162,10 @@ s_axi_rready        in     1      axi_clk
 ==================  =====  =====  ==========  ===========================================
 
 A transfer takes place on a rising clock edge at which valid and ready are
-both 1. A valid, once raised, holds with its data until the transfer. The
-tile keeps to this on its own outputs and expects it of its neighbors. A
-ready may rise and fall at any time.
+both 1. A valid, once raised, holds with its data until the transfer or a
+reset of its clock domain (section 5). The tile keeps to this on its own
+outputs and expects it of its neighbors. A ready may rise and fall at any
+time.
 
 3 Operation
 ===========
@@ -173,10 +174,12 @@ ready may rise and fall at any time.
 --------------------
 
 Software writes SHAPE, then CTRL with ENABLE and START set (and CHAIN as
-wanted). The tile latches the shape at START. A START is taken only while
-STATUS.BUSY is 0 and the core is enabled. A START with an illegal shape sets
-ERROR.SHAPE and is not taken. A START while busy is ignored and sets
-ERROR.BUSY.
+wanted). The tile latches the shape at START. A START is judged in this
+order, and only the first rule that applies acts: while BUSY it sets
+ERROR.BUSY, while disabled it is ignored and sets no bit, with an illegal
+shape it sets ERROR.SHAPE, and a chained START against section 1.3 sets
+ERROR.CHAIN. A START that meets none of these rules is taken, and any other
+is not.
 
 After START the tile accepts the layer's load beats, builds its tables, and
 runs the rounds. STATUS.BUSY is 1 from START until the final beat has been
@@ -266,40 +269,44 @@ rises.
 3.4 Challenges
 --------------
 
-After the result beat of round k has been accepted, the tile raises
-challenge_ready and takes r_k with the next challenge transfer.
-challenge_ready is 0 at all other times, so a challenge offered early waits
-at the port, and a late challenge stalls the tile with no limit. A challenge
-reaches every lane at most 5 cycles after its transfer. No challenge
-follows the claim beat or the final beat. After r_(c+s-1) the claim beat
-is sent, and after r_(n-1) the final beat. A chained layer also takes rho
-with a challenge transfer (section 1.3).
+After the result beat of round k has been accepted, the tile takes r_k with
+the next challenge transfer. challenge_ready is 1 from the edge that accepts
+the round's beat until that transfer, while the core is enabled. Outside a
+chained layer's rho it is 0 at all other times, so a challenge offered early
+waits at the port, and a late challenge stalls the tile with no limit. A
+challenge reaches every lane at most 5 cycles after its transfer. No
+challenge follows the claim beat or the final beat. After r_(c+s-1) the
+claim beat is sent, and after r_(n-1) the final beat. A chained layer also
+takes rho with a challenge transfer (section 1.3).
 
 3.5 Throughput
 --------------
 
 A copy round inside a lane with full banks (512 values a lane) takes at most
 1,060 cycles from its first bank read to the first bank read of the next
-round, when the result is accepted at once and the challenge arrives one
-cycle after it. The core counts this length for round 0 of every layer
-whose lanes hold 512 values each, up to the next bank read after round 0's
-binding (round 1's), and ROUND_CYCLES holds the count of the last such
-layer (0 before the first). When c = 5 the count ends at the issue of the
-lane sums' DOT, whose bank read follows one cycle later, so ROUND_CYCLES is
-one less than the interval between the bank reads. The limit
-applies to a layer with c >= 6 in which every input feeds exactly one gate,
-so that each bank word is read once in a round's evaluation. A round whose
-inputs feed both a linear and a MUL gate reads those words twice and takes
-longer (Specification, section 8.5).
+round, when the result is accepted at once and the challenge is transferred
+on the clk edge after the result beat's transfer. The core counts this
+length for round 0 of every layer whose lanes hold 512 values each, up to
+the next bank read after round 0's binding (round 1's), and ROUND_CYCLES
+holds the count of the last such layer (0 before the first). When c = 5 the
+count ends at the issue of the lane sums' DOT, whose bank read follows one
+cycle later, so ROUND_CYCLES is one less than the interval between the bank
+reads. Ending there makes the count 8 cycles longer than the inner round's
+row of Microarchitecture, section 4.5. The limit applies to a layer with
+c >= 6 in which every input feeds exactly one gate, so that each bank word
+is read once in a round's evaluation. A round whose inputs feed both a
+linear and a MUL gate reads those words twice and takes longer
+(Specification, section 8.5).
 
 4 Registers
 ===========
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It takes one
 read and one write at a time. A write needs its address and data, in either
-order or together. Byte strobes are honoured for RW fields. Unmapped
-addresses answer SLVERR, and reads from them return 0. Reserved bits read 0.
-Address bits 1:0 are ignored.
+order or together. Byte strobes are honoured for RW fields, and a write to
+ERROR clears bits only with byte 0 strobed. Unmapped addresses answer
+SLVERR, and reads from them return 0. Reserved bits read 0. Address bits 1:0
+are ignored.
 
 =======  ============  ======  =======================================================
 Offset   Name          Access  Fields
@@ -314,7 +321,8 @@ Offset   Name          Access  Fields
 0x018    ROUNDS        RO      [31:0] challenges taken since the core reset
 0x01C    SCRATCH       RW      [31:0] no effect on the core
 0x020    ROUND_CYCLES  RO      [15:0] length of the last round 0 of a layer with
-                               full banks, in clk cycles (section 3.5)
+                               full banks, in clk cycles modulo 2^16
+                               (section 3.5)
 =======  ============  ======  =======================================================
 
 CTRL.ENABLE. Writing 1 enables the core, writing 0 disables it. The write
@@ -325,12 +333,24 @@ and a running layer stalls at its next load or challenge transfer.
 
 CTRL.START. Writing 1 starts a layer (section 3.1) with the CHAIN bit of the
 same write. START and ENABLE in one write act in the order ENABLE, START.
+A START acts in the core on the third clk edge after its write's address and
+data have both been taken, before the write's response, and is taken if that
+edge follows the one that accepts the final beat of the layer before.
 
 STATUS.round and STATUS.phase hold the tag fields of the beat under way
 while BUSY is 1, which are those of the final beat (round n, phase 5) while
-it waits, and read 0 while BUSY is 0. ROUNDS counts every challenge
-transfer, rho included. ROUND_CYCLES is cleared by a core reset. A write to
-a read-only register answers OKAY and changes nothing.
+it waits, and read 0 while BUSY is 0. Between a round's challenge and the
+next beat they show that round or the next. LOADING is 1 from START (for a
+chained layer, from its rho transfer) until the layer's last load beat has
+been accepted. ROUNDS counts every challenge transfer, rho included.
+ROUND_CYCLES is cleared by a core reset. A write to a read-only register
+answers OKAY and changes nothing.
+
+STATUS, ERROR, LAYERS, ROUNDS and CTRL.ENABLE follow the transfer or write
+that changes them within 4 clk cycles, counted from the transfer or from the
+edge that takes the write's address and data. STATUS.LOADING is the one
+exception, and rises 5 clk cycles after the write of a START without CHAIN.
+ROUND_CYCLES takes its count before the result beat of round 1 is offered.
 
 SHAPE, CTRL.CHAIN and SCRATCH keep their values until written or until the
 register file reset. A write to SHAPE during a layer takes effect at the next
@@ -393,6 +413,10 @@ ERROR written 1 in the cycle the core sets the bit    The bit stays set
 Read of STATUS, LAYERS, ROUNDS during a layer         Returns a value that the core held in one
                                                       cycle within the read (order free)
 AXI write and read at the same time                   Order free, each completes
+CTRL write that meets the end of rst_n                Acts whole or is lost whole. It acts if
+                                                      its address and data are taken no
+                                                      earlier than the clk edge before the
+                                                      first one that samples rst_n high
 rst_n during any transfer                             Section 5
 axi_rst_n during an AXI transaction                   The transaction is dropped, the core
                                                       continues
