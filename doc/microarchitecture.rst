@@ -60,11 +60,12 @@ sum_data2     out    64     sum of lane output 2
 ============  =====  =====  ====================================================
 
 Every input is registered at the port, and every output comes from a
-register. An operation takes effect only in lanes whose bc_mask bit is set.
-An operation that emits makes every lane emit, and lanes outside the mask
-emit zeros. The partition emits the XOR of its four lanes' outputs on
-sum_data0 to sum_data2, with sum_valid, after a fixed latency for each
-operation (section 3.2).
+register. The partition's LANES parameter is 4 in the tile. With LANES = 2,
+ld_sel = 1 and bc_mask bits 2 and 3 act on no lane. An operation takes
+effect only in lanes whose bc_mask bit is set. An operation that emits makes
+every lane emit, and lanes outside the mask emit zeros. The partition emits
+the XOR of its four lanes' outputs on sum_data0 to sum_data2, with
+sum_valid, after a fixed latency for each operation (section 3.2).
 
 A challenge on ch_valid is used by every BIND operation that arrives on bc
 in the same cycle or later. It is in every lane's r register 2 cycles after
@@ -179,7 +180,9 @@ accumulators. An emission reaches sum_valid only if its sum register edge
 comes no later than the first edge that samples rst_n low. The banks keep
 their words. A BIND pair writes its word whole or not at all. The word is
 written if rst_n is high at edge P of the pair's second BIND and at the five
-edges after it, and otherwise keeps its old value.
+edges after it, and otherwise keeps its old value. coef and r are undefined
+after a reset. A load, operation or challenge may be sampled from the first
+edge that samples rst_n high.
 
 4 Top sequence
 ==============
@@ -363,7 +366,7 @@ Step                       Cycles                                          Workl
 7 Inner round k            3 (n_F + 2 n_M) h_k + G h_k + 20                1,044
                                                                            and 532
 8 T                        G + 45                                          173
-9 K*                       16 (2 n_M + 94)                                 2,530
+9 K*                       16 (2 n_M + 94), 1,088 with n_M = 0             2,530
 10 Lane rounds             D(3) + 5 (15 + 85) + 130                        684
 11 mu and A                D(4) + G + 45                                   254
 12 M1                      3 n_M + 12                                      107
@@ -373,30 +376,36 @@ Step                       Cycles                                          Workl
 =========================  ==============================================  ========
 
 An inner round's figure runs from its first bank read to the next round's,
-with the result accepted at once and the challenge one cycle after, and a
-PRODUCT last (an EVAL last adds 3). The lane rounds and the gate phases
-include the beats and their challenges under the same conditions. A whole
-layer takes the sum of the rows, with the value load in place of steps 2 to
-5 where it is the longer, and 5 cycles for each of the claim and final
-beats. The workload layer takes 10,026 cycles from
-START to the acceptance of its final beat.
+with the result accepted at once, the challenge transferred on the edge
+after the beat's transfer (Interface, section 3.5) and a PRODUCT last (an
+EVAL last takes one cycle less). The lane rounds and the gate phases include
+the beats and their challenges under the same conditions. A whole layer
+takes the sum of the rows, with the value load in place of steps 2 to 5
+where it is the longer, and 5 cycles for each of the claim and final beats.
+The workload layer takes 10,026 cycles from START to the acceptance of its
+final beat.
 
 The K* formation costs 16 (2 n_M + 94) cycles. Of the 94, 48 are the 16
 FLUSH operations at 3 cycles apart, 12 the turns between SCALE, DOT and
-FLUSH, and the rest the emission latency that each pass waits for before
-its table is read.
+FLUSH, and the rest the emission latency that each pass waits for before its
+table is read. A layer without MUL gates issues no SCALE or DOT in this step
+and takes 1,088 cycles, 68 a lane.
 
 4.6 Copy round length
 ---------------------
 
 The workload layer has c = 6, s = 7 and t = 6, and every input feeds one
-gate, half MUL and half ADD. Round 0 has n_F = 64, n_M = 32 and h_0 = 2,
-so its evaluation is 128 EVAL and 64 PRODUCT operations, 768 cycles of
-issue. The table's formula gives 1,044 cycles. The sign-off bench, with
-each challenge one cycle after its beat, measures 1,045 cycles from the
-first bank read to round 1's, within the specification's 1,060 (Interface,
-section 3.5), and ROUND_CYCLES reads the same 1,045. The formula's fixed
-term is therefore one cycle short of the RTL's in this case.
+gate, half MUL and half ADD. Round 0 has n_F = 64, n_M = 32 and h_0 = 2, so
+its evaluation is 128 EVAL and 64 PRODUCT operations, 768 cycles of issue.
+The table's formula gives 1,044 cycles. The RTL takes exactly that from the
+first bank read to round 1's when each challenge is transferred on the edge
+after its beat's transfer, the condition of Interface, section 3.5, as the
+workload run shows with its challenges moved to that edge. The sign-off
+bench transfers each challenge two edges after its beat, so its workload run
+(+test=workload +seed=1) measures 1,045 cycles, within the specification's
+1,060, and ROUND_CYCLES reads the same 1,045. The bench draws 32 to 40 MUL
+gates for this layer, which leaves round 0 as it is, because
+n_F + 2 n_M = G.
 
 4.7 Result and challenge paths
 ------------------------------
