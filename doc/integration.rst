@@ -173,10 +173,16 @@ Top, worst shift slot        2.0%                bound 1.48% VDD,           R14,
 4.3 SRAM power behind the figures
 ---------------------------------
 
-The SRAMs have a typical view only, and the IR analysis takes their power
-from the Specification's estimates, section 7, per macro at the core clock.
-The estimates are given in the following table. Every figure that rests on
-them, the IR drop above among them, is an estimate.
+The sign-off configurations set no power per macro, so the IR analysis
+counts each SRAM at the power that its typical Liberty view gives for the
+simulated activity. The three macros have the same clock energy (1.345 pJ an
+edge) and leakage (0.129 mW) in that view, which come to 3.16 mW at the core
+clock. A bank counted 3.17 mW over the bench's workload run (run P5). In
+shift a macro is disabled and clocked by one slot clock pulse every 10 ns,
+which by the same view gives about 0.4 mW. Both lie above the
+Specification's estimates, section 7, which are given in the following
+table, so the IR figures of section 4.2 are on the safe side of them. They
+remain estimates, because the SRAMs have a typical view only.
 
 =================  =====  ==================  ==================
 Macro              Count  Active (mW each)    Disabled (mW each)
@@ -186,9 +192,8 @@ fakeram_256x64     4      2.0                 0.2
 fakeram7_256x32    1      1.2                 0.2
 =================  =====  ==================  ==================
 
-The 37 SRAMs of a tile thus count 105.2 mW when active and 7.4 mW when
-disabled. They are disabled in the test modes, so the second figure
-applies in shift and capture.
+By these estimates the 37 SRAMs of a tile would draw 105.2 mW when active
+and 7.4 mW when disabled, as in shift and capture.
 
 5 Clocks and resets
 ===================
@@ -338,12 +343,14 @@ Gate phase 1                 s      5 G + 30 s for the phase         845
 Gate phase 2                 s      5 G + 30 s for the phase         845
 ===========================  =====  ===============================  ==============
 
-Each figure assumes that the result beat is accepted at once and the
-challenge arrives one cycle after it. A late challenge stalls the tile with
-no limit. Between the load and the first round, and between the phases,
-the tile builds its tables (Microarchitecture, section 4.5, steps 2 to 12),
-and K* alone takes 16 (2 n_M + 94) cycles. A copy round with full banks
-keeps to 1,060 cycles under the conditions of the Interface, section 3.5.
+Each figure assumes that the result beat is accepted at once and that the
+challenge is transferred on the clk edge after the beat's transfer
+(Interface, section 3.5). A late challenge stalls the tile with no limit.
+Between the load and the first round, and between the phases, the tile
+builds its tables (Microarchitecture, section 4.5, steps 2 to 12), and K*
+alone takes 16 (2 n_M + 94) cycles, or 1,088 in a layer without MUL gates. A
+copy round with full banks keeps to 1,060 cycles under the conditions of the
+Interface, section 3.5.
 
 8 Checks of the views
 =====================
