@@ -399,8 +399,9 @@ gate, half MUL and half ADD. Round 0 has n_F = 64, n_M = 32 and h_0 = 2, so
 its evaluation is 128 EVAL and 64 PRODUCT operations, 768 cycles of issue.
 The table's formula gives 1,044 cycles. The RTL takes exactly that from the
 first bank read to round 1's when each challenge is transferred on the edge
-after its beat's transfer, the condition of Interface, section 3.5, as the
-workload run shows with its challenges moved to that edge. The sign-off
+after its beat's transfer, the condition of Interface, section 3.5. That
+figure comes from a copy of the bench whose challenges were moved to that
+edge, a probe outside the committed checks. The sign-off
 bench transfers each challenge two edges after its beat, so its workload run
 (+test=workload +seed=1) measures 1,045 cycles, within the specification's
 1,060, and ROUND_CYCLES reads the same 1,045. The bench draws 32 to 40 MUL
