@@ -62,29 +62,65 @@ SCAN_PART_NETLIST  ?= $(PART_PLACED:.odb=.v)
 SCAN_PART_CHAINS   ?= $(PART_DIR)/scan_chains.txt
 SCAN_TILE_NETLIST  ?= $(TILE_PLACED).v
 SCAN_TILE_CHAINS   ?= $(TILE_DIR)/scan_chains.txt
+SCAN_SLOTS         := 0 1 2 3
 
-# The bench probes every register named in the chain order.
-# $(call scan_shift,LEVEL,NETLISTS,CHAINS,CHAIN_COUNT)
-define scan_shift
-	@mkdir -p $(CHECK_DIR)/scan_$(1)
-	tclsh scripts/scan_order.tcl $(3).order $(CHECK_DIR)/scan_$(1)/scan_order.svh
-	@printf '%s\n' +incdir+$(CHECK_DIR)/scan_$(1) $(KIT_MODELS) $(VT_MODELS) $(SRAM_MODELS) $(2) \
-	    tests/scan_chain_check.sv tests/scan_shift_$(1)_tb.sv > $(CHECK_DIR)/scan_$(1)/files.f
-	$(call run_sim,$(CHECK_DIR)/scan_$(1)/files.f,scan_shift_$(1)_tb,$(CHECK_DIR)/scan_$(1)/sim.log,\
-	    $(SIM_NETLIST) +chains=$(3) +order=$(3).order +chain_count=$(4) +seed=$(SCAN_SEED))
-	@grep '^SCAN ' $(CHECK_DIR)/scan_$(1)/sim.log
-	@grep -q '^SCAN PASS' $(CHECK_DIR)/scan_$(1)/sim.log
+# The bench probes every register named in the chain orders.
+# $(call scan_bench,RUN,BENCH,NETLISTS,PROBE_SOURCES)
+define scan_bench
+	@mkdir -p $(CHECK_DIR)/$(1)
+	tclsh scripts/scan_order.tcl $(CHECK_DIR)/$(1)/scan_order.svh $(CHECK_DIR)/$(1)/scan_order.txt $(4)
+	@printf '%s\n' +incdir+$(CHECK_DIR)/$(1) $(KIT_MODELS) $(VT_MODELS) $(SRAM_MODELS) $(3) \
+	    tests/scan_chain_check.sv tests/$(2).sv > $(CHECK_DIR)/$(1)/files.f
 endef
 
-.PHONY: scan-sim-partition scan-sim-tile
+# $(call scan_arguments,RUN,CHAINS,CHAIN_COUNT,ARGUMENTS)
+scan_arguments = $(SIM_NETLIST) +chains=$(strip $(2)) +order=$(CHECK_DIR)/$(1)/scan_order.txt +chain_count=$(3) \
+                 +seed=$(SCAN_SEED) $(4)
+
+# $(call scan_shift,RUN,BENCH,NETLISTS,PROBE_SOURCES,CHAINS,CHAIN_COUNT,ARGUMENTS)
+define scan_shift
+	$(call scan_bench,$(1),$(2),$(3),$(4))
+	$(call run_sim,$(CHECK_DIR)/$(1)/files.f,$(2),$(CHECK_DIR)/$(1)/sim.log,$(call scan_arguments,$(1),$(5),$(6),$(7)))
+	@grep '^SCAN ' $(CHECK_DIR)/$(1)/sim.log
+	@grep -q '^SCAN PASS' $(CHECK_DIR)/$(1)/sim.log
+endef
+
+.PHONY: scan-sim-partition
 
 scan-sim-partition: $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) $(SCAN_PART_CHAINS).order $(VT_MODELS)
-	$(call scan_shift,partition,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAINS),$(PART_SCAN_CHAINS))
+	$(call scan_shift,scan_partition,scan_shift_partition_tb,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAINS).order - 0,\
+	    $(SCAN_PART_CHAINS),$(PART_SCAN_CHAINS))
 
-# The partitions enter the top's run as their own netlist. Only the top's
-# chains are shifted, on slot clock 0.
-scan-sim-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_TILE_CHAINS).order $(SCAN_PART_NETLIST) $(VT_MODELS)
-	$(call scan_shift,tile,$(SCAN_PART_NETLIST) $(SCAN_TILE_NETLIST),$(SCAN_TILE_CHAINS),$(TILE_SCAN_CHAINS))
+# The tile's runs follow the chain description that the hand-off gives the
+# chip's test controller, one slot a run. Slot k shifts the chains of
+# u_partk, whose registers the bench reaches through that instance of the
+# partition netlist, and slot 0 also the top's. The other slots' chains
+# shift unknown bits meanwhile.
+SCAN_TILE_DESCRIPTION := $(CHECK_DIR)/scan_tile/scan_chains.txt
+SCAN_TILE_RUNS        := $(foreach slot,$(SCAN_SLOTS),scan-sim-tile-slot$(slot))
+SCAN_TILE_INPUTS       = $(SCAN_PART_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_PART_CHAINS).order \
+                         $(SCAN_TILE_CHAINS).order $(VT_MODELS)
+
+$(SCAN_TILE_DESCRIPTION): $(SCAN_PART_CHAINS) $(SCAN_TILE_CHAINS) scripts/chain_description.py
+	@mkdir -p $(@D)
+	python3 scripts/chain_description.py --partition $(SCAN_PART_CHAINS) --top $(SCAN_TILE_CHAINS) --out $@
+
+# $(call scan_slot_probes,SLOT,PARTITION_CHAINS,TOP_CHAINS)
+scan_slot_probes = $(2).order u_part$(1) $(shell echo $$(($(PART_SCAN_CHAINS) * $(1)))) \
+                   $(if $(filter 0,$(1)),$(3).order - 0)
+scan_slot_count  = $(if $(filter 0,$(1)),$(shell echo $$(($(PART_SCAN_CHAINS) + $(TILE_SCAN_CHAINS)))),$(PART_SCAN_CHAINS))
+
+# $(call tile_slot_shift,SLOT,PARTITION_NETLIST,TILE_NETLIST,PARTITION_CHAINS,TOP_CHAINS,DESCRIPTION)
+tile_slot_shift = $(call scan_shift,scan_tile/slot$(1),scan_shift_tile_tb,$(2) $(3),\
+                  $(call scan_slot_probes,$(1),$(4),$(5)),$(6),$(call scan_slot_count,$(1)),+slot=$(1))
+
+.PHONY: scan-sim-tile $(SCAN_TILE_RUNS)
+
+scan-sim-tile: $(SCAN_TILE_RUNS)
+
+$(SCAN_TILE_RUNS): scan-sim-tile-slot%: $(SCAN_TILE_INPUTS) $(SCAN_TILE_DESCRIPTION)
+	$(call tile_slot_shift,$*,$(SCAN_PART_NETLIST),$(SCAN_TILE_NETLIST),$(SCAN_PART_CHAINS),$(SCAN_TILE_CHAINS),\
+	    $(SCAN_TILE_DESCRIPTION))
 
 # ----------------------------------------------------------------------------
 # SLVT share

@@ -2,15 +2,27 @@
 // scan_chain_check.sv : shifts patterns through described scan chains
 // ============================================================================
 
+`timescale 1ns/1ps
+
+// A chain pulses once a FRAME, and its clock can change only at multiples
+// of STEP into the frame. Chain files without times in the frame take
+// RISE to SCAN_OUT, which are slot 0's times in the tile.
 module scan_chain_check #(
-    parameter int WIDTH = 8,
-    parameter int FLOPS = 1
+    parameter int      WIDTH    = 8,
+    parameter int      FLOPS    = 1,
+    parameter realtime FRAME    = 10.0,
+    parameter realtime STEP     = 1.25,
+    parameter realtime RISE     = 0.0,
+    parameter realtime FALL     = 1.25,
+    parameter realtime SCAN_IN  = 1.25,
+    parameter realtime SCAN_OUT = 7.5
 ) (
-    input  logic             shift_clock,
+    input  logic             frame,
     input  logic             start,
     output logic [WIDTH-1:0] scan_in,
     input  logic [WIDTH-1:0] scan_out,
     input  logic [FLOPS-1:0] flop_state,
+    input  logic [FLOPS-1:0] flop_clock,
     output logic             done
 );
 
@@ -19,37 +31,60 @@ module scan_chain_check #(
     localparam int  ORDER_PULSES  = 32;
     localparam int  WALK_LENGTH   = 8;
     localparam real LENGTH_SPREAD = 0.10;
+    localparam int  STEPS         = int'(FRAME / STEP);
+
+    // The tester drives its inputs within 250 ps of its edge, here at the
+    // latest. It strobes 10 ps ahead of its edge, where a netlist without
+    // delays shows the value that the edge finds.
+    localparam realtime DRIVE_DELAY = 0.25;
+    localparam realtime SAMPLE_LEAD = 0.01;
 
     // ------------------------------------------------------------------------
     // Chain description
     // ------------------------------------------------------------------------
 
-    string chain_file;
-    string order_file;
-    int    expected_chains;
-    int    margin;
-    int    seed;
-    int    chains = 0;
-    int    chain_id [MAX_CHAINS];
-    int    in_bit [MAX_CHAINS];
-    int    out_bit [MAX_CHAINS];
-    string clock_name [MAX_CHAINS];
-    int    length [MAX_CHAINS];
-    int    inversions [MAX_CHAINS];
-    int    failures = 0;
+    string   chain_file;
+    string   order_file;
+    int      expected_chains;
+    int      slot;
+    int      margin;
+    int      seed;
+    int      chains = 0;
+    int      chain_id [MAX_CHAINS];
+    int      in_bit [MAX_CHAINS];
+    int      out_bit [MAX_CHAINS];
+    string   owner [MAX_CHAINS];
+    string   clock_name [MAX_CHAINS];
+    int      length [MAX_CHAINS];
+    int      inversions [MAX_CHAINS];
+    realtime rise_at [MAX_CHAINS];
+    realtime fall_at [MAX_CHAINS];
+    realtime in_at [MAX_CHAINS];
+    realtime out_at [MAX_CHAINS];
+    int      failures = 0;
 
     task automatic fail(input string message);
         failures++;
         $display("SCAN %s", message);
     endtask
 
+    // Rows of a chain file have 6 fields: chain, scan_in, scan_out, clock,
+    // length and inversions. Rows of the tile's description have 11, with
+    // the registers' owner before the clock and four times after the
+    // inversions. With +slot=N only the rows on shift_clk_N are taken.
     task automatic read_description();
-        int    file;
-        int    fields;
-        string line;
-        string scan_in_name;
-        string scan_out_name;
-        int    row = 0;
+        int      file;
+        int      fields;
+        int      id;
+        int      row_length;
+        int      row_inversions;
+        string   line;
+        string   scan_in_name;
+        string   scan_out_name;
+        string   row_owner;
+        string   row_clock;
+        realtime times [4];
+        int      row = 0;
 
         file = $fopen(chain_file, "r");
         if (file == 0) begin
@@ -64,14 +99,27 @@ module scan_chain_check #(
             if (line.len() == 0 || line[0] == "#" || line.substr(0, 4) == "chain") begin
                 continue;
             end
+            fields = $sscanf(line, "%d %s %s %s %s %d %d %f %f %f %f", id, scan_in_name, scan_out_name, row_owner,
+                             row_clock, row_length, row_inversions, times[0], times[1], times[2], times[3]);
+            if (fields != 11) begin
+                fields = $sscanf(line, "%d %s %s %s %d %d", id, scan_in_name, scan_out_name, row_clock, row_length,
+                                 row_inversions);
+                fields = fields == 6 ? 6 : 0;
+                row_owner = "-";
+                times = '{RISE, FALL, SCAN_IN, SCAN_OUT};
+            end
+            if (fields == 0) begin
+                fail($sformatf("%s:%0d: unparsed line '%s'", chain_file, row, line));
+                continue;
+            end
+            if (slot >= 0 && row_clock != $sformatf("shift_clk_%0d", slot)) begin
+                continue;
+            end
             if (chains == MAX_CHAINS) begin
                 fail($sformatf("%s:%0d: more than %0d chains", chain_file, row, MAX_CHAINS));
                 break;
             end
-            fields = $sscanf(line, "%d %s %s %s %d %d", chain_id[chains], scan_in_name, scan_out_name,
-                             clock_name[chains], length[chains], inversions[chains]);
-            if (fields != 6
-                    || $sscanf(scan_in_name, "scan_in[%d]", in_bit[chains]) != 1
+            if ($sscanf(scan_in_name, "scan_in[%d]", in_bit[chains]) != 1
                     || $sscanf(scan_out_name, "scan_out[%d]", out_bit[chains]) != 1) begin
                 fail($sformatf("%s:%0d: unparsed line '%s'", chain_file, row, line));
                 continue;
@@ -80,23 +128,41 @@ module scan_chain_check #(
                 fail($sformatf("%s:%0d: port bit outside scan_in[%0d:0]", chain_file, row, WIDTH - 1));
                 continue;
             end
-            if (length[chains] < 1) begin
-                fail($sformatf("%s:%0d: chain %0d has length %0d", chain_file, row, chain_id[chains], length[chains]));
+            if (row_length < 1) begin
+                fail($sformatf("%s:%0d: chain %0d has length %0d", chain_file, row, id, row_length));
                 continue;
             end
+            if (times[0] < 0 || times[1] < 0 || times[2] < 0 || times[3] < 0
+                    || times[0] >= FRAME || times[1] >= FRAME || times[2] >= FRAME || times[3] >= FRAME) begin
+                fail($sformatf("%s:%0d: times outside the %0.2f ns frame", chain_file, row, FRAME));
+                continue;
+            end
+            chain_id[chains] = id;
+            owner[chains] = row_owner;
+            clock_name[chains] = row_clock;
+            length[chains] = row_length;
+            inversions[chains] = row_inversions;
+            rise_at[chains] = times[0];
+            fall_at[chains] = times[1];
+            in_at[chains] = times[2];
+            out_at[chains] = times[3];
             chains++;
         end
         $fclose(file);
         if (chains != expected_chains) begin
-            fail($sformatf("%s lists %0d chains, %0d expected", chain_file, chains, expected_chains));
+            fail($sformatf("%s lists %0d chains%s, %0d expected", chain_file, chains,
+                           slot >= 0 ? $sformatf(" on shift_clk_%0d", slot) : "", expected_chains));
         end
     endtask
 
-    // Row k of the order file is bit k of flop_state.
+    // Row k of the order file is bit k of flop_state and flop_clock.
     int    order_chain [FLOPS];
     int    order_position [FLOPS];
     int    order_inversions [FLOPS];
     string order_name [FLOPS];
+    int    chain_rows [MAX_CHAINS][$];
+    int    first_row [MAX_CHAINS];
+    int    last_row [MAX_CHAINS];
 
     function automatic int chain_index(input int id);
         for (int c = 0; c < chains; c++) begin
@@ -144,6 +210,13 @@ module scan_chain_check #(
                 fail($sformatf("%s:%0d: position %0d outside chain %0d", order_file, row, order_position[rows], id));
             end else begin
                 seen[order_chain[rows]][order_position[rows]]++;
+                chain_rows[order_chain[rows]].push_back(rows);
+                if (order_position[rows] == 0) begin
+                    first_row[order_chain[rows]] = rows;
+                end
+                if (order_position[rows] == length[order_chain[rows]] - 1) begin
+                    last_row[order_chain[rows]] = rows;
+                end
             end
             rows++;
         end
@@ -176,6 +249,73 @@ module scan_chain_check #(
     pattern_t pattern [MAX_CHAINS];
     sample_t  observed [MAX_CHAINS];
     int       pulses;
+    realtime  origin;
+    int       driven_high [MAX_CHAINS];
+    int       sampled_high [MAX_CHAINS];
+
+    task automatic wait_until(input realtime moment);
+        if (moment > $realtime) begin
+            #(moment - $realtime);
+        end
+    endtask
+
+    // Time from one point of the frame to the next time the frame reaches
+    // another, more than 0 and at most one frame
+    function automatic realtime frame_offset(input realtime from, input realtime to);
+        realtime offset = to - from;
+        while (offset <= 0) begin
+            offset += FRAME;
+        end
+        while (offset > FRAME) begin
+            offset -= FRAME;
+        end
+        return offset;
+    endfunction
+
+    // Pulse i of a chain is its first pulse in frame i. The bit for the next
+    // pulse goes in at the chain's scan_in time after it, and scan_out is
+    // read at the chain's scan_out time after it, which for slots 1 to 3
+    // lies in the next frame.
+    task automatic shift_chain(input int c);
+        realtime pulse;
+        realtime drive;
+        realtime sample;
+        for (int i = 0; i < pulses; i++) begin
+            pulse = origin + i * FRAME + rise_at[c];
+            drive = pulse + frame_offset(rise_at[c], in_at[c]) + DRIVE_DELAY;
+            sample = pulse + frame_offset(rise_at[c], out_at[c]) - SAMPLE_LEAD;
+            if (drive < sample) begin
+                wait_until(drive);
+                drive_bit(c, i);
+                wait_until(sample);
+                sample_bit(c, i);
+            end else begin
+                wait_until(sample);
+                sample_bit(c, i);
+                wait_until(drive);
+                drive_bit(c, i);
+            end
+        end
+    endtask
+
+    task automatic drive_bit(input int c, input int i);
+        if (flop_clock[first_row[c]] !== 1'b0) begin
+            driven_high[c]++;
+        end
+        if (i + 1 < pulses) begin
+            scan_in[in_bit[c]] = pattern[c][i + 1];
+        end
+    endtask
+
+    task automatic sample_bit(input int c, input int i);
+        observed[c][i] = scan_out[out_bit[c]];
+        if (flop_clock[last_row[c]] !== 1'b0) begin
+            sampled_high[c]++;
+        end
+        if (i >= pulses - ORDER_PULSES) begin
+            probe_registers(c, i);
+        end
+    endtask
 
     task automatic shift_all();
         int longest = 0;
@@ -187,28 +327,131 @@ module scan_chain_check #(
         for (int c = 0; c < chains; c++) begin
             pattern[c] = new[pulses];
             observed[c] = new[pulses];
+            driven_high[c] = 0;
+            sampled_high[c] = 0;
             for (int i = 0; i < pulses; i++) begin
                 pattern[c][i] = i < WALK_LENGTH ? (i == chain_id[c] % WALK_LENGTH) : bit'($urandom());
             end
         end
 
-        // Bits go in and come out at the falling edge that ends a pulse.
         scan_in = 'x;
         for (int c = 0; c < chains; c++) begin
             scan_in[in_bit[c]] = pattern[c][0];
         end
-        for (int i = 0; i < pulses; i++) begin
-            @(posedge shift_clock);
-            @(negedge shift_clock);
-            for (int c = 0; c < chains; c++) begin
-                observed[c][i] = scan_out[out_bit[c]];
-                if (i + 1 < pulses) begin
-                    scan_in[in_bit[c]] = pattern[c][i + 1];
+        @(posedge frame);
+        origin = $realtime;
+        fork
+            watch_clocks();
+        join_none
+        for (int c = 0; c < chains; c++) begin
+            fork
+                automatic int k = c;
+                shift_chain(k);
+            join_none
+        end
+        wait fork;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Clocks at the registers
+    // ------------------------------------------------------------------------
+
+    // In each of the last frames the clock pin of every register is read
+    // just before each STEP of the frame ends. A chain's registers must
+    // all show the same level there, the same in every frame.
+    int clock_high [MAX_CHAINS][STEPS];
+    int clock_low [MAX_CHAINS][STEPS];
+
+    task automatic watch_clocks();
+        int high;
+        int low;
+        for (int c = 0; c < chains; c++) begin
+            for (int s = 0; s < STEPS; s++) begin
+                clock_high[c][s] = 0;
+                clock_low[c][s] = 0;
+            end
+        end
+        for (int i = pulses - ORDER_PULSES; i < pulses; i++) begin
+            for (int s = 0; s < STEPS; s++) begin
+                wait_until(origin + i * FRAME + (s + 1) * STEP - SAMPLE_LEAD);
+                for (int c = 0; c < chains; c++) begin
+                    high = 0;
+                    low = 0;
+                    for (int n = 0; n < chain_rows[c].size(); n++) begin
+                        if (flop_clock[chain_rows[c][n]] === 1'b1) begin
+                            high++;
+                        end else if (flop_clock[chain_rows[c][n]] === 1'b0) begin
+                            low++;
+                        end
+                    end
+                    clock_high[c][s] += high == length[c];
+                    clock_low[c][s] += low == length[c];
                 end
             end
-            if (i >= pulses - ORDER_PULSES) begin
-                probe_registers(i);
+        end
+    endtask
+
+    // The tester must drive and strobe a chain while its clock is low, from
+    // the falling edge on, and never on the chain's own rising edge.
+    function automatic bit in_low_phase(input realtime fall, input realtime rise, input realtime moment);
+        realtime offset = frame_offset(fall, moment);
+        return offset == FRAME || offset < frame_offset(fall, rise);
+    endfunction
+
+    task automatic check_clock(input int c);
+        int      level [STEPS];
+        int      rises = 0;
+        int      rise_step = 0;
+        int      fall_step = 0;
+        realtime rise;
+        realtime fall;
+        string   name;
+
+        name = $sformatf("chain %0d", chain_id[c]);
+        for (int s = 0; s < STEPS; s++) begin
+            level[s] = clock_high[c][s] == ORDER_PULSES ? 1 : clock_low[c][s] == ORDER_PULSES ? 0 : -1;
+            if (level[s] < 0) begin
+                fail($sformatf("%s: clock pins differ between registers or frames from %0.2f ns of the frame",
+                               name, s * STEP));
+                return;
             end
+        end
+        for (int s = 0; s < STEPS; s++) begin
+            if (level[s] == 1 && level[(s + STEPS - 1) % STEPS] == 0) begin
+                rises++;
+                rise_step = s;
+            end
+            if (level[s] == 0 && level[(s + STEPS - 1) % STEPS] == 1) begin
+                fall_step = s;
+            end
+        end
+        if (rises != 1) begin
+            fail($sformatf("%s: clock at the registers rises %0d times a frame", name, rises));
+            return;
+        end
+        rise = rise_step * STEP;
+        fall = fall_step * STEP;
+        $display("SCAN %s timing: clock high %0.2f to %0.2f ns at all %0d registers, scan_in at %0.2f ns, scan_out at %0.2f ns of the frame",
+                 name, rise, fall, length[c], in_at[c], out_at[c]);
+        if (rise != rise_at[c] || fall != fall_at[c]) begin
+            fail($sformatf("%s: clock at the registers high %0.2f to %0.2f ns of the frame, described %0.2f to %0.2f ns",
+                           name, rise, fall, rise_at[c], fall_at[c]));
+        end
+        if (!in_low_phase(fall, rise, in_at[c])) begin
+            fail($sformatf("%s: scan_in at %0.2f ns of the frame, outside the clock's low phase %0.2f to %0.2f ns",
+                           name, in_at[c], fall, rise));
+        end
+        if (!in_low_phase(fall, rise, out_at[c])) begin
+            fail($sformatf("%s: scan_out at %0.2f ns of the frame, outside the clock's low phase %0.2f to %0.2f ns",
+                           name, out_at[c], fall, rise));
+        end
+        if (driven_high[c] > 0) begin
+            fail($sformatf("%s: scan_in changed %0d times while the first register's clock was not low", name,
+                           driven_high[c]));
+        end
+        if (sampled_high[c] > 0) begin
+            fail($sformatf("%s: scan_out read %0d times while the last register's clock was not low", name,
+                           sampled_high[c]));
         end
     endtask
 
@@ -284,14 +527,12 @@ module scan_chain_check #(
     // in each other's place are told apart even where their bits agree.
     bit flop_wrong [FLOPS];
 
-    task automatic probe_registers(input int i);
-        int c;
-        int j;
+    task automatic probe_registers(input int c, input int i);
+        int k;
         bit expected;
-        for (int k = 0; k < FLOPS; k++) begin
-            c = order_chain[k];
-            j = order_position[k];
-            expected = pattern[c][i - j] ^ ((inversions[c] - order_inversions[k]) % 2);
+        for (int n = 0; n < chain_rows[c].size(); n++) begin
+            k = chain_rows[c][n];
+            expected = pattern[c][i - order_position[k]] ^ ((inversions[c] - order_inversions[k]) % 2);
             if (flop_state[k] !== expected) begin
                 flop_wrong[k] = 1'b1;
             end
@@ -348,6 +589,8 @@ module scan_chain_check #(
     // Sequence
     // ------------------------------------------------------------------------
 
+    string run_name;
+
     initial begin
         done = 1'b0;
         scan_in = 'x;
@@ -360,6 +603,9 @@ module scan_chain_check #(
         if (!$value$plusargs("chain_count=%d", expected_chains)) begin
             expected_chains = 0;
         end
+        if (!$value$plusargs("slot=%d", slot)) begin
+            slot = -1;
+        end
         if (!$value$plusargs("margin=%d", margin)) begin
             margin = 64;
         end
@@ -369,25 +615,38 @@ module scan_chain_check #(
         if (margin < MIN_OVERLAP) begin
             fail($sformatf("margin %0d is below %0d", margin, MIN_OVERLAP));
         end
+        if (STEPS * STEP != FRAME || RISE >= FRAME || FALL >= FRAME || SCAN_IN >= FRAME || SCAN_OUT >= FRAME) begin
+            fail($sformatf("frame %0.2f ns is no whole number of %0.2f ns steps, or a default time lies outside it",
+                           FRAME, STEP));
+        end
+        run_name = slot >= 0 ? $sformatf("slot %0d of %s", slot, chain_file) : chain_file;
 
         read_description();
         if (failures == 0) begin
             read_order();
         end
         if (failures == 0) begin
+            for (int c = 0; c < chains; c++) begin
+                if (owner[c] != "-") begin
+                    $display("SCAN chain %0d: registers of %s", chain_id[c], owner[c]);
+                end
+            end
             wait (start === 1'b1);
             shift_all();
             for (int c = 0; c < chains; c++) begin
                 measure(c);
             end
             check_order();
+            for (int c = 0; c < chains; c++) begin
+                check_clock(c);
+            end
             compare_lengths();
         end
 
         if (failures == 0) begin
-            $display("SCAN PASS: %0d chains of %s, %0d pulses", chains, chain_file, pulses);
+            $display("SCAN PASS: %0d chains of %s, %0d pulses", chains, run_name, pulses);
         end else begin
-            $display("SCAN FAIL: %0d findings", failures);
+            $display("SCAN FAIL: %0d findings in %s", failures, run_name);
             $error("scan shift failed");
         end
         done = 1'b1;

@@ -7,6 +7,7 @@
 module scan_shift_partition_tb;
 
     localparam realtime SHIFT_PERIOD = 10.0;
+    localparam realtime SHIFT_HIGH   = 1.25;
     localparam int      CHAINS       = 8;
     localparam int      WATCHDOG     = 20000;
 
@@ -56,11 +57,12 @@ module scan_shift_partition_tb;
     `include "scan_order.svh"
 
     scan_chain_check #(.WIDTH(CHAINS), .FLOPS(FLOPS)) u_check (
-        .shift_clock (clk),
+        .frame       (clk),
         .start       (start),
         .scan_in     (scan_in),
         .scan_out    (scan_out),
         .flop_state  (flop_state),
+        .flop_clock  (flop_clock),
         .done        (done)
     );
 
@@ -68,15 +70,17 @@ module scan_shift_partition_tb;
     // Clock and sequence
     // ------------------------------------------------------------------------
 
+    // The clock has the shape of a slot clock of the tile, and each of its
+    // pulses starts a frame of the check.
     initial begin
         #1;
         start = 1'b1;
         #(SHIFT_PERIOD / 2);
         forever begin
             clk = 1'b1;
-            #(SHIFT_PERIOD / 2);
+            #(SHIFT_HIGH);
             clk = 1'b0;
-            #(SHIFT_PERIOD / 2);
+            #(SHIFT_PERIOD - SHIFT_HIGH);
         end
     end
 

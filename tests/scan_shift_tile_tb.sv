@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tile_tb.sv : scan shift through the top's chains
+// scan_shift_tile_tb.sv : scan shift through the chains of one slot
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -7,9 +7,9 @@
 module scan_shift_tile_tb;
 
     localparam realtime TEST_PERIOD = 2.5;
+    localparam realtime FRAME       = 4 * TEST_PERIOD;
+    localparam realtime DRIVE_DELAY = 0.25;
     localparam int      TEST_RESET  = 4;
-    localparam int      SLOTS       = 4;
-    localparam int      SLOT        = 0;
     localparam int      WATCHDOG    = 40000;
 
     // ------------------------------------------------------------------------
@@ -68,52 +68,52 @@ module scan_shift_tile_tb;
     // Tester
     // ------------------------------------------------------------------------
 
-    // The tester's copy of the slot clock rises with the test_clk edges on
-    // which the tile's slot clock pulses and falls with the edge that ends
-    // the pulse, where scan_in changes and scan_out is read.
-    logic slot_clock = 1'b0;
+    // The tester's sequence of the Integration notes, section 6: test_mode
+    // and scan_en at 1 throughout, test_rst_n low for TEST_RESET cycles and
+    // released from a falling edge, and a frame that starts at the rising
+    // edge R + 2, where R is the first edge to sample test_rst_n high. The
+    // check drives and strobes each chain at its times in that frame.
+    logic frame = 1'b0;
     logic start = 1'b0;
     logic done;
-    int   edges_after_release = -1;
 
     initial begin
         forever begin
             #(TEST_PERIOD / 2);
             test_clk = 1'b1;
-            if (edges_after_release >= 0) begin
-                edges_after_release++;
-            end
-            if (test_rst_n === 1'b1 && edges_after_release < 0) begin
-                edges_after_release = 0;
-            end
-            if (edges_after_release >= 2 + SLOT && (edges_after_release - 2 - SLOT) % SLOTS == 0) begin
-                slot_clock = 1'b1;
-            end
             #(TEST_PERIOD / 2);
             test_clk = 1'b0;
-            slot_clock = 1'b0;
         end
     end
 
-    // test_rst_n is launched from the falling edge of test_clk.
     initial begin
-        #0.1;
         test_rst_n = 1'b0;
         repeat (TEST_RESET) @(posedge test_clk);
         @(negedge test_clk);
+        #(DRIVE_DELAY);
         test_rst_n = 1'b1;
         start = 1'b1;
+        @(posedge test_clk);
+        repeat (2) @(posedge test_clk);
+        forever begin
+            frame = 1'b1;
+            #(TEST_PERIOD / 2);
+            frame = 1'b0;
+            #(FRAME - TEST_PERIOD / 2);
+        end
     end
 
-    // Outputs of the chains' registers, in the rows of the order file
+    // Outputs and clock pins of the chains' registers, in the rows of the
+    // order file
     `include "scan_order.svh"
 
-    scan_chain_check #(.WIDTH(41), .FLOPS(FLOPS)) u_check (
-        .shift_clock (slot_clock),
+    scan_chain_check #(.WIDTH(41), .FLOPS(FLOPS), .FRAME(FRAME), .STEP(TEST_PERIOD / 2)) u_check (
+        .frame       (frame),
         .start       (start),
         .scan_in     (scan_in),
         .scan_out    (scan_out),
         .flop_state  (flop_state),
+        .flop_clock  (flop_clock),
         .done        (done)
     );
 
