@@ -163,15 +163,25 @@ handoff-liberty: handoff-views $(HANDOFF_ARCS)
 	done; \
 	exit $$status
 
-# Scan shift of the final netlists, as the own checks run it
+# Scan shift of the final netlists, as the own checks run it. The tile's
+# runs follow the hand-off's own chain description, one slot a run.
+HANDOFF_SCAN_RUNS := $(foreach slot,$(SCAN_SLOTS),handoff-scan-tile-slot$(slot))
+.PHONY: $(HANDOFF_SCAN_RUNS)
+
 handoff-scan-partition: $(PART_DIR)/6_final.v $(SCAN_PART_CHAINS) $(SCAN_PART_CHAINS).order $(VT_MODELS)
-	$(call scan_shift,partition,$(PART_DIR)/6_final.v,$(SCAN_PART_CHAINS),$(PART_SCAN_CHAINS))
+	$(call scan_shift,scan_partition,scan_shift_partition_tb,$(PART_DIR)/6_final.v,$(SCAN_PART_CHAINS).order - 0,\
+	    $(SCAN_PART_CHAINS),$(PART_SCAN_CHAINS))
 
-handoff-scan-tile: $(TILE_FINAL).v $(SCAN_TILE_CHAINS) $(SCAN_TILE_CHAINS).order $(PART_DIR)/6_final.v $(VT_MODELS)
-	$(call scan_shift,tile,$(PART_DIR)/6_final.v $(TILE_FINAL).v,$(SCAN_TILE_CHAINS),$(TILE_SCAN_CHAINS))
+handoff-scan-tile: $(HANDOFF_SCAN_RUNS)
 
-HANDOFF_CHAIN_LOGS = --partition-log $(CHECK_DIR)/scan_partition/sim.log --tile-log $(CHECK_DIR)/scan_tile/sim.log \
-                     --slot-log $(SLOT_DIR)/sim.log
+$(HANDOFF_SCAN_RUNS): handoff-scan-tile-slot%: handoff-views $(TILE_FINAL).v $(PART_DIR)/6_final.v \
+                                                $(SCAN_TILE_CHAINS).order $(SCAN_PART_CHAINS).order $(VT_MODELS)
+	$(call tile_slot_shift,$*,$(PART_DIR)/6_final.v,$(TILE_FINAL).v,$(SCAN_PART_CHAINS),$(SCAN_TILE_CHAINS),\
+	    $(HANDOFF_DIR)/scan_chains.txt)
+
+HANDOFF_TILE_SCAN_LOGS = $(foreach slot,$(SCAN_SLOTS),$(CHECK_DIR)/scan_tile/slot$(slot)/sim.log)
+HANDOFF_CHAIN_LOGS     = --partition-log $(CHECK_DIR)/scan_partition/sim.log \
+                         $(addprefix --tile-slot-log ,$(HANDOFF_TILE_SCAN_LOGS)) --slot-log $(SLOT_DIR)/sim.log
 
 handoff-chains: handoff-views handoff-scan-partition handoff-scan-tile slot-clocks
 	python3 scripts/check_chains.py --description $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_CHAIN_LOGS)
@@ -185,8 +195,10 @@ handoff-chains: handoff-views handoff-scan-partition handoff-scan-tile slot-cloc
 # against the fast view, the shift arcs against the functional view, a
 # fast capture view with the slow view's test clock insertion, an order
 # with two pins swapped, a description with one chain a register short,
-# and constraints that source a missing file. It needs the views and logs
-# of a whole make handoff.
+# one with the slots of u_part1 and u_part2 swapped, and constraints that
+# source a missing file. The tile's slot runs must fail on two registers
+# swapped in the order and on that description. It needs the views and
+# logs of a whole make handoff.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 # $(call must_fail,COMMAND,FINDING): COMMAND fails and prints FINDING
@@ -200,7 +212,8 @@ handoff-selftest:
 	    $(HANDOFF_DIR)/$(TILE)_slow.lib $(HANDOFF_CHECK_DIR)/$(TILE)_shift_arcs_slow.txt \
 	    $(HANDOFF_DIR)/$(TILE)_capture_slow.lib $(HANDOFF_DIR)/$(TILE)_capture_fast.lib \
 	    $(HANDOFF_CHECK_DIR)/$(TILE)_capture_arcs_fast.txt \
-	    $(HANDOFF_DIR)/scan_chains.txt $(CHECK_DIR)/scan_partition/sim.log $(CHECK_DIR)/scan_tile/sim.log $(SLOT_DIR)/sim.log; do \
+	    $(HANDOFF_DIR)/scan_chains.txt $(CHECK_DIR)/scan_partition/sim.log $(HANDOFF_TILE_SCAN_LOGS) $(SLOT_DIR)/sim.log \
+	    $(PART_DIR)/6_final.v $(TILE_FINAL).v; do \
 	    test -f $$file || { echo "$$file missing: run make handoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
@@ -223,6 +236,8 @@ handoff-selftest:
 	    --out $(HANDOFF_BAD_DIR)/pin_order_view.txt,at position 0)
 	awk '$$1 == "33" { $$6 = $$6 - 1 } { print }' $(HANDOFF_DIR)/scan_chains.txt > $(HANDOFF_BAD_DIR)/scan_chains.txt
 	$(call must_fail,python3 scripts/check_chains.py --description $(HANDOFF_BAD_DIR)/scan_chains.txt $(HANDOFF_CHAIN_LOGS),chain 33: length)
+	$(call scan_tile_selftest,$(PART_DIR)/6_final.v $(TILE_FINAL).v,$(SCAN_PART_CHAINS),$(HANDOFF_DIR)/scan_chains.txt)
+	$(call must_fail,python3 scripts/check_chains.py --description $(SCAN_BAD_DIR)/scan_chains.txt $(HANDOFF_CHAIN_LOGS),chain 8: times)
 	printf 'source constraints/$(TILE).missing.sdc\n' > $(HANDOFF_BAD_DIR)/$(TILE).func.sdc
 	$(call must_fail,python3 scripts/collect_sdc.py --out $(HANDOFF_BAD_DIR)/sdc $(HANDOFF_BAD_DIR)/$(TILE).func.sdc,is sourced but missing)
 	@echo "handoff-selftest: each view check fails on its corrupted input"
