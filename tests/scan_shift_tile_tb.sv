@@ -68,7 +68,7 @@ module scan_shift_tile_tb;
     // Tester
     // ------------------------------------------------------------------------
 
-    // The tester's sequence of the Integration notes, section 6: test_mode
+    // The tester's sequence of the Integration Notes, section 6: test_mode
     // and scan_en at 1 throughout, test_rst_n low for TEST_RESET cycles and
     // released from a falling edge, and a frame that starts at the rising
     // edge R + 2, where R is the first edge to sample test_rst_n high. The
