@@ -197,8 +197,9 @@ handoff-chains: handoff-views handoff-scan-partition handoff-scan-tile slot-cloc
 # with two pins swapped, a description with one chain a register short,
 # one with the slots of u_part1 and u_part2 swapped, and constraints that
 # source a missing file. The tile's slot runs must fail on two registers
-# swapped in the order and on that description. It needs the views and
-# logs of a whole make handoff.
+# swapped in the order, on that description and on a netlist with those
+# partitions' clocks swapped. It needs the views and logs of a whole make
+# handoff.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 # $(call must_fail,COMMAND,FINDING): COMMAND fails and prints FINDING
@@ -236,7 +237,7 @@ handoff-selftest:
 	    --out $(HANDOFF_BAD_DIR)/pin_order_view.txt,at position 0)
 	awk '$$1 == "33" { $$6 = $$6 - 1 } { print }' $(HANDOFF_DIR)/scan_chains.txt > $(HANDOFF_BAD_DIR)/scan_chains.txt
 	$(call must_fail,python3 scripts/check_chains.py --description $(HANDOFF_BAD_DIR)/scan_chains.txt $(HANDOFF_CHAIN_LOGS),chain 33: length)
-	$(call scan_tile_selftest,$(PART_DIR)/6_final.v $(TILE_FINAL).v,$(SCAN_PART_CHAINS),$(HANDOFF_DIR)/scan_chains.txt)
+	$(call scan_tile_selftest,$(PART_DIR)/6_final.v,$(TILE_FINAL).v,$(SCAN_PART_CHAINS),$(HANDOFF_DIR)/scan_chains.txt)
 	$(call must_fail,python3 scripts/check_chains.py --description $(SCAN_BAD_DIR)/scan_chains.txt $(HANDOFF_CHAIN_LOGS),chain 8: times)
 	printf 'source constraints/$(TILE).missing.sdc\n' > $(HANDOFF_BAD_DIR)/$(TILE).func.sdc
 	$(call must_fail,python3 scripts/collect_sdc.py --out $(HANDOFF_BAD_DIR)/sdc $(HANDOFF_BAD_DIR)/$(TILE).func.sdc,is sourced but missing)

@@ -122,40 +122,52 @@ $(SCAN_TILE_RUNS): scan-sim-tile-slot%: $(SCAN_TILE_INPUTS) $(SCAN_TILE_DESCRIPT
 	$(call tile_slot_shift,$*,$(SCAN_PART_NETLIST),$(SCAN_TILE_NETLIST),$(SCAN_PART_CHAINS),$(SCAN_TILE_CHAINS),\
 	    $(SCAN_TILE_DESCRIPTION))
 
-# Two runs that must fail: slot 1 with the registers at positions 500 and
-# 501 of u_part1's chain 11 listed in each other's place, and slot 2 with
+# Three runs that must fail: slot 1 with the registers at positions 500
+# and 501 of u_part1's chain 11 listed in each other's place, slot 2 with
 # a description that swaps the slot clocks and times of u_part1 and
-# u_part2, so that slot 2's run shifts u_part1's chains.
+# u_part2, so that slot 2's run shifts u_part1's chains, and slot 1 on a
+# copy of the tile netlist whose u_part1 and u_part2 take each other's
+# clock.
 SCAN_BAD_DIR := $(CHECK_DIR)/scan_tile_bad
 
-# $(call scan_tile_selftest,NETLISTS,PARTITION_CHAINS,DESCRIPTION)
+# $(call scan_tile_selftest,PARTITION_NETLIST,TILE_NETLIST,PARTITION_CHAINS,DESCRIPTION)
 define scan_tile_selftest
 	@rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)
 	awk 'NR == FNR { if ($$1 == 3 && $$2 == 500) first = $$3; if ($$1 == 3 && $$2 == 501) second = $$3; next } \
 	    $$1 == 3 && $$2 == 500 { $$3 = second } $$1 == 3 && $$2 == 501 { $$3 = first } { print }' \
-	    $(2).order $(2).order > $(SCAN_BAD_DIR)/swapped.order
-	test $$(diff $(2).order $(SCAN_BAD_DIR)/swapped.order | grep -c '^>') -eq 2
-	$(call scan_bench,scan_tile_bad/order,scan_shift_tile_tb,$(1),$(SCAN_BAD_DIR)/swapped.order u_part1 8)
+	    $(3).order $(3).order > $(SCAN_BAD_DIR)/swapped.order
+	test $$(diff $(3).order $(SCAN_BAD_DIR)/swapped.order | grep -c '^>') -eq 2
+	$(call scan_bench,scan_tile_bad/order,scan_shift_tile_tb,$(1) $(2),$(SCAN_BAD_DIR)/swapped.order u_part1 8)
 	! $(SIM) -f $(SCAN_BAD_DIR)/order/files.f --top scan_shift_tile_tb \
-	    $(call scan_arguments,scan_tile_bad/order,$(3),$(PART_SCAN_CHAINS),+slot=1) > $(SCAN_BAD_DIR)/order/sim.log 2>&1
+	    $(call scan_arguments,scan_tile_bad/order,$(4),$(PART_SCAN_CHAINS),+slot=1) > $(SCAN_BAD_DIR)/order/sim.log 2>&1
 	grep 'SCAN chain 11: 2 of [0-9]* registers differ from the listed order' $(SCAN_BAD_DIR)/order/sim.log
 	awk 'NR == FNR { if ($$4 ~ /^u_part[12]$$/ && !($$4 in slot)) slot[$$4] = $$5 " " $$8 " " $$9 " " $$10 " " $$11; next } \
 	    $$4 ~ /^u_part[12]$$/ { split(slot[$$4 == "u_part1" ? "u_part2" : "u_part1"], other, " "); \
 	    $$5 = other[1]; $$8 = other[2]; $$9 = other[3]; $$10 = other[4]; $$11 = other[5] } { print }' \
-	    $(3) $(3) > $(SCAN_BAD_DIR)/scan_chains.txt
+	    $(4) $(4) > $(SCAN_BAD_DIR)/scan_chains.txt
 	test $$(grep -c 'u_part1 *shift_clk_2 ' $(SCAN_BAD_DIR)/scan_chains.txt) -eq $(PART_SCAN_CHAINS)
 	test $$(grep -c 'u_part2 *shift_clk_1 ' $(SCAN_BAD_DIR)/scan_chains.txt) -eq $(PART_SCAN_CHAINS)
-	$(call scan_bench,scan_tile_bad/clock,scan_shift_tile_tb,$(1),$(2).order u_part1 8)
+	$(call scan_bench,scan_tile_bad/clock,scan_shift_tile_tb,$(1) $(2),$(3).order u_part1 8)
 	! $(SIM) -f $(SCAN_BAD_DIR)/clock/files.f --top scan_shift_tile_tb \
 	    $(call scan_arguments,scan_tile_bad/clock,$(SCAN_BAD_DIR)/scan_chains.txt,$(PART_SCAN_CHAINS),+slot=2) \
 	    > $(SCAN_BAD_DIR)/clock/sim.log 2>&1
 	grep 'SCAN chain 8: clock at the registers high 2.50 to 3.75 ns of the frame, described 5.00 to 6.25 ns' \
 	    $(SCAN_BAD_DIR)/clock/sim.log
-	@echo "scan-sim-tile-selftest: the slot runs fail on two registers swapped in the order and on the wrong slot clock"
+	awk '/^ *gkr_partition u_part[0-9] / { instance = $$2 } instance != "" && match($$0, /\.clk\([^)]*\)/) { \
+	        pin = substr($$0, RSTART, RLENGTH); if (NR == FNR) clock[instance] = pin; \
+	        else if (instance ~ /^u_part[12]$$/) sub(/\.clk\([^)]*\)/, clock[instance == "u_part1" ? "u_part2" : "u_part1"]) } \
+	    /\);/ { instance = "" } NR != FNR { print }' $(2) $(2) > $(SCAN_BAD_DIR)/tile_clocks.v
+	test $$(diff $(2) $(SCAN_BAD_DIR)/tile_clocks.v | grep -c '^>.*\.clk(') -eq 2
+	$(call scan_bench,scan_tile_bad/netlist,scan_shift_tile_tb,$(1) $(SCAN_BAD_DIR)/tile_clocks.v,$(3).order u_part1 8)
+	! $(SIM) -f $(SCAN_BAD_DIR)/netlist/files.f --top scan_shift_tile_tb \
+	    $(call scan_arguments,scan_tile_bad/netlist,$(4),$(PART_SCAN_CHAINS),+slot=1) > $(SCAN_BAD_DIR)/netlist/sim.log 2>&1
+	grep 'SCAN chain 8: clock at the registers high 5.00 to 6.25 ns of the frame, described 2.50 to 3.75 ns' \
+	    $(SCAN_BAD_DIR)/netlist/sim.log
+	@echo "scan-sim-tile-selftest: the slot runs fail on two registers swapped in the order, on a description with the wrong slot clocks and on a netlist with them"
 endef
 
 scan-sim-tile-selftest: $(SCAN_TILE_INPUTS) $(SCAN_TILE_DESCRIPTION)
-	$(call scan_tile_selftest,$(SCAN_PART_NETLIST) $(SCAN_TILE_NETLIST),$(SCAN_PART_CHAINS),$(SCAN_TILE_DESCRIPTION))
+	$(call scan_tile_selftest,$(SCAN_PART_NETLIST),$(SCAN_TILE_NETLIST),$(SCAN_PART_CHAINS),$(SCAN_TILE_DESCRIPTION))
 
 # ----------------------------------------------------------------------------
 # SLVT share
