@@ -35,16 +35,17 @@ signoff: partition-final partition-abstract tile-final tile-bumps
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# Scan shift and SLVT share on the final netlists, flat timing with its
-# self-test, the four-state reset check, the slot clocks, the partition
-# bench with its bank probe, the challenge and result budgets' self-tests,
-# the reset release proof, the proofs of the lane's a0 m load, of its held write
-# address and of the doubling source base, and the worst shift slot's
-# bound at both levels
+# Scan shift, the tile's by slot with its self-test, and SLVT share on the
+# final netlists, flat timing with its self-test, the four-state reset
+# check, the slot clocks, the partition bench with its bank probe, the
+# challenge and result budgets' self-tests, the reset release proof, the
+# proofs of the lane's a0 m load, of its held write address and of the
+# doubling source base, and the worst shift slot's bound at both levels
 own-checks:
 	status=0; \
 	$(MAKE) scan-sim-partition SCAN_PART_NETLIST=$(PART_DIR)/6_final.v || status=1; \
 	$(MAKE) scan-sim-tile SCAN_PART_NETLIST=$(PART_DIR)/6_final.v SCAN_TILE_NETLIST=$(TILE_FINAL).v || status=1; \
+	$(MAKE) scan-sim-tile-selftest SCAN_PART_NETLIST=$(PART_DIR)/6_final.v SCAN_TILE_NETLIST=$(TILE_FINAL).v || status=1; \
 	$(MAKE) check-slvt-partition SLVT_PART_LAYOUT=$(PART_DIR)/6_final.v || status=1; \
 	$(MAKE) check-slvt-tile SLVT_PART_LAYOUT=$(PART_DIR)/6_final.v SLVT_TILE_LAYOUT=$(TILE_FINAL).v || status=1; \
 	$(MAKE) tile-flat-timing || status=1; \
