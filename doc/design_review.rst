@@ -26,7 +26,8 @@ R1    One 32-bit wiring entry per wire holds only   serious   One entry per outp
       half of a layer of 256 two-input gates                  both inputs                                   gates), compared with the model
 R2    A 3-stage multiplier and a remote c(X)        serious   2-stage gf_mult, cross_reduce beside the      RTL assertion on every round (result
       product gave 15 cycles from the last bank               predicate unit, register table of the         within 14 cycles of the last read), in
-      read to the result port                                 Specification, section 8.3                    every bench run, and placed timing
+      read to the result port                                 Specification, section 8.3                    every bench run, placed timing, and
+                                                                                                            make result-bound-check sees it fire
 R3    A port could accept a transfer on the edge    serious   Each reset_sync asserts asynchronously and    bench runs reset_core, reset_axi,
       where its reset arrives                                 gates its domain's handshake outputs          reset_all
 R4    The north-south channel was 4 um, with no     serious   12 um channel with the top's rows and rails,  floorplan check of every channel, and the

@@ -389,10 +389,13 @@ pin_order.txt               ``scripts/pin_order_view.py``: the south-edge    two
                             pins of the tile's DEF, west to east, against    in the order
                             the order that the floorplan was given
 scan_chains.txt             ``scripts/check_chains.py``: each chain's        one chain a
-                            length and inversion against the scan shift      register short
-                            simulation of the final netlists, its slot
-                            clock, and its times against the slot clock
-                            simulation
+                            length, inversion, slot clock and times          register short;
+                            against the tile's scan shift simulation, one    u_part1 and
+                            run a slot on the final netlists, which          u_part2 in each
+                            shifts every chain through the tile's ports      other's slot
+                            from this file's times and checks every
+                            register's bit and clock; and against the slot
+                            clock simulation
 sdc/                        ``scripts/collect_sdc.py``: every file that a    a mode file that
                             mode sources is there and copied                 sources a missing
                                                                              file

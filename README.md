@@ -39,7 +39,7 @@ names another run gives that run.
 | Skew at port registers | sign-off's bar (44.4 ps at the tile) | 5.4 ps partition, 16.4 ps tile | sign-off | met |
 | Copy round over full banks (every input feeding one gate, half MUL) | <= 1,060 cycles | 1,045 cycles | bench | met |
 | Copy round, constant-width half-MUL layer | reported | 1,813 cycles | bench | no limit |
-| Last bank read to result register | <= 14 cycles | 12 cycles with a PRODUCT last, asserted in every bench run | bench | met |
+| Last bank read to result register | <= 14 cycles | 12 cycles, the result budget's longest count in the workload run; asserted in every bench run, and `make result-bound-check` sees it fire with three more stages | bench, own | met |
 | Challenge port to lane multipliers | <= 5 cycles | 3 cycles to every lane's r register, the multiplier's challenge operand, asserted in every bench run (3 cycles to the partitions' ch port and 2 inside; `make challenge-bound-check` sees each part fire) | bench, own | met |
 | Partition cells (requirement's estimate) | about 27,000 | 37,348 synthesized, 43,523 placed | sign-off | off plan |
 | Top cells (requirement's estimate) | about 17,000 | 36,003 synthesized, 53,573 placed | sign-off | off plan |
@@ -50,7 +50,7 @@ names another run gives that run.
 | Partition utilization at RTL freeze | 53% | 52.7% of a 212.0 x 151.2 um core with the synthesized cells; 56.8% placed and routed | flow, sign-off | met |
 | Channel between partitions | <= 12 um | 10.8 um west and east | own (`make tile-check`) | met |
 | SLVT share | <= 32% of cells | 3.07% partition, 4.36% tile with its partitions (final netlists) | own | met |
-| Static IR drop, partition, sustained workload | <= 0.4% | 0.24% VDD, 0.24% VSS (estimate: SRAMs by the requirement's power figures) | sign-off | met |
+| Static IR drop, partition, sustained workload | <= 0.4% | 0.24% VDD, 0.24% VSS (estimate: SRAMs at their typical Liberty power, above the requirement's figures, so on the safe side) | sign-off | met |
 | Static IR drop, top, sustained workload | <= 2.0% | 1.21% VDD, 0.87% VSS (estimate, as above) | sign-off | met |
 | Static IR drop, worst shift slot | <= 0.4% partition, 2.0% top | partition bound 0.097% VDD, 0.113% VSS; top bound 1.48% VDD, 1.27% VSS | own bound (sign-off refuses the window) | met by own bound; tool row open |
 | DRC and LVS, both levels | no violation | 0 violations, LVS pass at both levels | sign-off | met |
@@ -184,8 +184,10 @@ Open, in `signoff/pending` or here:
 
 Weaknesses found along the way and not closed:
 
-- The IR and power figures rest on the SRAMs' typical-only Liberty and
-  the requirement's power estimates for them.
+- The IR and power figures rest on the SRAMs' typical-only Liberty, which
+  sign-off uses with no power set per macro. It gives each SRAM more than
+  the requirement's estimates (3.17 mW a bank on the workload against
+  3.0 mW), so the drops are on the safe side of them.
 - The partition's input hold budget of 30 ps is not what the top delivers
   at every pin: at u_part0 in the test modes the load inputs get 5.4 ps
   (flat timing of T11, the layout of R14). The flat timing still meets
