@@ -149,4 +149,13 @@ R14   both levels    make signoff:       +67.1,  0       +9.2,    0         0   
                      checks pass;
                      --release PASS at
                      both; release 1.2
+R15   both levels    make signoff:       +67.1,  0       +9.2,    0         0      18,065       r15_release
+                     SIGNOFF PASS at     +22.4           +10.0                     (partition)
+                     both levels, own    (tile)          (tile)
+                     checks, hand-off
+                     checks pass;
+                     --release PASS at
+                     the partition; the
+                     tile's unfinished;
+                     release 1.3
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

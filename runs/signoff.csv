@@ -27,15 +27,15 @@ gkr_tile,bench_shift_from_ns,983.742
 gkr_tile,bench_shift_period_from_ns,983.742
 gkr_tile,bench_shift_period_to_ns,993.742
 gkr_tile,bench_shift_to_ns,986.242
-gkr_tile,cell_area_um2,7624.09
+gkr_tile,cell_area_um2,7633.45
 gkr_tile,core_area_um2,166151
 gkr_tile,die_area_um2,166151
 gkr_tile,excepted_endpoints,1
 gkr_tile,exceptions,6
-gkr_tile,hold_slack_ns,0.008868
+gkr_tile,hold_slack_ns,0.009993
 gkr_tile,period_ns,0.888889
-gkr_tile,power_mw,237.508
-gkr_tile,setup_slack_ns,0.023723
-gkr_tile,synth_cells,36003
+gkr_tile,power_mw,237.411
+gkr_tile,setup_slack_ns,0.02237
+gkr_tile,synth_cells,36468
 gkr_tile,timed_endpoints,67690
-gkr_tile,wire_length_um,711328
+gkr_tile,wire_length_um,697196

@@ -13,18 +13,18 @@ with five SRAMs, the reductions, the ports and an AXI4-Lite register file.
 
 <img src="doc/images/tile.png" alt="Routed tile: four partitions around the top's spine" width="480">
 
-The routed tile of release run R14, drawn from its DEF by
+The routed tile of release run R15, drawn from its DEF by
 `flow/common/picture.tcl`, with the partitions by their abstract. The
 [plan of the tile](doc/images/tile_plan.png) colours the top's registers
 by unit around the five spine SRAMs, and the
 [plan of the partition](doc/images/partition_plan.png) shows its banks,
-lane regions and port bands (`make doc-pictures` on R14's layouts).
+lane regions and port bands (`make doc-pictures` on R15's layouts).
 
 ## Targets and results
 
-Every figure comes from release run R14: `make THREADS=8 signoff
-SIGNOFF_FLAGS=--record` from a clean clone at commit `a93a3cd`
-([record](runs/r14_hold.rst), section 7; verdict lines in
+Every figure comes from release run R15: `make THREADS=8 signoff
+SIGNOFF_FLAGS=--record` from a clean clone at commit `6b506e3`
+([record](runs/r15_release.rst); verdict lines in
 [runs/excerpts](runs/excerpts)). "Sign-off" is the installed `signoff`
 command, "own" one of the project's own checks in `make own-checks`, and
 "bench" the sign-off command's run of the tile testbench. A row that
@@ -34,138 +34,139 @@ names another run gives that run.
 |---|---|---|---|---|
 | Partition setup, func, shift, capture at SS | slack >= 0 | +67.1 ps (func); +4,699 ps (shift, capture) | sign-off | met |
 | Partition hold, all modes and corners | slack >= 0 | +9.2 ps (FF) | sign-off | met |
-| Tile setup, all modes at SS | slack >= 0 | +23.7 ps (func); +333.9 ps (shift, capture) | sign-off | met |
-| Tile hold, all modes and corners | slack >= 0 | +8.9 ps (FF) | sign-off | met |
-| Skew at port registers | sign-off's bar (44.4 ps at the tile) | 5.4 ps partition, 16.4 ps tile | sign-off | met |
-| Copy round over full banks (every input feeding one gate, half MUL) | <= 1,060 cycles | 1,045 cycles | bench | met |
+| Tile setup, all modes at SS | slack >= 0 | +22.4 ps (func); +314.3 ps (shift, capture) | sign-off | met |
+| Tile hold, all modes and corners | slack >= 0 | +10.0 ps (FF) | sign-off | met |
+| Skew at port registers | sign-off's bar (44.4 ps at the tile) | 5.4 ps partition, 18.4 ps tile | sign-off | met |
+| Copy round over full banks (every input feeding one gate, half MUL) | <= 1,060 cycles | 1,045 cycles (each challenge two edges after its beat) | bench | met |
 | Copy round, constant-width half-MUL layer | reported | 1,813 cycles | bench | no limit |
 | Last bank read to result register | <= 14 cycles | 12 cycles, the result budget's longest count in the workload run; asserted in every bench run, and `make result-bound-check` sees it fire with three more stages | bench, own | met |
 | Challenge port to lane multipliers | <= 5 cycles | 3 cycles to every lane's r register, the multiplier's challenge operand, asserted in every bench run (3 cycles to the partitions' ch port and 2 inside; `make challenge-bound-check` sees each part fire) | bench, own | met |
 | Partition cells (requirement's estimate) | about 27,000 | 37,348 synthesized, 43,523 placed | sign-off | off plan |
-| Top cells (requirement's estimate) | about 17,000 | 36,003 synthesized, 53,573 placed | sign-off | off plan |
-| Cells of the tile, all levels | about 125,000 | 185,348 synthesized, 227,665 placed | sign-off | off plan |
+| Top cells (requirement's estimate) | about 17,000 | 36,468 synthesized, 53,422 placed | sign-off | off plan |
+| Cells of the tile, all levels | about 125,000 | 185,813 synthesized, 227,514 placed | sign-off | off plan |
 | Partition outline (RTL freeze) | <= 32,218.5 um2 | 213.084 x 151.20 um, 32,218.3 um2 | sign-off, goals | met |
 | Tile outline (RTL freeze) | <= 166,152 um2 | 530.496 x 313.2 um, 166,151.3 um2, 1.69:1 | sign-off, goals | met |
 | SRAMs | 37 | 37 (32 in the partitions, 5 at the top) | sign-off, macros | met |
 | Partition utilization at RTL freeze | 53% | 52.7% of a 212.0 x 151.2 um core with the synthesized cells; 56.8% placed and routed | flow, sign-off | met |
 | Channel between partitions | <= 12 um | 10.8 um west and east | own (`make tile-check`) | met |
-| SLVT share | <= 32% of cells | 3.07% partition, 4.36% tile with its partitions (final netlists) | own | met |
+| SLVT share | <= 32% of cells | 3.07% partition, 4.04% tile with its partitions (final netlists) | own | met |
 | Static IR drop, partition, sustained workload | <= 0.4% | 0.24% VDD, 0.24% VSS (estimate: SRAMs at their typical Liberty power, above the requirement's figures, so on the safe side) | sign-off | met |
-| Static IR drop, top, sustained workload | <= 2.0% | 1.21% VDD, 0.87% VSS (estimate, as above) | sign-off | met |
-| Static IR drop, worst shift slot | <= 0.4% partition, 2.0% top | partition bound 0.097% VDD, 0.113% VSS; top bound 1.48% VDD, 1.27% VSS | own bound (sign-off refuses the window) | met by own bound; tool row open |
+| Static IR drop, top, sustained workload | <= 2.0% | 1.48% VDD, 1.17% VSS (estimate, as above) | sign-off | met |
+| Static IR drop, worst shift slot | <= 0.4% partition, 2.0% top | partition bound 0.097% VDD, 0.113% VSS; top bound 1.41% VDD, 1.33% VSS | own bound (sign-off refuses the window) | met by own bound; tool row open |
 | DRC and LVS, both levels | no violation | 0 violations, LVS pass at both levels | sign-off | met |
 | Scan chains within 10% of each other | 10% | 997 to 998 (partition), 960 to 961 (top) | flow | met |
-| Scan shift through every chain | every bit in order | 8 partition chains, 9 top chains pass on the final netlists | own | met |
+| Scan shift through every chain | every bit in order | all 41 chains through the tile's ports on the final netlists, one run a slot (slot 0: u_part0 and the top's 9 chains; slots 1 to 3: u_part1 to u_part3), each register's bit and clock checked; the partition's 8 chains also alone | own | met |
 | Gate-level simulation | pass | 24 of 24 at each level | sign-off | met |
 | Mutants caught | 85% of all, 70% of control | partition 30 of 30, 19 of 20; tile 28 of 30, 19 of 20 | sign-off | met |
 | Coverage, lines and branches | 90% | partition 100%, 100%; tile 99.9%, 99.9% | sign-off | met |
-| Flat timing across the hierarchy, every path and port | slack >= 0 | paths between registers and macros: setup +32.0 ps, hold +9.4 ps; port paths: setup +21.1 ps, hold +12.2 ps (six mode and corner sessions; `make flat-timing-selftest` sees the port check fail) | own | met |
-| Tile and partition Liberty against the layout's timing | within 3 ps or 1% | tile: 120 functional arcs, 144 shift and 204 capture arcs at three corners, none more than 1.39 ps off; partition: 60 arcs, none more than 0.41 ps off | own (`make handoff`) | met |
+| Flat timing across the hierarchy, every path and port | slack >= 0 | paths between registers and macros: setup +24.0 ps, hold +9.4 ps; port paths: setup +18.4 ps, hold +13.4 ps (six mode and corner sessions; `make flat-timing-selftest` sees the port check fail) | own | met |
+| Tile and partition Liberty against the layout's timing | within 3 ps or 1% | tile: 120 functional arcs, 144 shift and 204 capture arcs at three corners, none more than 1.43 ps off; partition: 60 arcs, none more than 0.41 ps off | own (`make handoff`) | met |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `a93a3cd`. It keeps the function, the netlists from
-synthesis and the outline of release 1.1, and takes out the hold repair
-that no path needed. Each partition carried 8,886 hold buffers in R13; the
-classes of [the hold record](runs/r14_hold.rst) (sections 1 to 5) traced
-them to a 20 ps margin that answered a reading long since explained, to
-bank clocks that the search could not bring ahead of the registers (lane
-3's banks were clocked 84 ps late), and to input hold budgets that
-assumed the top launches its data at the partition's clock edge. The
-changes:
+Release 1.3 is commit `6b506e3`. It repairs the RTL and the own checks in
+three places, and its tile was laid out anew with the repaired RTL. The
+partition's RTL is unchanged, and its layout equals release 1.2's file for
+file.
 
-- the partition repairs hold to 10 ps (the partition alone and the tile's
-  flat timing read the same worst hold inside it), the top to 5 ps before
-  routing and 8 ps in the routed ECO (its final hold read 1.2 ps above
-  sign-off): the scan shift buffers went from 5,253 to 986 a partition
-  and from 1,782 to 1,306 at the top;
-- the bank clocks may be fed from any net of the free tree, and are aimed
-  80 ps ahead of the registers' mean, which the root net brings them to
-  within 18 to 50 ps: the bank input buffers went from 1,466 to 42;
-- the partition's data inputs take 30 ps of the top's launch and wires
-  for hold (the top delivers 48 ps and more in functional mode in flat
-  timing), and the top delays u_part0's inputs in the test modes, where
-  only u_part0 shares the top's slot clock: the input buffers went from
-  1,959 to 696 a partition, and the top's buffers into the partitions
-  from 517 to 1,811. The three changes were tried together (trial T11),
-  so these gains are split by class, not by trial;
-- findings of the review of release 1.1 (design review, L1 to L5): the
-  own flat timing times the port paths as sign-off does and judges them;
-  the challenge bound is an RTL assertion in every bench run; each
-  functional scene of the layout stages cuts its output budgets by its
-  own clock gap; the hand-off carries timing views of shift and capture;
-  partition mutant 102 is proved equivalent (`make
-  lane-write-address-proof`).
+- A CTRL write of ENABLE and START that met the end of a core reset could
+  open the load port with no layer (STATUS 00000002 with rst_n released
+  4 cycles after the write). The sequencer made its start event while the
+  core was in reset, and load_start, which had no reset, passed it to the
+  load port. The sequencer's register-file events now wait for the end of
+  the reset and load_start has a reset, so such a write acts whole or is
+  lost whole (Interface, section 6). The locked testbench's reset_core
+  test sweeps the write across the release of rst_n and sees both.
+- The result budget counted a PRODUCT's last read one edge late, so it
+  would have passed a result 15 cycles after the read. Its PRODUCT
+  latency is now the lane's 5 edges, and `make result-bound-check` sees it
+  fire with three register stages added on the result path (and fails on
+  the old count).
+- The own checks shifted the partitions' 32 chains only on a partition
+  netlist alone, never through the tile. `make scan-sim-tile` now shifts
+  all 41 chains through the tile's scan ports, slot clock gates and clock
+  muxes on the final netlists, one simulation a slot, from the hand-off's
+  chain description, and `make handoff-chains` rests on these runs.
+  `make scan-sim-tile-selftest` sees them fail on a swapped order, on a
+  description with the wrong slot clocks and on a netlist with them.
 
-The following table compares release 1.1 (R13) and release 1.2 (R14) at
-each level. Power is sign-off's figure on the sustained workload at the
-typical corner; the tile's includes its partitions.
+The documents close open outcomes and correct statements that the design
+did not bear out (Interface, sections 2 to 6; Microarchitecture, sections
+2, 3.3, 4.5 and 4.6; Integration notes, section 4.3).
 
-| Figure | Partition R13 | Partition R14 | Top R13 | Top R14 |
-|---|---|---|---|---|
-| Hold buffers | 8,886 | 1,728 | 6,198 | 6,179 |
-| of which scan shift paths | 5,253 | 986 | 1,782 | 1,306 |
-| of which inputs from ports | 1,959 | 696 | 1,158 | 1,240 |
-| of which bank or SRAM inputs | 1,466 | 42 | 76 | 115 |
-| of which partition outputs | n/a | n/a | 2,398 | 1,412 |
-| of which inputs of the partitions | n/a | n/a | 517 | 1,811 |
-| Placed cells | 50,705 | 43,523 | 53,702 | 53,573 |
-| Standard-cell area | 7,385.2 um2 | 6,829.3 um2 | 7,622.9 um2 | 7,624.1 um2 |
-| Power (leakage) | 51.20 mW (1.084) | 50.81 mW (1.083) | 239.03 mW (0.738) | 237.51 mW (0.754) |
-| Setup, func SS | +58.7 ps | +67.1 ps | +26.3 ps | +23.7 ps |
-| Hold, FF | +14.7 ps | +9.2 ps | +13.8 ps | +8.9 ps |
-| IR drop, VDD and VSS | 0.23%, 0.23% | 0.24%, 0.24% | 1.41%, 0.90% | 1.21%, 0.87% |
+The following table compares the top of release 1.2 (R14) and release 1.3
+(R15). Power is sign-off's figure on the sustained workload at the
+typical corner, with the partitions.
 
-The tile with its four partitions went from 41,742 hold buffers to 13,091
-and from 256,522 placed cells to 227,665; its standard cells from 37,164
-to 34,941 um2. The top's own count barely moved: its inputs from the chip
-keep the interface's budget of -min 0, the partitions' outputs reach top
-registers clocked about 55 ps after the partitions' own at the fast
-corner, and the top now carries u_part0's test-mode input delay, which
-the four partition copies carried before (hold record, section 5).
+| Figure | Top R14 | Top R15 |
+|---|---|---|
+| Synthesized cells | 36,003 | 36,468 |
+| Placed cells | 53,573 | 53,422 |
+| Hold buffers | 6,179 | 6,173 |
+| Standard-cell area | 7,624.1 um2 | 7,633.4 um2 |
+| Power (leakage) | 237.51 mW (0.754) | 237.41 mW (0.747) |
+| Setup, func SS | +23.7 ps | +22.4 ps |
+| Hold, FF | +8.9 ps | +10.0 ps |
+| Port skew | 16.4 ps | 18.4 ps |
+| IR drop, VDD and VSS | 1.21%, 0.87% | 1.48%, 1.17% |
 
-From a clean clone at `a93a3cd` with an empty build folder (run R14):
+The gate-level change is small, but synthesis mapped the top afresh (465
+more cells), and the layout followed. The top's worst drop moved to a
+clock buffer near the spine's centre (256.3, 207.1 um).
+
+From a clean clone at `6b506e3` with an empty build folder (run R15):
 
 - `make THREADS=8 signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS
-  gkr_partition** (28 checks passed, the outline goal among them) and
-  **SIGNOFF PASS gkr_tile** (30 passed, the goals on the outline and the
-  copy round among them), and the own checks all passed: scan shift
-  through the 8 partition and 9 top chains, SLVT share, flat timing with
-  the port paths judged and its self-test, the four-state reset check, the
-  slot clocks, the partition bench (two seeds), the challenge budget's
-  self-test, the four proofs and the worst shift slot's bounds at both
-  levels ([excerpt](runs/excerpts/r14_own_checks.txt));
-- `make THREADS=8 handoff` built every view, the test modes' views among
-  them, and every check passed; `make handoff-selftest` saw each check
-  fail on its corrupted input ([excerpt](runs/excerpts/r14_handoff.txt));
-- `signoff run --release` at each level in the same clone, once the
-  figures were recorded: **SIGNOFF PASS gkr_partition** (29 passed, the
-  record check among them) and **SIGNOFF PASS gkr_tile** (31 passed), with
-  the tool row below still in `signoff/pending`, whose key is the
-  project's own ([partition](runs/excerpts/r14_partition_release.txt),
-  [tile](runs/excerpts/r14_tile_release.txt)).
+  gkr_partition** (28 checks passed) and **SIGNOFF PASS gkr_tile** (30
+  passed), and the own checks all passed: scan shift through the
+  partition's 8 chains alone and through all 41 chains of the tile in the
+  four slot runs with their self-test, SLVT share, flat timing with the
+  port paths judged and its self-test, the four-state reset check, the
+  slot clocks, the partition bench (two seeds), the challenge and result
+  budgets' self-tests, the four proofs and the worst shift slot's bounds
+  at both levels
+  ([excerpt](runs/excerpts/r15_own_checks.txt));
+- `make THREADS=8 handoff` built every view and every check passed, the
+  chain check on the four slot runs among them; `make handoff-selftest`
+  saw each check fail on its corrupted input
+  ([excerpt](runs/excerpts/r15_handoff.txt));
+- `signoff run --release -j 4` at each level in the same clone (each with
+  its own `--out`), once the figures were recorded: **SIGNOFF PASS
+  gkr_partition** (29 passed, the record check among them), with the tool
+  row below still in `signoff/pending`, whose key is the project's own
+  ([excerpt](runs/excerpts/r15_partition_release.txt)). The tile's release
+  run had passed 14 checks (2 more not applicable) and was still running
+  when these records landed, so it is not counted: the tile's release bar
+  is open for release 1.3 ([lines so far](runs/excerpts/r15_tile_release.txt)).
 
-The layouts of R14 equal those of trial T11 in the working build, file
-for file. Release 1.1 stays buildable from its commit `ad5a6f4` (run R13,
-runs/r13_release.rst), and release 1.0 from `b535931` (run R12).
+The layouts of R15 equal those of the working build at the same commit,
+file for file. Release 1.2 stays buildable from its commit `a93a3cd` (run
+R14, runs/r14_hold.rst), release 1.1 from `ad5a6f4` (R13) and release 1.0
+from `b535931` (R12). No ECO patch or metal change was written for
+release 1.3: the tile ran through its normal stages, its scripted ECO
+stage among them.
 
 To rebuild, clone the repository, link or make an empty `build/`, and run
-`make THREADS=8 signoff` and then `make THREADS=8 handoff` (R14 took
-just under two hours for the first, on 15 cores shared with other runs). The
-sign-off command's records land in build/signoff, the views in
-build/handoff.
+`make THREADS=8 signoff` and then `make THREADS=8 handoff` (R15 took 3 h
+55 min for the first, on 15 cores shared with both release runs, the hand-off
+and CI). The sign-off
+command's records land in build/signoff, the views in build/handoff.
 
 Open, in `signoff/pending` or here:
 
+- the tile's `signoff run --release` for release 1.3: started after the
+  tile's sign-off run passed, and not finished when these records landed
+  (the release bar at the tile stays open until such a run passes; release
+  1.2's passed, run R14);
 - the worst shift slot's IR drop through the sign-off command (tool row):
   it refuses a power window that holds no whole cycle of the 10 ns shift
   clock, and so slot 0's 2.5 ns quarter ('the workload's window, 1216.24
   to 1218.74 ns, holds no whole cycle', again with version 1.6d on
-  release 1.2's partition layout on 2026-12-27). The own bound stands in,
+  release 1.3's partition layout on 2026-12-28). The own bound stands in,
   four times the drop over one whole slot period (figures in the table
   above);
 - the cell counts are off the requirement's estimate: 37,348 a partition
-  and 36,003 at the top, 185,348 in all against about 125,000
+  and 36,468 at the top, 185,813 in all against about 125,000
   (Specification, section 1, gives the cells of every unit). Nothing was
   taken out of the design to meet the count;
 - mutants that survive the sign-off mutant runs, each with its proof or
@@ -179,7 +180,7 @@ Open, in `signoff/pending` or here:
   operation spacing rules: `make lane-a0m-proof`).
   The partition's release run, which does not count the partition bench,
   also leaves mutant 90 (lane 1's write_valid kept through reset) among
-  the control mutants, 18 of 20 in R13 and R14; the normal sign-off run,
+  the control mutants, 18 of 20 in R13 to R15; the normal sign-off run,
   which counts that bench, catches it (19 of 20).
 
 Weaknesses found along the way and not closed:
@@ -188,17 +189,24 @@ Weaknesses found along the way and not closed:
   sign-off uses with no power set per macro. It gives each SRAM more than
   the requirement's estimates (3.17 mW a bank on the workload against
   3.0 mW), so the drops are on the safe side of them.
+- The scan shift runs have no delays: they check connection, order,
+  inversion and the clock edge of every register, not setup or hold, and
+  stop at the end of shift, so the capture frame is not simulated. Every
+  register's clock pin is checked in the last 32 frames of a run, and only
+  each chain's first and last register in every frame.
 - The partition's input hold budget of 30 ps is not what the top delivers
-  at every pin: at u_part0 in the test modes the load inputs get 5.4 ps
-  (flat timing of T11, the layout of R14). The flat timing still meets
-  hold there, and judges it in every release, but the budget and the
-  top's delivery disagree on those pins.
+  at every pin: at u_part0 in the test modes the load inputs got 5.4 ps
+  (flat timing of trial T11, release 1.2's layout; not measured again on
+  R15's top). The flat timing still meets hold there, and judges it in
+  every release, but the budget and the top's delivery disagree on those
+  pins.
 - The partition's input registers sit on the free clock tree about 29 ps
   after the lanes' gated trees, where the input budgets count from, and
   the repairs before and after routing each add a whole buffer; the
   partition's 696 input buffers and 986 scan shift buffers mostly serve
   paths that would meet hold at zero margin without them.
-- The top's classes that stay (hold record, section 5): the chip's inputs
+- The top's hold classes that stay (hold record of R14, section 5; R15's
+  classes in runs/excerpts/r15_tile_hold_classes.txt): the chip's inputs
   at -min 0, the partitions' outputs captured about 55 ps late at the
   fast corner, and u_part0's test-mode inputs. Clocking the partitions
   later was not tried.
@@ -211,7 +219,7 @@ Weaknesses found along the way and not closed:
   on single ports from the extraction, by up to 28 ps where a partition's
   netlist stands in for its timing view, and by 31.2 ps on the test
   modes' falling-edge input launches, whose cause is not known
-  (runs/flat_ports.rst).
+  (runs/flat_ports.rst, on R13's layout).
 - The test views relate every arc to test_clk and cannot carry the slot
   clocks' phases; the LEF gives the supply as strap ends, not as bump
   pads (Integration notes, section 9).
@@ -220,19 +228,24 @@ Weaknesses found along the way and not closed:
   workload run at commit `8b91619`, on 2026-12-27): the layer's random
   stream differs between the two simulators, while the full-bank figure,
   1,045, is the same under both.
-- The c = 5 round length in the Interface comes from a bench probe that
-  was taken out (the sign-off design check refuses a bench that reaches
-  inside the design); the round-length formula of Microarchitecture,
-  section 4.6, gives 1,044 cycles against the measured 1,045.
+- Some figures in the documents rest on probes outside the committed
+  checks: the c = 5 round length (8 cycles over the inner round's row) and
+  the 1,044-cycle copy round with each challenge on the edge after its
+  beat (Microarchitecture, section 4.6), both from copies of the bench.
+  The lane rounds' formula of Microarchitecture, section 4.5, gives 680
+  cycles on the workload where the table and the design give 684, and the
+  workload layer took 10,027 cycles from START to its final beat in such
+  a probe against the 10,026 that the document gives. The Interface gives
+  no edge at which challenge_ready rises for rho.
 - The top's memory roles differ from the plan's in three places
-  (Specification, section 4), and a layer with no MUL gate still runs the
-  16 passes of the K* formation.
+  (Specification, section 4), and a layer with no MUL gate still spends
+  1,088 cycles, 68 a lane, in the K* formation.
 - The bench cannot see bank reads: the 14-cycle result bound and the
   challenge bound are RTL assertions in every bench run, and the reset
   aims in K* formation and in BIND writes are set by cycle counts.
 - The partition grid's doubled M2 to M5 stacks raised the DRC markers of
   the rules that stock blocks break too, which sign-off does not judge,
-  from 25,361 to 40,244 (R14).
+  from 25,361 to 40,244 (partition, R14 and R15).
 - Layout runs repeat exactly only at the thread count that their stamps
   hold, since the stamps hold the router's command with its thread count.
 
@@ -248,13 +261,14 @@ with its floorplan check, its proof against the RTL and its early
 sign-off, the tile's early sign-off on its synthesized netlist, the
 four-state reset check, the slot clock check, the four proofs (reset
 release, the lane's a0 m load, the lane's held write address, the
-doubling source base), the challenge budget's self-test, the shift-slot
-bound's self-test and the partition bench (`ci-layout`); and coverage
-(`ci-coverage`). `.ci/run` installs what it uses and calls it. Its last
-run, from a clean clone at commit `e81d835` in a shell with only PATH and
-an empty HOME, passed all three parts in 906 s; the commits after it
-change documents, run records, the recorded figures and the tools'
-README only.
+doubling source base), the challenge and result budgets' self-tests, the
+shift-slot bound's self-test and the partition bench (`ci-layout`); and
+coverage (`ci-coverage`). `.ci/run` installs what it uses and calls it.
+Its last run, from a clean clone at commit `e01ac76` in a shell with only
+PATH and an empty HOME, passed all three parts in 1,696 s, on a machine
+that was running both release runs of R15 at the time (906 s at commit
+`e81d835`, for release 1.2); the commits after it change
+documents, run records, the recorded figures and the tools' README only.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off, partition first, and then the project's own checks on the
