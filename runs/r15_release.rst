@@ -167,7 +167,7 @@ passed, the record check among them; 2 h 54 min, started at 04:05), with
 control mutant 90 surviving as in R13 and R14
 (runs/excerpts/r15_partition_release.txt). The tile's release run started
 at 05:17, once the tile's sign-off run had passed, and was still running
-when these records landed, after 14 of its checks had passed
+when these records landed, after 18 of its checks had passed
 (runs/excerpts/r15_tile_release.txt). It is not counted, and the tile's
 release bar for release 1.3 stays open until such a run passes.
 

@@ -135,7 +135,7 @@ From a clean clone at `6b506e3` with an empty build folder (run R15):
   gkr_partition** (29 passed, the record check among them), with the tool
   row below still in `signoff/pending`, whose key is the project's own
   ([excerpt](runs/excerpts/r15_partition_release.txt)). The tile's release
-  run had passed 14 checks (2 more not applicable) and was still running
+  run had passed 18 checks (2 more not applicable) and was still running
   when these records landed, so it is not counted: the tile's release bar
   is open for release 1.3 ([lines so far](runs/excerpts/r15_tile_release.txt)).
 
