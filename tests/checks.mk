@@ -220,6 +220,11 @@ reset-release-proof: $(RTL_DIR)/reset_sync.sv tests/formal/reset_release_check.s
 # the sum register within 7 cycles.
 PART_BENCH_DIR := $(CHECK_DIR)/partition_bench
 
+# A copy of the lane whose DOT reads lose address bit 7, which the bench must
+# see at the partition's sums, and a run without the bench's sweep of DOT and
+# SCALE over a full bank, which its read address check must fail.
+PART_BENCH_FAULT := $(PART_BENCH_DIR)/dot_address_bit7
+
 # $(call partition_bench_seed,SEED)
 define partition_bench_seed
 	$(call run_sim,$(PART_BENCH_DIR)/files.f,partition_tb,$(PART_BENCH_DIR)/seed$(1).log,+seed=$(1))
@@ -234,6 +239,17 @@ partition-bench:
 	  printf '%s\n' $(SRAM_MODELS) $(KIT_MODELS) tests/unit/partition_tb.sv; } > $(PART_BENCH_DIR)/files.f
 	$(call partition_bench_seed,1)
 	$(call partition_bench_seed,2)
+	@mkdir -p $(PART_BENCH_FAULT)
+	sed 's/| ({8{read_dot}} & address_stage\[1\])/| ({7{read_dot}} \& address_stage[1])/' $(RTL_DIR)/lane.sv > $(PART_BENCH_FAULT)/lane.sv
+	test $$(diff $(RTL_DIR)/lane.sv $(PART_BENCH_FAULT)/lane.sv | grep -c '^>') -eq 1
+	sed 's|^$(RTL_DIR)/lane.sv$$|$(PART_BENCH_FAULT)/lane.sv|' $(PART_BENCH_DIR)/files.f > $(PART_BENCH_FAULT)/files.f
+	test $$(grep -c '^$(PART_BENCH_FAULT)/lane.sv$$' $(PART_BENCH_FAULT)/files.f) -eq 1
+	! $(SIM) -f $(PART_BENCH_FAULT)/files.f --top partition_tb +seed=1 > $(PART_BENCH_FAULT)/seed1.log 2>&1
+	grep -q '^ERROR edge [0-9]*: sums ' $(PART_BENCH_FAULT)/seed1.log
+	! grep -q 'never had address bits' $(PART_BENCH_FAULT)/seed1.log
+	! $(SIM) -f $(PART_BENCH_DIR)/files.f --top partition_tb +seed=1 +no_gather_sweep > $(PART_BENCH_DIR)/no_sweep.log 2>&1
+	grep -q '^ERROR reads of operation 3 never had address bits 1' $(PART_BENCH_DIR)/no_sweep.log
+	@echo "partition-bench: seeds 1 and 2 pass; a lane whose DOT reads lose address bit 7 fails at the sums, and a run without the full-bank sweep fails the read address check"
 
 # ----------------------------------------------------------------------------
 # Load condition of the lane's a0 m register

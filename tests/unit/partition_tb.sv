@@ -119,6 +119,12 @@ module partition_tb;
         return {$urandom(), $urandom()};
     endfunction
 
+    // A load beat with an element of its own in each half of each lane's
+    // word, so that no two lanes' or halves' terms cancel in a sum
+    function automatic logic [255:0] random_line();
+        return {random_element(), random_element(), random_element(), random_element()};
+    endfunction
+
     // Value at alpha of the line through (0, low) and (1, high)
     function automatic logic [63:0] at_alpha(input logic [63:0] low, input logic [63:0] high);
         return low ^ multiply(64'h2, low ^ high);
@@ -154,6 +160,11 @@ module partition_tb;
     emission_t    expected [$];
     bind_write_t  bind_writes [$];
     int           errors = 0;
+
+    // Address bits that each kind's bank reads have set and cleared, by
+    // operation code; entry 0 holds PRODUCT's second word.
+    logic [7:0]   read_ones [8] = '{default: '0};
+    logic [7:0]   read_zeros [8] = '{default: '0};
 
     function automatic logic [63:0] half_of(input logic [127:0] word, input logic half);
         return half ? word[127:64] : word[63:0];
@@ -205,9 +216,17 @@ module partition_tb;
 
         if (code inside {EVAL, BIND, DOT, SCALE, PRODUCT}) begin
             check_written(address, bank, mask);
+            if (mask != '0) begin
+                read_ones[code] |= address;
+                read_zeros[code] |= ~address;
+            end
         end
         if (code == PRODUCT) begin
             check_written(address_b, bank, mask);
+            if (mask != '0) begin
+                read_ones[0] |= address_b;
+                read_zeros[0] |= ~address_b;
+            end
         end
 
         case (code)
@@ -494,7 +513,7 @@ module partition_tb;
     task automatic load_all();
         for (int word = 0; word < 256; word++) begin
             for (int select = 0; select < 2; select++) begin
-                send_load(1'(select), 8'(word), {8{random_element()}});
+                send_load(1'(select), 8'(word), random_line());
             end
         end
     endtask
@@ -594,9 +613,10 @@ module partition_tb;
         end
     endtask
 
-    task automatic dot_pass(input int words, input logic bank, input logic [3:0] mask, input logic last);
+    task automatic dot_pass(input int words, input logic bank, input logic [3:0] mask, input logic last,
+                            input int first = 0);
         for (int word = 0; word < words; word++) begin
-            send(DOT, last && word == words - 1, 8'(word), bank, 1'($urandom()), mask, random_element());
+            send(DOT, last && word == words - 1, 8'(first + word), bank, 1'($urandom()), mask, random_element());
         end
     endtask
 
@@ -610,6 +630,17 @@ module partition_tb;
     task automatic scale_pass(input int words, input logic bank);
         for (int word = 0; word < words; word++) begin
             send(SCALE, 1'($urandom()), 8'($urandom_range(0, 127)), bank, 1'($urandom()), 4'($urandom()), random_element());
+        end
+    endtask
+
+    // DOT and SCALE over every word of a full bank, each DOT pass of 32
+    // words with its own emission
+    task automatic gather_sweep(input logic bank);
+        for (int first = 0; first < 256; first += 32) begin
+            dot_pass(32, bank, 4'($urandom_range(1, 15)), 1'b1, first);
+        end
+        for (int word = 0; word < 256; word++) begin
+            send(SCALE, 1'($urandom()), 8'(word), bank, 1'($urandom()), 4'($urandom_range(1, 15)), random_element());
         end
     endtask
 
@@ -890,6 +921,14 @@ module partition_tb;
         eval_pass(128, 1'b1, 4'b1111);
         drain();
 
+        // DOT and SCALE reads over every word of the full bank. The
+        // no_gather_sweep argument leaves them out, for the self-test of
+        // the read address check below.
+        if (!$test$plusargs("no_gather_sweep")) begin
+            gather_sweep(1'b0);
+            drain();
+        end
+
         // Copy round with product gates: a linear pass, then a product pass
         // that carries bc_last
         eval_pass(64, 1'b1, 4'b1111, 1'b0);
@@ -969,9 +1008,9 @@ module partition_tb;
         drain();
         scale_pass(30, 1'b0);
         pulse_reset(1);
-        send_load(1'b0, 8'd5, {8{random_element()}});
+        send_load(1'b0, 8'd5, random_line());
         idle(2);
-        send_load(1'b1, 8'd5, {8{random_element()}});
+        send_load(1'b1, 8'd5, random_line());
         coef_pass();
         eval_pass(8, 1'b0, 4'b1111);
         drain();
@@ -1003,6 +1042,18 @@ module partition_tb;
                      EVAL_READ_TO_SUM, PRODUCT_READ_TO_SUM);
         end
 `endif
+        // Each kind's bank reads must have set and cleared every address
+        // bit, so that a read path that loses an address bit reads a word
+        // of other random data and shows at the sums.
+        foreach (read_ones[code]) begin
+            if (code inside {0, EVAL, BIND, DOT, SCALE, PRODUCT}
+                && (read_ones[code] != 8'hFF || read_zeros[code] != 8'hFF)) begin
+                errors++;
+                $display("ERROR reads of operation %0d%s never had address bits %b set or %b cleared",
+                         code == 0 ? PRODUCT : code, code == 0 ? " (second word)" : "",
+                         ~read_ones[code], ~read_zeros[code]);
+            end
+        end
         $display("EVAL and PRODUCT gaps: 3 x%0d, 5 x%0d, 6 x%0d, 8 x%0d",
                  evaluation_gaps[3], evaluation_gaps[5], evaluation_gaps[6], evaluation_gaps[8]);
         if (expected.size() != 0) begin
