@@ -158,4 +158,13 @@ R15   both levels    make signoff:       +67.1,  0       +9.2,    0         0   
                      the partition; the
                      tile's unfinished;
                      release 1.3
+R16   both levels    make signoff:       +67.1,  0       +9.2,    0         0      18,065       r16_release
+                     SIGNOFF PASS at     +22.4           +10.0                     (partition)
+                     both levels, own    (tile)          (tile)
+                     checks, hand-off
+                     checks pass;
+                     --release PASS at
+                     the partition; the
+                     tile's unfinished;
+                     release 1.4
 ====  =============  ==================  ======  ======  =======  ========  =====  ===========  ======================

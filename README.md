@@ -22,10 +22,11 @@ lane regions and port bands (`make doc-pictures` on R15's layouts).
 
 ## Targets and results
 
-Every figure comes from release run R15: `make THREADS=8 signoff
-SIGNOFF_FLAGS=--record` from a clean clone at commit `6b506e3`
-([record](runs/r15_release.rst); verdict lines in
-[runs/excerpts](runs/excerpts)). "Sign-off" is the installed `signoff`
+Every figure comes from release run R16: `make THREADS=8 signoff
+SIGNOFF_FLAGS=--record` from a clean clone at commit `792b9b0`
+([record](runs/r16_release.rst); verdict lines in
+[runs/excerpts](runs/excerpts)). Each figure equals release run R15's at
+commit `6b506e3`, since release 1.4 changed a bench only. "Sign-off" is the installed `signoff`
 command, "own" one of the project's own checks in `make own-checks`, and
 "bench" the sign-off command's run of the tile testbench. A row that
 names another run gives that run.
@@ -61,6 +62,52 @@ names another run gives that run.
 | Coverage, lines and branches | 90% | partition 100%, 100%; tile 99.9%, 99.9% | sign-off | met |
 | Flat timing across the hierarchy, every path and port | slack >= 0 | paths between registers and macros: setup +24.0 ps, hold +9.4 ps; port paths: setup +18.4 ps, hold +13.4 ps (six mode and corner sessions; `make flat-timing-selftest` sees the port check fail) | own | met |
 | Tile and partition Liberty against the layout's timing | within 3 ps or 1% | tile: 120 functional arcs, 144 shift and 204 capture arcs at three corners, none more than 1.43 ps off; partition: 60 arcs, none more than 0.41 ps off | own (`make handoff`) | met |
+
+## Release 1.4
+
+Release 1.4 is commit `792b9b0`. It changes the partition bench and its
+make target only: the RTL, constraints and layout scripts are release
+1.3's, and run R16 built both layouts again from an empty folder with
+release 1.3's figures at every row of the table above.
+
+- A copy of the lane whose DOT reads lose address bit 7 passed the
+  partition bench: its DOT passes read words 0 to 31 only, its SCALE
+  passes words 0 to 127, and its full load gave lanes 0 and 1, and lanes
+  2 and 3, the same words, so a DOT of all four lanes summed to zero
+  whatever it read. The bench now loads a random element of its own into
+  each half of each lane's word, sweeps DOT and SCALE over every word of
+  the full bank, and fails unless each kind's bank reads set and clear
+  every address bit. `make partition-bench` (own checks and CI) sees the
+  faulty lane fail at the sums and a run without the sweep fail the read
+  address check. The read mux's SCALE and second-word term, narrowed the
+  same way, had passed the old bench too and fails the new one (seed 1,
+  outside the make target; [run record](runs/r16_release.rst)).
+
+From a clean clone at `792b9b0` with an empty build folder (run R16):
+
+- `make THREADS=8 signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS
+  gkr_partition** (28 checks passed; mutants 30 of 30, control 19 of 20,
+  lines and branches 100%) and **SIGNOFF PASS gkr_tile** (30 passed),
+  each check's verdict and figures as in R15, and recorded no figure
+  that differs from the committed ones
+  ([partition](runs/excerpts/r16_partition_signoff.txt),
+  [tile](runs/excerpts/r16_tile_signoff.txt)). The own checks all
+  passed, with R15's figures; only the partition bench's lines changed
+  ([excerpt](runs/excerpts/r16_own_checks.txt),
+  [partition bench](runs/excerpts/r16_partition_bench.txt));
+- `make THREADS=8 handoff` and `make handoff-selftest` passed, every
+  verdict line and self-test line equal to R15's
+  ([excerpt](runs/excerpts/r16_handoff.txt));
+- `signoff run --release -j 4` at each level in the same clone, each with
+  its own `--out`, started at 16:39 once the partition's sign-off record
+  was written: **SIGNOFF PASS gkr_partition** (29 passed, the record
+  check among them; control mutant 90 survives as in R13 to R15)
+  ([excerpt](runs/excerpts/r16_partition_release.txt)). The tile's had
+  passed 26 checks (2 not applicable, none failed) and was still running
+  when these records landed, so it is not counted: the tile's release bar
+  is open for release 1.4 ([lines so far](runs/excerpts/r16_tile_release.txt));
+- `.ci/run` from a clean clone at `792b9b0` with only PATH and an empty
+  HOME: 3 passed, 0 failed, 1,707 s.
 
 ## Release 1.3
 
@@ -146,23 +193,25 @@ from `b535931` (R12). No ECO patch or metal change was written for
 release 1.3: the tile ran through its normal stages, its scripted ECO
 stage among them.
 
+## Rebuilding, open items and weaknesses
+
 To rebuild, clone the repository, link or make an empty `build/`, and run
-`make THREADS=8 signoff` and then `make THREADS=8 handoff` (R15 took 3 h
-55 min for the first, on 15 cores shared with both release runs, the hand-off
-and CI). The sign-off
+`make THREADS=8 signoff` and then `make THREADS=8 handoff` (R16 took
+4 h 19 min for the first, on 15 cores shared with both release runs, the
+hand-off, CI and a retry of the tool row below). The sign-off
 command's records land in build/signoff, the views in build/handoff.
 
 Open, in `signoff/pending` or here:
 
-- the tile's `signoff run --release` for release 1.3: started after the
-  tile's sign-off run passed, and not finished when these records landed
-  (the release bar at the tile stays open until such a run passes; release
-  1.2's passed, run R14);
+- the tile's `signoff run --release` for release 1.4: started in run R16
+  and not finished when these records landed, as the tile's for release
+  1.3 in R15 (the tile's release bar stays open until such a run passes;
+  release 1.2's passed, R14; the partition's for release 1.4 passed, R16);
 - the worst shift slot's IR drop through the sign-off command (tool row):
   it refuses a power window that holds no whole cycle of the 10 ns shift
   clock, and so slot 0's 2.5 ns quarter ('the workload's window, 1216.24
   to 1218.74 ns, holds no whole cycle', again with version 1.6d on
-  release 1.3's partition layout on 2026-12-28). The own bound stands in,
+  release 1.3's and release 1.4's partition layouts on 2026-12-28). The own bound stands in,
   four times the drop over one whole slot period (figures in the table
   above);
 - the cell counts are off the requirement's estimate: 37,348 a partition
@@ -180,7 +229,7 @@ Open, in `signoff/pending` or here:
   operation spacing rules: `make lane-a0m-proof`).
   The partition's release run, which does not count the partition bench,
   also leaves mutant 90 (lane 1's write_valid kept through reset) among
-  the control mutants, 18 of 20 in R13 to R15; the normal sign-off run,
+  the control mutants, 18 of 20 in R13 to R16; the normal sign-off run,
   which counts that bench, catches it (19 of 20).
 
 Weaknesses found along the way and not closed:
@@ -262,13 +311,15 @@ sign-off, the tile's early sign-off on its synthesized netlist, the
 four-state reset check, the slot clock check, the four proofs (reset
 release, the lane's a0 m load, the lane's held write address, the
 doubling source base), the challenge and result budgets' self-tests, the
-shift-slot bound's self-test and the partition bench (`ci-layout`); and
+shift-slot bound's self-test and the partition bench with its two
+self-tests (a copy of the lane whose DOT reads lose address bit 7 must
+fail at the sums, and a run without the bench's sweep of DOT and SCALE
+over a full bank must fail its read address check) (`ci-layout`); and
 coverage (`ci-coverage`). `.ci/run` installs what it uses and calls it.
-Its last run, from a clean clone at commit `e01ac76` in a shell with only
-PATH and an empty HOME, passed all three parts in 1,696 s, on a machine
-that was running both release runs of R15 at the time (906 s at commit
-`e81d835`, for release 1.2); the commits after it change
-documents, run records, the recorded figures and the tools' README only.
+Its last run, from a clean clone at commit `792b9b0` in a shell with only
+PATH and an empty HOME, passed all three parts in 1,707 s, on a machine
+that was building release run R16's layouts at the time; the commits after
+it change documents, run records, excerpts and the recorded figures only.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off, partition first, and then the project's own checks on the
